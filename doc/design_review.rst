@@ -1,0 +1,226 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+and a second review of the plan followed. Both worked concrete cases through
+the plan and recomputed its budgets. Every case below failed on the plan as it
+stood, and its fix is now part of ``spec.rst`` and ``interface.rst``. A fix
+that only corrects a figure of the plan is closed, and every other row stays
+open until its test or run has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 24 9 24 23 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - DR-1
+     - A read right after an IDLE. With every AHB input registered before any
+       decode, the slave cannot lower ``hreadyout`` in the read's first data
+       cycle. The master then takes stale data, or else every IDLE costs a wait
+       state.
+     - serious
+     - The address-phase decode comes before the first register. Reads take
+       one wait state and IDLE gets a zero-wait OKAY.
+     - AHB-Lite protocol monitor in the testbench, with IDLE responses and
+       back-to-back reads of registers that hold different values.
+     - open: test not yet run
+   * - DR-2
+     - A difference of 2^28 ns through two 40-bit integrators at R = 64
+       grows by 2^12 and wraps. Circuit number and sample also need 36 bits
+       in a 32-bit queue word.
+     - serious
+     - Subtract a reference taken from the circuit's first sample, saturate
+       (now to 24 bits, see R2-1) and count saturations. The queue entry is
+       ``{circuit[3:0], sample[27:0]}``.
+     - Differential run with timestamps near 0x6000_0000 and a ToD load
+       before enable, at R = 32 and 64, against the model. A 10 ms step in
+       circuit 15's timestamps checks the saturation, its count and the
+       queue entry.
+     - open: test not yet run
+   * - DR-3
+     - Every circuit at R = 8 with shortest fragments. The comb and PI rows
+       need port slots after E4. Either a sample then takes 8 cycles and the
+       queue overflows within about 0.2 ms, or overlapping samples collide on
+       port 0.
+     - serious
+     - One job issued every two cycles at most, each reading at E1 and E2 and
+       writing at E3 and E4. Comb and PI are jobs of their own with their own
+       requests, under the same five-cycle guard.
+     - Line-rate run of at least 50,000 cycles with no queue drop, printing
+       the queue high-water mark. Wrapper assertions for one request per port
+       per cycle and no read meeting a write on one address.
+     - open: test not yet run
+   * - DR-4
+     - The nominal T1 word was given as 101,187,585. 1.544 / 65.536 x 2^32 is
+       exactly 193 x 2^19 = 101,187,584. The old word ran the T1 clock fast by
+       one part in 10^8.
+     - moderate
+     - Word corrected.
+     - Testbench assertion that the accumulator returns exactly to its start
+       after 8,192 ``tdm_ref`` cycles at the nominal T1 word.
+     - closed: document change, assertion not yet run
+   * - DR-5
+     - ``tdm_rst_n`` alone while the toggles of the 16 circuits have mixed
+       parities. Circuits whose toggle was 1 take a new word and the others
+       keep the reset word, so some tributaries stop or run at the wrong
+       rate. A request raised by the reset makes ``jbuf`` send a word into a
+       domain in reset. After ``hresetn`` alone the core is reconfigured or
+       not, by parity.
+     - serious
+     - Both ends of every handshake are reset by either domain's reset. The
+       sender sends everything again when the far side leaves reset. After
+       ``hresetn`` alone the core runs the reset configuration. No playout
+       read for a tributary in reset.
+     - A run for each reset alone in mid-traffic, with circuit ``n`` having
+       made ``n`` frequency updates. It checks that no read goes to a
+       tributary in reset, that every NCO word equals the core's within 5 us
+       of release, the configuration after ``hresetn`` and the first counter
+       read.
+     - open: test not yet run
+   * - DR-6
+     - A write in the first ``hclk`` cycle after ``hresetn`` rises. A two-stage
+       reset synchronizer keeps the slave in reset while ``hreadyout`` is
+       already high. The write completes with OKAY and is lost.
+     - serious
+     - ``hresetn`` is released synchronously by the fabric and used directly.
+       Its release is timed as a north input.
+     - Testbench write in the first cycle after ``hresetn`` ends, then a read
+       back. Recovery and removal on ``hresetn`` in sign-off timing.
+     - open: test not yet run
+   * - DR-7
+     - A T1 re-centre by 64 words moves 2,048 bits, which is 10.61 frames of
+       193 bits. AIS of any length after an underrun also leaves the data off
+       the frame pulse, and every time slot is misrouted.
+     - serious
+     - Payload is whole frames (E1 8 words, T1 6 words with the F bit added
+       by the serializer). Slips and re-centring move whole frames, with
+       centres of 64 and 60 words. AIS comes in whole frames and data resume
+       on a frame start.
+     - Runs with a T1 overrun (source 10% fast) and an E1 underrun. The
+       model checks that every ``trib_frame`` pulse afterwards marks the first
+       bit of a payload frame.
+     - open: test not yet run
+   * - DR-8
+     - Circuit 9 switched from E1 to T1 while running. Nothing carries the
+       type into ``tdm_ref``, so ``trib_frame`` keeps a 256-bit period.
+     - moderate
+     - Type and enable travel with the frequency word under one toggle. A
+       type change restarts the circuit.
+     - Switch a running circuit and check that the frame spacing becomes 193
+       bits. The sign-off crossing check shows the bits qualified by that
+       toggle.
+     - open: test not yet run
+   * - DR-9
+     - The 512x32 macros have vertical met4 supply bars. Turned by 90
+       degrees, the bars run parallel to the met5 straps and stay
+       unconnected. Unturned, four of them side by side need 2,732 um
+       (4 x 683.1 um) of a centre about 2,095 um wide.
+     - serious
+     - No macro is turned. The jitter buffers form two rows (lower R0, upper
+       MX, port 1 edges facing the inner channel) and ``pts``, ``st_a`` and
+       ``st_b`` one column on the east side.
+     - Flow through placement with the power grid, with no unconnected supply
+       and no illegal macro. The floorplan check in CI holds orientations and
+       channel widths.
+     - open: test not yet run
+   * - DR-10
+     - The core was sized without taps or scan flops. About 0.05 mm2 of taps
+       and 0.03 mm2 of scan growth put the starting utilization near 48%
+       instead of 46%.
+     - moderate
+     - The core is sized from the scan-mapped cell area plus taps plus
+       macros, about 2,625 x 1,875 um, recomputed from the first synthesis.
+     - The floorplan check reads the utilization after taps and scan
+       replacement.
+     - closed: document change, check not yet run
+   * - DR-11
+     - The plan held the mean insertion plus a late offset to 3.5 ns, but the
+       cap binds every sink. A 3.05 ns mean with 0.5 ns of spread puts flops
+       at 3.55 ns, and a root mux, five clkbuf_16 levels and a clock gate
+       already come to about 2.9 ns at ss.
+     - moderate
+     - The latest sink of any kind must arrive by 3.5 ns at ss. The plan is a
+       2.8 ns mean and a 3.3 ns latest sink, and OFS-2 is used only if that
+       still holds.
+     - The clock script reports the latest arrival of each kind of sink at ss
+       and ff, after the tree is built and at sign-off.
+     - closed: document change, check not yet run
+   * - R2-1
+     - An E1 source at +50 ppm with a constant 200 us transit, in
+       differential mode. Arrival time less timestamp is always 200 us, so
+       every sample is 0 once the reference is taken off. The NCO stays at
+       2^27 while the buffer gains 102 bit/s, and the circuit slips about
+       every 20 s. An extra 1 us on the first fragment makes every later
+       sample -1 us and the PI integral ramps without end, because no NCO
+       change can move the sample.
+     - serious
+     - The differential sample is taken at playout. Pending timestamps wait
+       in ``pts`` until ``jbuf`` plays the fragment's first word, and the
+       sample is the time base at that moment less the timestamp, less the
+       reference. It is saturated to 24 bits, and the queue entry stays
+       ``{circuit[3:0], sample[27:0]}``.
+     - Differential runs with the far end offset in frequency (for example
+       +50 and -50 ppm) and a constant transit. The frequency word converges
+       to the model's and the sample returns to zero.
+     - open: test not yet run
+   * - R2-2
+     - The state macros hold read data only until their next rising port 1
+       clock, and the macro model drives them invalid about 1 ns after it.
+       With OFS-1 that edge comes 1.0 ns before the sum registers capture
+       (1.4 ns with OFS-2), so short paths such as adder bit 0 store expired
+       data. STA shows about 5 ns of hold slack, because the Liberty arc
+       starts at the falling edge, and RTL simulation has no skew.
+     - serious
+     - The port 1 read data of ``st_a`` and ``st_b`` pass a latch gated by
+       the macro's own port 1 clock, which holds them however early that
+       clock is. The latches are clocked from the macro pin's branch.
+     - The clock script reports the skew between each state macro's port 1
+       clock pin and its latch gates, and for ``jb0`` to ``jb3`` and ``pts``
+       between the macro clock pin and the registers capturing its read
+       data, at ss and ff after the tree is built and at sign-off.
+     - open: test not yet run
+   * - R2-3
+     - An E1 circuit has played words 0 to 3 of a frame when ``tdm_rst_n``
+       alone is asserted. The tributary restarts at the start of a frame while
+       the read pointer is at word 4, so the frame pulse would mark time slot
+       16 as time slot 0, and whole-frame slips would keep the error. A core
+       reset alone gives the reverse case.
+     - serious
+     - None needed in the design as specified. Every mailbox word carries its
+       frame-start flag from ``jbuf``, and the serializer raises the frame
+       pulse (and inserts the T1 F bit) only at a flagged word, so the pulse
+       follows the data whatever either side's reset did.
+     - Bench runs with each reset alone in mid-traffic. The model checks that
+       every frame pulse marks the first bit of a payload frame afterwards.
+     - open: test not yet run
+   * - R2-4
+     - An E1 circuit with one-frame fragments sits at its centre and one
+       fragment is lost. Nothing takes its place, so the next frame plays
+       125 us early, the fill drops by 8 words for good and, in adaptive
+       mode, the loss enters the loop as an 8-word phase step. Eight isolated
+       losses later the buffer underruns.
+     - serious
+     - A sequence gap of ``diff`` fragments inserts ``diff x length`` words of
+       all ones ahead of the next payload (whole frames, at most 128 words
+       with the payload), with ``gem_ready`` low while they are written. The
+       adaptive sample counts the filler. A dropped fragment leaves the
+       sequence unchanged, so the next good fragment fills its place too.
+     - Bench run with lost and dropped fragments: fill and frame positions
+       unchanged by the loss, filler played as all ones, counters as the
+       model's.
+     - open: test not yet run
+
+The reviews also checked and found sound the integrator row schedule and its
+issue guard, the macro depths and port roles, one payload write per cycle, the
+half-cycle read with OFS-1 (about +0.5 ns of slack at ss, and about -0.4 ns
+without it, both estimated from the typical-only SRAM view), the E1 word 2^27,
+the mailbox round trip and the sizing of 30,650 to 40,233 instances over the
+allowed counter range. They found the same for the pins per edge, the
+``tdm_ref`` insertion and skew, the port budgets against the forwarded
+clocks, and the hold-buffer and IR budgets.

@@ -1,0 +1,1033 @@
+=====================
+ces_top specification
+=====================
+
+``ces_top`` is the downstream TDM circuit-emulation block of our GPON ONU. It
+takes GEM fragments for 16 E1 or T1 circuits from the GTC framer, holds their
+payload in a jitter buffer, measures the timing of every fragment against the
+PON time base and recovers the clock of each circuit with one time-shared
+digital PLL. The PLL steers a numerically controlled oscillator (NCO) for each
+tributary on the local 65.536 MHz oscillator, and the tributary leaves the
+block as a gapped clock with its data and frame pulse.
+
+The block is one flat level in sky130hd. It holds seven SRAM macros and about
+37,000 instances, and its core runs at 83.33 MHz. Everything seen at the ports
+and in the registers is given in ``interface.rst``.
+
+
+Data flow
+=========
+
+Data enters at the west edge, is buffered in the centre and leaves at the east
+edge. Configuration and counters are reached from the north.
+
+#. ``gem_ingress`` takes one 32-bit word per core cycle from the GTC framer,
+   matches the fragment's port ID against the 16 circuits, checks its length
+   and sequence number, and writes the payload into the jitter buffer as it
+   arrives. At the last word the fragment commits, or it is dropped and its
+   words are discarded.
+#. ``jbuf`` keeps the pointers, fill and state of every circuit over four
+   512x32 macros. It answers the word requests of the tributaries through one
+   mailbox per tributary.
+#. ``tdu`` keeps the PON time base and makes one phase sample per fragment.
+   In adaptive mode the sample is the fill error when the fragment arrives.
+   In differential mode it is the time at which the fragment's first word is
+   played, less the fragment's source timestamp. The timestamps wait in the
+   ``pts`` macro until then.
+#. ``dpll`` runs a second-order CIC decimator and a PI filter for every circuit
+   on one engine, whose state is kept in the ``st_a`` and ``st_b`` macros. Its
+   output is one frequency word per circuit.
+#. Each ``nco_serializer`` adds its circuit's frequency word to an accumulator
+   every ``tdm_ref`` cycle. The accumulator's top bit is ``trib_clk``, and the
+   data and frame pulse change on its falling edge.
+
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 52 20
+
+   * - Unit
+     - Clock
+     - Function
+     - Estimate (instances)
+   * - ``gem_ingress``
+     - core_clk
+     - Skid stage, 16-entry port-ID match, fragment parser, sequence check,
+       payload write
+     - 2,500
+   * - ``jbuf``
+     - core_clk
+     - Pointers, fill, states and slips of 16 circuits over four 512x32
+       macros, playout reads, mailboxes
+     - 3,000
+   * - ``tdu``
+     - core_clk
+     - Compensated time base, ToD load, offset register, adaptive and
+       differential samples, pending timestamps, sample queue
+     - 2,000
+   * - ``dpll``
+     - core_clk
+     - Time-shared CIC decimator and PI filter over two state macros,
+       frequency word and lock per circuit
+     - 5,000
+   * - ``perf_counters``
+     - core_clk
+     - ``PERF_COUNTERS`` x 16 counters of 32 bits, read one at a time
+     - 11,500 at 6
+   * - ``nco_serializer`` x 16
+     - tdm_ref
+     - 32-bit NCO, tributary clock, serializer, frame pulse
+     - 6,400
+   * - ``ahb_regs``
+     - hclk
+     - AHB-Lite slave, registers, configuration transfer, interrupt,
+       counter access
+     - 5,000
+   * - Wrappers
+     - all
+     - Test clock muxes, clock gates, reset synchronizers, handshakes,
+       SRAM wrappers, memory clear
+     - 1,000
+
+The core side of the crossings is kept in ``cfg_link`` (configuration and
+register reads) and ``trib_link`` (frequency words and mailboxes). Both are
+counted with the wrappers.
+
+
+Fragments
+=========
+
+A fragment is the run of words from ``gem_sof`` to ``gem_eof`` on one port ID.
+Word 0 is a control word with a 16-bit sequence number, the L and R flags and
+the payload length in words. Word 1 is the source timestamp in ToD nanoseconds,
+the unit of our own time base. The payload follows as whole frames. An E1
+frame is 32 bytes (8 words). A T1 frame keeps its 24 bytes (6 words) and the
+serializer adds the F bit. The shortest fragment is therefore one T1 frame,
+8 words in all.
+
+The bit layout and the drop and sequence rules are given with the GEM stream in
+``interface.rst``. Fragments with the L flag set are stored as all ones. The R
+flag is not used by this block.
+
+
+Jitter buffer
+=============
+
+Each circuit owns 128 words. Circuit ``c`` uses macro ``jb[c/4]`` (integer
+division) at address ``{c mod 4, pointer[6:0]}``. Three pointers are kept per
+circuit as 8-bit stream counters, and the low 7 bits address the word:
+
+* the committed write pointer, which moves at each fragment commit,
+* the speculative write pointer, which follows the payload words as they are
+  written and returns to the committed pointer when a fragment is dropped,
+* the read pointer.
+
+The fill is the committed write pointer less the read pointer, modulo 256, and
+lies between 0 and 128. The frame length ``F`` is 8 words for E1 and 6 words
+for T1. The buffer centre ``C`` is 64 words for E1 and 60 words (10 frames) for
+T1.
+
+Each circuit is in one of three states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 40 45
+
+   * - State
+     - Playout
+     - Leaves when
+   * - DISABLED
+     - No words are served.
+     - The circuit is enabled. It goes to FILLING with every pointer and
+       ``word_in_frame`` at zero.
+   * - FILLING
+     - All ones (AIS), with frame flags.
+     - A request is served while the fill is at least ``C`` and
+       ``word_in_frame`` is 0. That request gets the data word at the read
+       pointer and the circuit is PLAYING.
+   * - PLAYING
+     - Words from the buffer.
+     - A request finds the fill at 0. This is an underrun. The underrun
+       counter and interrupt bit are set, and the circuit returns to FILLING
+       and answers this request with AIS.
+
+Every served word, data or AIS, advances ``word_in_frame`` by one, and it
+wraps at ``F``. The mailbox receives the word with its frame-start flag, which
+is set when ``word_in_frame`` is 0. The read pointer stops and restarts only
+at a frame boundary, so data and AIS both come in whole frames and data always
+resume on a frame start.
+
+A sequence gap is filled so that a lost fragment costs only its own frames.
+When a fragment passes its checks with ``diff`` between 1 and 32,767, the
+ingress inserts ``diff x length`` words of all ones ahead of its payload,
+limited to the largest whole number of frames that keeps filler plus payload
+within 128 words. The filler goes through the same write path as payload,
+one word per cycle, and ``gem_ready`` is low while it is written, so the
+stream stalls for at most 128 cycles per gap. Filler and payload then commit
+together, so fill and playout timing are as if the lost frames had arrived
+as AIS. A dropped fragment leaves ``expected`` unchanged, so the next good
+fragment sees the gap and fills it too. A fragment dropped after its filler was
+written takes the filler with it, and the next good fragment fills the gap
+again.
+
+Overrun is handled when a fragment's control word passes the length and
+sequence checks, counting filler and payload together. If
+``fill + filler + length`` exceeds 128, the read pointer moves forward by
+``k`` whole frames, with ``k = ceil((fill + filler + length - C) / F)``. The
+overrun counter and interrupt bit are set and the circuit's pending timestamps
+are flushed. This makes room before any payload word is written, and a payload
+write therefore never lands on an unread word. The slip happens even if the
+fragment is dropped later. Because slips move the read pointer by whole frames,
+they leave ``word_in_frame`` unchanged.
+
+Each tributary raises a word request by a toggle in the ``tdm_ref`` domain,
+which is synchronized into the core. ``jbuf`` serves at most one request per
+cycle, in round-robin order. It reads port 1 of the macro (or makes an AIS
+word), registers the data, writes the tributary's mailbox
+``{frame_start, data[31:0]}`` and toggles the acknowledge. Requests of a
+disabled circuit, and every request while the ``tdm_ref`` domain is in reset,
+are not served.
+
+``jbuf`` reports to ``tdu`` the fill at each commit (after any slip, with the
+filler but before the new payload), the address of the fragment's first
+payload word (after the filler) and its timestamp. It also reports each word played in PLAYING with its circuit and
+address, and each slip or underrun as a flush.
+
+
+Timing difference unit
+======================
+
+Time base
+---------
+
+The local time ``T`` is a 32-bit ToD value in nanoseconds that advances by 12
+every core cycle, starting from zero after reset. It is aligned to the OLT at
+downstream frame boundaries (``pon_frame_sync``) and compensated for the
+downstream delay by
+
+::
+
+   comp = (TEQD - eqd) >>> 1        signed 32-bit
+
+where ``eqd`` is ``pon_eqd`` registered on ``pon_eqd_load`` and ``TEQD`` is a
+configuration register. We recompute ``comp`` at every frame sync, and an EqD
+update therefore takes effect at the first frame sync after its
+``pon_eqd_load``. A load in the same cycle as a frame sync counts for the next
+one. The next value of ``T`` is:
+
+::
+
+   armed ToD load and pon_sfc == TOD_SFC:   T' = TOD_NS + comp_new
+   other frame sync:                        T' = T + 12 + (comp_new - comp_old)
+   any other cycle:                         T' = T + 12
+
+Any step of ``T`` goes with opposite sign into the offset register,
+
+::
+
+   offset' = offset - (T' - (T + 12))
+
+and the samples use ``S = T + offset``, which advances by exactly 12 every
+cycle and never steps. An EqD update and a ToD load on one frame sync are
+therefore one step, and their order does not matter. An EqD update enters only
+as an offset and never as a phase step into the fill or the timing loops. The
+ToD load sets the "ToD load done" interrupt bit and disarms itself.
+
+Adaptive samples
+----------------
+
+In adaptive mode the sample is taken at the fragment's commit. It is the fill
+at the control word, after any slip, plus the filler of a sequence gap, less
+the centre (``fill + filler - C``, in words). Counting the filler keeps a lost
+fragment out of the loop.
+It lies between -64 and +62, far inside the 28-bit queue field.
+
+Differential samples
+--------------------
+
+In differential mode the sample compares the playout of a fragment with its
+source timestamp, so it falls to zero only when the recovered clock tracks the
+source.
+
+#. At commit, ``tdu`` pushes ``{first_payload_addr[6:0], timestamp[24:0]}``
+   into the circuit's ring in ``pts``. Each ring has 16 entries at address
+   ``{c, index[3:0]}``, and its head and tail pointers are flops. If the ring
+   is full, the entry is dropped and counted as a pending-queue drop.
+#. When ``jbuf`` reports a played word of circuit ``c`` and the ring is not
+   empty, ``tdu`` reads the head entry through port 1. If the stored address
+   equals the played address, ``raw = S[24:0] - timestamp[24:0]`` is formed
+   modulo 2^25 and the head is popped. Otherwise nothing happens.
+#. The first ``raw`` after the circuit is enabled becomes its reference
+   ``ref`` and gives sample 0. Every later sample is ``raw - ref`` taken
+   modulo 2^25 as a signed number, then saturated to the 24-bit signed
+   range (-8,388,608 to 8,388,607 ns). Saturations are counted in
+   ``SAT_COUNT`` and set an interrupt bit.
+#. Slips, overruns and underruns flush the ring (head := tail).
+
+The entry is written at least one cycle before the committed pointer lets
+``jbuf`` read the fragment's first word, and a head read never meets the push
+of its own entry. The played word is reported when ``jbuf`` reads it for the
+mailbox, which runs one word ahead of the serializer. That head start is
+constant and ends up in the reference.
+
+Sample queue
+------------
+
+Samples enter a 16-entry queue of flops. An entry is
+``{circuit[3:0], sample[27:0]}``, and both kinds of sample are sign-extended
+to 28 bits. A push to a full queue is dropped and counted as a pending-queue
+drop of that circuit. When a commit sample and a playout sample come in one
+cycle, both enter, one of them a cycle later, in either order. The largest
+occupancy since reset is kept as ``SAMPLE_HWM``.
+
+
+DPLL engine
+===========
+
+Arithmetic
+----------
+
+For every circuit the engine computes a second-order CIC decimator with
+decimation ``R`` (8, 16, 32 or 64) and a PI filter. The decimator has the
+Hogenauer form described in "A Power Efficient Polyphase Sharpened CIC
+Decimation Filter for Sigma-Delta ADCs", section 2.2.1. The integrators run at
+the sample rate, the combs at the decimated rate, and both wrap in two's
+complement. The two comb sections share one time-shared unit, as in the
+time-multiplexed comb architectures of "Simplified Zero-Rotated CIC
+Decimators". We keep the full 40-bit width in every section and prune only at
+the output, which costs nothing in the state macros because a row is 64 bits
+wide anyway.
+
+For a sample ``x`` (28-bit signed, sign-extended to 40 bits) the integrator job
+computes, modulo 2^40,
+
+::
+
+   int1' = (fresh_int ? 0 : int1) + x
+   int2' = (fresh_int ? 0 : int2) + int1'
+
+The decimation phase ``n`` then advances. When ``n + 1 == R``, ``n`` returns to
+0 and a comb job for ``int2'`` follows. The comb job computes, modulo 2^40,
+
+::
+
+   c1 = int2' - (fresh_comb ? 0 : d1)        d1 := int2'
+   c2 = c1    - (fresh_comb ? 0 : d2)        d2 := c1
+   y  = sat28(c2 >>> (2 * log2 R))
+
+The shift divides by the decimator gain ``R^2``. The gains ``KP`` and ``KI``
+(16-bit unsigned) are the adaptive pair or the differential pair, by the
+circuit's mode. One shared multiplier (28 x 16, signed by unsigned, two
+pipeline stages) forms ``y * KI`` and ``y * KP``, and the PI job computes
+
+::
+
+   pi    = (fresh_comb ? 0 : integral) + y * KI          48-bit, modulo 2^48
+   corr  = clamp((pi + y * KP) >>> 16, -2^19, 2^19 - 1)
+   freq  = nominal + corr                                integral := pi
+
+with ``nominal`` equal to 2^27 for E1 and 101,187,584 (193 x 2^19) for T1.
+``fresh_int`` is cleared after the first integrator job and ``fresh_comb``
+after the first decimation. At every decimation the lock bit becomes
+``|y| <= LOCK_THRESH``. A change from 1 to 0 is a loss-of-lock event, which is
+counted and sets the circuit's interrupt bit.
+
+When a circuit is enabled or restarted, ``n`` is 0, both fresh flags are set,
+the lock bit is 0 and the frequency word is the nominal word of its type. A
+disabled circuit keeps the nominal word, and its samples are popped and
+discarded. Jobs of a circuit that were issued before its restart finish their
+row writes but change neither its frequency word nor its lock bit.
+
+Row map
+-------
+
+A row is the same address in both state macros, 64 bits with ``st_a`` as the
+low half. Circuit ``c`` owns the 16 rows at ``{c[3:0], row[3:0]}``. The
+per-circuit flops are ``n`` (6 bits), ``fresh_int``, ``fresh_comb``, the lock
+bit and the 32-bit frequency word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 35 15 40
+
+   * - Row
+     - Contents
+     - Width
+     - Fields
+   * - 0
+     - First integrator ``int1``
+     - 40
+     - ``st_a[31:0]``, ``st_b[7:0]``
+   * - 1
+     - Second integrator ``int2``
+     - 40
+     - ``st_a[31:0]``, ``st_b[7:0]``
+   * - 2
+     - Comb delay ``d1``
+     - 40
+     - ``st_a[31:0]``, ``st_b[7:0]``
+   * - 3
+     - Comb delay ``d2``
+     - 40
+     - ``st_a[31:0]``, ``st_b[7:0]``
+   * - 4
+     - PI integral
+     - 48
+     - ``st_a[31:0]``, ``st_b[15:0]``
+   * - 5 to 15
+     - Unused, zero from the memory clear
+     - 64
+     - Whole row
+
+Unused bits of a row are written as zero.
+
+Row schedule
+------------
+
+Every job has its own registered request at E0. It reads its rows through
+port 1 at E1 and E2 and writes them through port 0 at E3 and E4. Read data
+leave the macro after the falling edge, so the field select (with the zeroing
+of the fresh flags) and the 40-bit add have half a cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 31 29 29
+
+   * - Edge
+     - Integrator job
+     - Comb job
+     - PI job
+   * - E0
+     - Request ``{c, x}`` registered
+     - Request ``{c, int2'}`` registered
+     - Request ``{c, y*KI, y*KP}`` registered
+   * - E1
+     - Row 0 address into port 1
+     - Row 2 address into port 1
+     - Row 4 address into port 1
+   * - E1 + half
+     - Row 0 data out, select, ``int1'`` add
+     - Row 2 data out, select, ``c1`` subtract
+     - Row 4 data out
+   * - E2
+     - ``int1'`` registered, row 1 address into port 1
+     - ``c1`` registered, row 3 address into port 1
+     - Integral registered
+   * - E2 + half
+     - Row 1 data out, select, ``int2'`` add
+     - Row 3 data out, select, ``c2`` subtract
+     - Idle
+   * - E3
+     - ``int2'`` registered, row 0 written
+     - ``c2`` registered, row 2 written
+     - ``pi`` registered
+   * - E4
+     - Row 1 written
+     - Row 3 written, ``y`` registered
+     - Row 4 written, ``corr`` registered
+
+The comb job passes ``y`` into the multiplier at E4 and ``y*KP`` leaves it at
+E7. The PI job's request is complete from then on. After the PI job the new
+frequency word is registered one cycle after ``corr`` and goes to
+``trib_link``. These later steps touch no row.
+
+Port slots and issue guard
+--------------------------
+
+The issue stage follows four rules.
+
+* At most one job is issued every two cycles. Every job uses port 1 only at E1
+  and E2 and port 0 only at E3 and E4, so two jobs issued two or more cycles
+  apart never ask for one port in the same cycle.
+* A job waits while any job of the same circuit was issued less than five
+  cycles earlier. Its reads at E1 and E2 then come at least two cycles after
+  the last write (E4) of the earlier job. A port 1 read therefore never meets a
+  port 0 write on one row, and no bypass is needed.
+* Waiting jobs are taken in the order PI, comb, integrator. Integrator jobs
+  take samples from the head of the sample queue.
+* The comb and PI requests each have one holding register. An integrator job
+  that completes a decimation is issued only while the comb register is free,
+  and a comb job only while the PI register is free. The register is taken at
+  that issue and freed when its own job issues, so neither can overflow.
+
+The state-macro wrapper asserts that no port takes two requests in one cycle
+and that no read meets a write on one address. The memory clear after reset
+uses port 0 while the engine is idle.
+
+Read-data latch
+---------------
+
+The port 1 read data of ``st_a`` and ``st_b`` pass through a latch
+(sky130_fd_sc_hd__dlxtn_1) in the state-macro wrapper. Its gate is the macro's
+own port 1 clock. The latch is transparent while that clock is low, which is
+when the data come out, and it closes at the clock's rising edge. The macro
+starts to precharge at that edge and drives its outputs invalid about 1 ns
+later (a nominal figure of the macro model), and the latch holds the data for
+the sum registers however early the macro clock is. The latch opens again at
+the next falling edge, about 5 ns after the sum registers have captured.
+Scheduled skew below explains why the macro clock is early.
+
+
+NCO and serializer
+==================
+
+Each tributary has a 32-bit accumulator in ``tdm_ref``. While enabled it adds
+the frequency word every cycle, and ``trib_clk`` is the registered top bit of
+the accumulator. The nominal words are 2^27 (0x0800_0000) for E1 and
+101,187,584 (0x0608_0000) for T1. A disabled tributary holds its accumulator
+at 0 and drives ``trib_clk``, ``trib_data`` and ``trib_frame`` low.
+
+The frequency word, type and enable are held in ``trib_link`` and cross
+together under one toggle. The tributary captures all three when the
+synchronized toggle changes. ``trib_link`` sends a circuit again whenever the
+engine or the configuration changes any of them, and sends every circuit after
+either domain's reset ends. An enable restarts the tributary with an empty
+shift register, an empty holding register and the T1 frame counter at 0.
+
+``trib_data`` and ``trib_frame`` are registers that change only in the
+``tdm_ref`` cycle in which ``trib_clk`` falls. All three outputs launch from
+the same ``tdm_ref`` edge, and the framer samples on the rising edge of
+``trib_clk``. The serializer has a 32-bit shift register with a bit counter
+and a holding register ``{frame_start, data}`` with a full flag.
+
+* E1. Words are sent MSB first, 32 bits each. ``trib_frame`` is high for the
+  first bit of a word whose frame-start flag is set, which is bit 1 of time
+  slot 0.
+* T1. Before the first bit of a word with the frame-start flag, one F bit is
+  sent, and ``trib_frame`` is high for that bit. The F bits follow the
+  12-frame D4 pattern 1, 0, 0, 0, 1, 1, 0, 1, 1, 1, 0, 0, counted from the
+  enable. A frame is 193 bits.
+
+When the holding register moves into the shift register, the tributary toggles
+its word request. The core writes the mailbox and toggles the acknowledge, and
+on the synchronized change the holding register captures the mailbox. A
+tributary has at most one request outstanding. If the shift register runs out
+while the holding register is empty, the serializer sends ones until a word
+arrives. This does not happen in operation (see Sizes and margins).
+
+The tributary keeps no frame count of its own except the T1 F-bit counter. The
+frame pulse follows the flags that ``jbuf`` attaches to the words. After a
+reset of either side alone it resumes at the next flagged word.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 24 18 18
+
+   * - Instance
+     - Macro
+     - Contents
+     - Port 0 (read-write)
+     - Port 1 (read)
+   * - ``jb0`` to ``jb3``
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - 4 circuits each, 128 words per circuit
+     - Payload writes
+     - Playout reads
+   * - ``st_a``, ``st_b``
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - Filter state, 16 rows per circuit
+     - Write-back
+     - State reads through the latch, clock early by OFS-1
+   * - ``pts``
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - Pending timestamps, a ring of 16 per circuit
+     - ``tdu`` pushes
+     - ``tdu`` head reads at playout
+
+All ports run on ``core_clk``. Port 0 is used for writes only. Every macro
+sits behind a wrapper (``ces_jb_ram``, ``ces_state_ram``, ``ces_pts_ram``),
+whose chip selects are forced inactive while ``test_mode`` is high. Every
+wrapper asserts that a read and a write never meet on one address in one
+cycle.
+
+After a core reset ``ces_mem_clear`` writes zero to every address of all seven
+macros through port 0. It takes 512 cycles, and the 256-word macros see each
+address twice. ``gem_ready`` stays low and every unit stays idle until the
+clear is done.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 14 13 30 28
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Insertion plan at ss
+     - Limit
+   * - ``core_clk``
+     - 12.0 ns
+     - 0.35 ns
+     - Flops 2.8 ns mean, latest sink 3.3 ns, skew 0.5 ns
+     - 3.5 ns to the latest sink of any kind, skew 0.7 ns
+   * - ``tdm_ref``
+     - 15.258 ns
+     - 0.45 ns
+     - 2.5 ns, skew 0.3 ns
+     - 4.0 ns, skew 0.6 ns
+   * - ``hclk``
+     - 20.0 ns
+     - 0.6 ns
+     - About 2 ns
+     - None stated
+   * - ``scan_clk``
+     - 40.0 ns, shift only
+     - 0.6 ns
+     - Reaches every tree through its root mux
+     - None stated
+   * - ``trib_clk_0`` to ``trib_clk_15``
+     - 488.28 ns (E1, 32 ``tdm_ref`` periods)
+     - 0.45 ns
+     - A register output, no tree
+     - None stated
+
+Hold uncertainty is 50 ps on every clock. ``core_clk`` comes from the ONU
+system PLL, ``hclk`` from the fabric and ``tdm_ref`` from the local oscillator,
+and the three are asynchronous to each other. The ``trib_clk`` clocks are
+generated clocks on the ``trib_clk`` ports, with ``tdm_ref`` as their source.
+
+Every domain root has a test clock mux (``ces_clock_mux``, a
+sky130_fd_sc_hd__mux2_4) that selects ``scan_clk`` while ``test_mode`` is high.
+Every register group of 8 bits or more with a common enable (counter banks,
+frequency words, mailboxes, shift and holding registers, configuration) is
+clocked through ``ces_icg``, a sky130_fd_sc_hd__sdlclkp_4 whose test enable is
+``scan_en``.
+
+
+Resets
+======
+
+The three resets are active low and assert asynchronously. ``hresetn`` is
+released synchronously to ``hclk`` by the fabric, as AMBA requires, so
+``ahb_regs`` uses it directly and its release is timed as a north input.
+``core_rst_n`` and ``tdm_rst_n`` are released through a two-flop synchronizer
+(``ces_reset_sync``) in their own domain. ``test_mode`` holds every reset
+inactive.
+
+Each domain also sees the others' resets through a ``ces_reset_sync`` in its
+own clock. The raw reset asserts that view at once, and the view is released
+on the receiving clock. The handshake registers at both ends of every
+crossing are reset by either domain's reset, so no toggle parity survives a
+reset of one side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 29 29 29
+
+   * - Reset alone
+     - Its own domain
+     - The other domains
+     - After it ends
+   * - ``core_rst_n``
+     - Ingress, buffers, time base, engine, counters and the core copy of the
+       configuration return to reset. Every circuit is disabled.
+     - Configuration transfers and register reads stop, and core-side accesses
+       get ERROR. Tributaries keep their last frequency words and, with
+       no mailbox data, send ones.
+     - The macros are cleared (512 cycles) and ``gem_ready`` rises. The core
+       sends every frequency word and ``ahb_regs`` sends the whole
+       configuration again. The enabled circuits then start in FILLING and
+       their words are sent once more.
+   * - ``hresetn``
+     - Every register, including the configuration, interrupt status and
+       enable, returns to its reset value. ``irq`` is low.
+     - The core keeps running on its last configuration. Counters, buffers
+       and loops are untouched. Interrupt events are lost.
+     - ``ahb_regs`` sends the whole reset configuration. The core then runs
+       with every circuit disabled until software configures it.
+   * - ``tdm_rst_n``
+     - Every NCO and serializer returns to reset, with its outputs low and
+       its tributary disabled.
+     - ``jbuf`` serves no request. The core keeps receiving. Buffers fill and
+       then overrun, and the overruns are counted. The loops run on the samples
+       they get.
+     - The core sends every circuit's frequency word, type and enable.
+       Enabled tributaries restart and request words. The frame pulse
+       resumes at the next flagged word.
+
+In adaptive mode the fill stays above its centre while the tributaries are in
+reset. The loop then pulls the frequency word up, by at most the clamp, until
+playout resumes.
+
+
+Test modes
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 64
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Effect
+   * - ``func``
+     - 0
+     - 0
+     - Functional clocks at every root. Clock gates follow their enables.
+   * - ``shift``
+     - 1
+     - 1
+     - ``scan_clk`` at every root, every reset held inactive, every SRAM
+       chip select inactive, every clock gate open.
+
+Both modes are fixed by case analysis on ``test_mode`` and ``scan_en``. Full
+scan uses 16 chains, stitched by placement. Each chain stays inside one clock
+domain and needs no lockup latch.
+
+
+Clock-domain crossings
+======================
+
+Multi-bit data cross held and qualified by a toggle. The sender holds the data
+stable from its toggle until the acknowledge returns, and the receiver captures
+it when the synchronized toggle changes. Single bits cross through ``ces_sync``
+(two flops). Each crossing path is bounded by ``set_max_delay`` of one
+receiving-clock period with no hold check. With at least two receiving cycles
+in the synchronizer before capture, that bound leaves a full cycle of margin.
+No crossing uses a blanket false path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Direction
+     - Content
+     - Qualified by
+   * - hclk to core_clk
+     - Configuration bus (447 bits)
+     - ``cfg_req`` toggle, ``cfg_ack`` toggle back
+   * - hclk to core_clk
+     - Register read address (12 bits)
+     - ``rd_req`` toggle
+   * - core_clk to hclk
+     - Register read data (32 bits)
+     - ``rd_ack`` toggle
+   * - core_clk to hclk
+     - Interrupt events (21 bits)
+     - One toggle per bit
+   * - core_clk to tdm_ref
+     - Frequency word, type and enable (34 bits per tributary)
+     - ``freq_req`` toggle, ``freq_ack`` toggle back
+   * - core_clk to tdm_ref
+     - Mailbox ``{frame_start, data}`` (33 bits per tributary)
+     - ``mb_ack`` toggle
+   * - tdm_ref to core_clk
+     - Word requests
+     - ``mb_req`` toggle per tributary
+   * - Any to any
+     - Reset views
+     - ``ces_reset_sync`` in the receiving clock
+
+
+Scheduled skew
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 24 24 24
+
+   * - Offset
+     - Pins
+     - Helps
+     - Costs
+     - Plan at ss
+   * - OFS-1
+     - ``st_a``, ``st_b`` port 1 clock
+     - Read data through latch, field select and 40-bit add, half cycle
+     - Address into port 1, full cycle
+     - 1.0 ns early
+   * - OFS-2 (reserve)
+     - Row sum registers
+     - The same path
+     - Hold on paths into the registers at ff
+     - Up to 0.4 ns late
+
+An early macro clock is taken from a higher node of the tree after the flop
+tree is built. The plan at ff is the ss offset scaled by the ratio of the mean
+flop insertion at ff to that at ss. Every achieved offset must lie within
+0.15 ns of its plan at both corners. OFS-2 is used only if the latest sink
+still arrives by 3.5 ns. Registers that launch to or capture from a port carry
+no offset.
+
+The early clock has a hazard that timing analysis does not see. The macro holds
+its read data only until its next rising port 1 clock. With OFS-1 that edge
+comes 1.0 ns before the sum registers capture (1.4 ns with OFS-2), and a short
+path such as adder bit 0 would capture expired data. Because the Liberty arc of
+the read data starts at the falling edge, STA reports ample hold slack, and RTL
+simulation has no skew. The read-data latch closes on the macro's own clock and
+removes the hazard. What remains is the skew between the macro clock pin and
+the latch gates. The latch must close before the data expire, less its hold
+time, at both corners. We therefore clock the latches from the same branch as
+the macro pin, and the clock script reports that skew at ss and ff after the
+tree is built and at sign-off.
+
+The same expiry applies to ``jb0`` to ``jb3`` and ``pts``, which have no
+offset and no latch. For each of them the clock script also reports how much
+earlier the macro clock arrives than the registers that capture its read data.
+
+
+Floorplan
+=========
+
+The core is a rectangle 1.4 times as wide as tall at 46% starting utilization,
+counting cells, taps and macros over the core area. It is sized from the
+scan-mapped cell area plus taps plus macros, which gives about 2,625 x 1,875 um
+from the current estimate. The size is recomputed from the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Region
+     - Contents
+   * - West band, x from 0 to 300 um
+     - ``gem_ingress``, ``tdu``
+   * - Centre west
+     - ``jb0`` to ``jb3`` in two rows, with the playout registers in the
+       channel between the rows
+   * - Centre east
+     - The column of ``pts``, ``st_a`` and ``st_b``, with the engine's read
+       stage between ``st_a`` and ``st_b``
+   * - North band
+     - ``ahb_regs``, ``perf_counters``
+   * - East band, about 230 um
+     - The 16 NCOs and serializers, ``trib_link``
+
+In orientation R0 the macros have their port 1 read data and ``clk1`` on the
+top edge and their write data on the bottom edge. The port 1 address pins sit
+mostly around the lower right corner, and the port 0 address and control pins
+mostly on the left edge. The supply pins are vertical met4 bars at the left and
+right edges, which only horizontal met5 straps can reach. No macro is therefore
+turned by 90 degrees.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 12 30
+
+   * - Instance
+     - Place
+     - Orientation
+     - Port 1 edge faces
+   * - ``jb0``, ``jb1``
+     - Lower row of the centre west, west to east
+     - R0
+     - The inner channel
+   * - ``jb2``, ``jb3``
+     - Upper row of the centre west, west to east
+     - MX
+     - The inner channel
+   * - ``pts``
+     - Bottom of the centre-east column
+     - R0
+     - ``st_a``
+   * - ``st_a``
+     - Middle of the column
+     - R0
+     - ``st_b``, across about 130 um
+   * - ``st_b``
+     - Top of the column
+     - MX
+     - ``st_a``
+
+The port 0 edges of the jitter-buffer rows face outward, south for the lower
+row and north for the upper row.
+Macros keep at least 60 um between each other and at least 20 um from the core
+edge on their pin sides, and soft blockages close the channel mouths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Pins
+   * - West
+     - ``gem_*``, ``pon_*``
+   * - North
+     - AHB-Lite pins, ``hclk`` at the middle of the edge, ``hresetn``
+   * - East
+     - ``trib_*``, ``tdm_ref`` at the middle of the edge, ``tdm_rst_n``
+   * - South
+     - ``irq``, ``scan_*``, ``test_mode``, ``core_rst_n``, and ``core_clk``
+       below the middle of the core-clock region
+
+
+Power grid
+==========
+
+The grid uses met1 rails along the cell rows, vertical met4 straps and
+horizontal met5 straps. The met4 straps stop at the macro halos. The met5
+straps run across every macro and connect to its met4 ``vccd1`` and ``vssd1``
+bars. Signals route on met1 to met5. Strap widths and pitches are set in the
+floorplan script and checked by the static IR analysis, with every macro
+counted at 3 mW.
+
+
+Sizes and margins
+=================
+
+Throughput
+----------
+
+The ingress takes one 32-bit word per core cycle, 83.33 MHz x 32 bit =
+2.67 Gb/s, which is 7% above the 2.488 Gb/s GPON downstream line. The workload
+run prints ``FIGURE ingress_words_per_kcycle``, and the goal is 1000.
+
+Buffer depth
+------------
+
+A 512x32 macro holds 2 KB and is shared by four circuits, which gives each
+circuit 128 words (512 bytes, 4,096 bits). At 2.048 Mb/s that is 2.0 ms of E1,
+and at the 1.536 Mb/s T1 payload rate it is 2.67 ms. The centres are 64 words
+(1 ms of E1) and 60 words (10 frames, 1.25 ms of T1).
+
+A circuit starts playing when its fill has reached ``C``. With fragments of
+``L`` words its fill then moves between about ``C - L`` and ``C + L``. That
+stays inside the buffer for ``L`` up to 64 words on E1 (8 frames) and 60 words
+on T1 (10 frames). With one-frame E1 fragments the fill moves between 56 and 72
+words, which leaves 56 words (0.875 ms) of delay variation on either side.
+Longer fragments, up to the 120-word length limit, are accepted, but the
+buffer then slips.
+
+A ring of 16 pending timestamps covers a full buffer of one-frame E1 fragments
+(128 / 8 = 16). For one-frame T1 fragments it covers a fill of 96 words, well
+above the 60-word centre.
+
+Five-cycle limit
+----------------
+
+A job's request is registered at E0 and its last write is at E4, inside the
+five cycles within which the next sample of the same circuit can be issued.
+That next job is issued at E5 at the earliest, and its first read at E6 comes
+two cycles after the last write.
+
+Engine load
+-----------
+
+At line rate the shortest fragment (8 words) brings one sample per 8 cycles
+at most, in either mode. The engine issues one job every 2 cycles. At R = 8
+each sample costs one integrator job plus a quarter of a job for its share of
+the comb and PI jobs, 1.25 jobs or 2.5 cycles, against the 8 cycles available.
+That is 31% of the engine at the worst sustained load.
+
+Playout samples can also come in bursts. Tributaries enabled together at the
+nominal word request their words in the same cycle, and ``jbuf`` serves them
+in 16 consecutive cycles. If every word starts a fragment, 16 samples arrive
+in 16 cycles while the engine takes about 8. If they all complete a decimation
+as well, each costs three jobs (6 cycles), and about 13 samples wait. The
+queue therefore has 16 entries, which holds any such burst, because each
+circuit adds at most one playout sample per word time (15.6 us for E1, about
+1,300 core cycles). ``SAMPLE_HWM`` is 5 bits wide.
+
+Mailbox round trip
+------------------
+
+A word request takes at most 3 core cycles to synchronize, waits at most 16
+cycles in the round robin, and needs 2 cycles for the read and the mailbox
+write. The acknowledge takes at most 3 ``tdm_ref`` cycles back. That is about
+0.3 us, against a word time of 15.6 us for E1 (32 bits at 2.048 MHz) and
+20.7 us for T1 (32 bits at 1.544 MHz). The holding register therefore always
+refills in time.
+
+NCO words
+---------
+
+The E1 word is 2.048 / 65.536 x 2^32 = 2^32 / 32 = 2^27, and ``trib_clk`` has a
+period of exactly 32 ``tdm_ref`` cycles. The T1 word is 1.544 / 65.536 x 2^32 =
+193 / 8192 x 2^32 = 193 x 2^19 = 101,187,584. After 8,192 cycles the
+accumulator has added 193 x 2^32 and returns exactly to its start, having made
+193 ``trib_clk`` periods. 8,192 cycles of ``tdm_ref`` are 125 us, one T1 frame.
+The T1 clock periods are 42 or 43 ``tdm_ref`` cycles.
+
+The clamp of +-2^19 allows +-2^19 / 2^27 = +-0.39% on E1 and +-1/193 = +-0.52%
+on T1. Across that range each half period of ``trib_clk`` lasts at least 15
+``tdm_ref`` cycles (2^31 / (2^27 + 2^19) = 15.9 for E1, and 21.1 for T1),
+which is 229 ns.
+
+Outline
+-------
+
+The estimate is 0.50 mm2 of scan-mapped cells, 0.05 mm2 of taps and 1.71 mm2
+of macros (4 x 683.1 x 416.54 um plus 3 x 479.78 x 397.5 um). At 46% this
+needs 2.26 / 0.46 = 4.91 mm2. At 1.4:1 the height is sqrt(4.91 / 1.4) =
+1.873 mm and the width 2.623 mm, about 2,625 x 1,875 um. These figures are
+recomputed from the first synthesis.
+
+Between the 300 um west band and the 230 um east band the centre is 2,095 um
+wide. It takes two jitter-buffer macros side by side with a 60 um channel
+(1,426 um), another 60 um channel and the 480 um state column, 1,966 um in all.
+The column is 3 x 397.5 + 60 + 130 = 1,383 um tall, which leaves about 470 um
+above it for the north band.
+
+Clock insertion
+---------------
+
+The cap of 3.5 ns at ss binds the latest sink of any kind (flop, SRAM clock
+pin or offset register). A root mux, five clkbuf_16 levels and a clock gate
+come to about 2.9 ns at ss, so the tree must use fewer levels than that. We
+plan a mean flop insertion of 2.8 ns with a spread of 0.5 ns, which puts the
+latest flop at 3.3 ns and leaves 0.2 ns of margin. OFS-1 puts the port 1
+pins of the state macros near 1.8 ns. OFS-2 would put the sum registers at up
+to 3.2 ns, inside the 3.3 ns plan.
+
+Half-cycle read path
+--------------------
+
+Taking the flop edge E1 as time 0, the state macro's port 1 clock rises at
+-1.0 ns with OFS-1 and falls at 5.0 ns, and the sum register captures at
+12.0 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ns
+   * - Half cycle
+     - 6.00
+   * - OFS-1, earlier falling edge
+     - +1.00
+   * - Setup uncertainty
+     - -0.35
+   * - Left for macro clock-to-output, latch, field select, 40-bit add and
+       setup
+     - 6.65
+   * - With OFS-2 as well
+     - 7.05
+
+The design review estimated about +0.5 ns of slack at ss with OFS-1 and about
+-0.4 ns without it. Both rest on the typical-only SRAM view and are estimates.
+OFS-1 costs the full-cycle address path 1.0 ns, which leaves
+12.0 - 1.0 - 0.35 = 10.65 ns for the address register, the wire and the
+macro's setup.
+
+IR drop and hold buffers
+------------------------
+
+Static IR drop must stay under 54 mV (3% of 1.8 V) on each rail. The block is
+one flat level and takes the whole budget. The seven macros count 21 mW (7 x 3
+mW). Hold buffers must stay under 8% of the standard-cell area, about 0.04 mm2
+of the 0.50 mm2 estimate.
+
+
+Size parameter
+==============
+
+``PERF_COUNTERS`` sets the number of counters per circuit, which are kept in
+the order of the counter table in ``interface.rst``. The requirement allows 3
+to 8. The unit estimates add up to 36,400 instances at 6. Each counter index
+adds 16 counters of 32 bits, about 1,917 instances (11,500 / 6). The estimate
+therefore runs from 30,650 at 3 to 40,233 at 8. Of these values 6 comes nearest
+37,000 (7 would give 38,317), and 6 is the starting value. After the first
+synthesis the cells are counted and the value is set to the one that comes
+nearest 37,000 instances.
