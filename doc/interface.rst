@@ -258,8 +258,10 @@ A word is transferred at a rising ``core_clk`` edge at which ``gem_valid`` and
 ``gem_ready`` are both high. ``gem_port_id``, ``gem_sof``, ``gem_eof`` and
 ``gem_err`` belong to the word transferred with them. ``gem_ready`` goes low
 when ``core_rst_n`` is asserted and stays low until the memory clear after its
-release is done (512 cycles). It then stays high until the next core reset, so
-the framer may send a word in every cycle.
+release is done (512 cycles). It then stays high, so the framer may send a
+word in every cycle, except while the filler of a sequence gap is written:
+``gem_ready`` is then low for exactly one cycle per filler word, in one run
+that starts five cycles after the gap's control word was taken.
 
 Fragment format
 ---------------
@@ -316,7 +318,7 @@ counter, in any of these cases:
 
 A ``gem_sof`` that cuts a fragment short also starts the next fragment. After
 a drop, words are ignored up to the next ``gem_sof``. A fragment in progress
-for a circuit whose configuration changes is discarded without counting.
+for a circuit whose configuration changes is discarded and counted as dropped.
 
 The sequence number is checked against ``expected``, one more than the last
 committed number (modulo 2^16). The first fragment after the circuit is

@@ -183,6 +183,15 @@ write therefore never lands on an unread word. The slip happens even if the
 fragment is dropped later. Because slips move the read pointer by whole frames,
 they leave ``word_in_frame`` unchanged.
 
+The read pointer never passes the write pointer. When filler and payload
+together reach the centre, the slip would empty the buffer, and the circuit is
+then reset to an empty buffer instead: the read pointer takes the write
+pointer, the circuit returns to FILLING without counting an underrun, and it
+plays all ones until it has refilled to the centre and restarts on a frame
+start. The same happens when the rest of the frame being played does not fit
+beside the new words, which only filler can cause. ``word_in_frame`` runs on
+through the AIS words, so frames stay aligned.
+
 Each tributary raises a word request by a toggle in the ``tdm_ref`` domain,
 which is synchronized into the core. ``jbuf`` serves at most one request per
 cycle, in round-robin order. It reads port 1 of the macro (or makes an AIS

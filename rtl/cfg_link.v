@@ -1,0 +1,234 @@
+// Core side of the host crossing.
+// The configuration word from the hclk domain is captured when the synchronized request toggle
+// changes, and the toggle is echoed as the acknowledge. A host read gives the units a strobe and
+// an address, captures the selected word and toggles the read acknowledge. Event pulses leave as
+// toggles that change at most once every four core cycles, so that hclk samples every level.
+module cfg_link (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         h_rst_core_n,
+    input  wire         scan_en,
+
+    input  wire [446:0] cfg_bus,
+    input  wire         cfg_req,
+    output reg          cfg_ack,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [11:0]  rd_addr,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire         rd_req,
+    output reg  [31:0]  rd_data,
+    output reg          rd_ack,
+    output reg  [20:0]  event_toggle,
+
+    input  wire [20:0]  core_event,
+
+    output reg          rd_strobe,
+    output wire [11:0]  rd_word_addr,
+    output wire [3:0]   cnt_rd_circuit,
+    output wire [2:0]   cnt_rd_index,
+    input  wire [31:0]  cnt_rd_data,
+
+    input  wire [511:0] freq_word,
+    input  wire [15:0]  lock,
+    input  wire [15:0]  ais,
+    input  wire [127:0] fill,
+    input  wire [4:0]   sample_hwm,
+    input  wire [15:0]  sat_count,
+    input  wire [31:0]  tod_now,
+    input  wire [15:0]  unmatched,
+
+    output wire [15:0]  cfg_enable,
+    output wire [15:0]  cfg_type,
+    output wire [15:0]  cfg_mode,
+    output wire [31:0]  cfg_rsel,
+    output wire [191:0] cfg_port_id,
+    output wire [31:0]  cfg_teqd,
+    output wire [29:0]  cfg_tod_sfc,
+    output wire [31:0]  cfg_tod_ns,
+    output wire         cfg_tod_arm,
+    output wire [15:0]  cfg_kp_adapt,
+    output wire [15:0]  cfg_ki_adapt,
+    output wire [15:0]  cfg_kp_diff,
+    output wire [15:0]  cfg_ki_diff,
+    output wire [15:0]  cfg_lock_thresh
+);
+
+    // Handshake reset
+    wire link_rst_n = rst_n & h_rst_core_n;
+
+    // Synchronizers
+    wire cfg_req_sync;
+    wire rd_req_sync;
+
+    ces_sync #(.WIDTH(1)) u_cfg_req_sync (
+        .clk   (clk),
+        .rst_n (link_rst_n),
+        .d     (cfg_req),
+        .q     (cfg_req_sync)
+    );
+
+    ces_sync #(.WIDTH(1)) u_rd_req_sync (
+        .clk   (clk),
+        .rst_n (link_rst_n),
+        .d     (rd_req),
+        .q     (rd_req_sync)
+    );
+
+    // Configuration capture
+    wire          cfg_take = cfg_req_sync ^ cfg_ack;
+    wire          cfg_clk;
+    reg  [446:0]  cfg_word;
+
+    always @(posedge clk or negedge link_rst_n) begin
+        if (!link_rst_n) begin
+            cfg_ack <= 1'b0;
+        end else begin
+            cfg_ack <= cfg_req_sync;
+        end
+    end
+
+    ces_icg u_cfg_gate (
+        .clk         (clk),
+        .enable      (cfg_take),
+        .test_enable (scan_en),
+        .gated_clk   (cfg_clk)
+    );
+
+    always @(posedge cfg_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cfg_word <= 447'd0;
+        end else begin
+            cfg_word <= cfg_bus;
+        end
+    end
+
+    assign cfg_enable      = cfg_word[15:0];
+    assign cfg_type        = cfg_word[31:16];
+    assign cfg_mode        = cfg_word[47:32];
+    assign cfg_rsel        = cfg_word[79:48];
+    assign cfg_port_id     = cfg_word[271:80];
+    assign cfg_teqd        = cfg_word[303:272];
+    assign cfg_tod_sfc     = cfg_word[333:304];
+    assign cfg_tod_ns      = cfg_word[365:334];
+    assign cfg_tod_arm     = cfg_word[366];
+    assign cfg_kp_adapt    = cfg_word[382:367];
+    assign cfg_ki_adapt    = cfg_word[398:383];
+    assign cfg_kp_diff     = cfg_word[414:399];
+    assign cfg_ki_diff     = cfg_word[430:415];
+    assign cfg_lock_thresh = cfg_word[446:431];
+
+    // Read request
+    reg        rd_seen;
+    reg        rd_second;
+    wire       rd_take = rd_req_sync ^ rd_seen;
+
+    always @(posedge clk or negedge link_rst_n) begin
+        if (!link_rst_n) begin
+            rd_seen   <= 1'b0;
+            rd_strobe <= 1'b0;
+            rd_second <= 1'b0;
+            rd_ack    <= 1'b0;
+        end else begin
+            rd_seen   <= rd_req_sync;
+            rd_strobe <= rd_take;
+            rd_second <= rd_strobe;
+            if (rd_second) begin
+                rd_ack <= ~rd_ack;
+            end
+        end
+    end
+
+    // Read address, held from the request
+    reg  [9:0] read_word;
+    wire       read_word_clk;
+
+    ces_icg u_read_word_gate (
+        .clk         (clk),
+        .enable      (rd_take),
+        .test_enable (scan_en),
+        .gated_clk   (read_word_clk)
+    );
+
+    always @(posedge read_word_clk) begin
+        read_word <= rd_addr[11:2];
+    end
+
+    assign rd_word_addr   = {read_word, 2'b00};
+    assign cnt_rd_circuit = read_word[6:3];
+    assign cnt_rd_index   = read_word[2:0];
+
+    // Status mux
+    reg  [31:0] status_word;
+    wire [3:0]  read_slot = read_word[3:0];
+
+    always @(*) begin
+        case (read_word[9:4])
+            6'h08: begin
+                status_word = freq_word[32*read_slot +: 32];
+            end
+
+            6'h09: begin
+                case (read_slot)
+                    4'h0:    status_word = {16'd0, lock};
+                    4'h1:    status_word = {16'd0, ais};
+                    4'h2:    status_word = {27'd0, sample_hwm};
+                    4'h3:    status_word = {16'd0, sat_count};
+                    4'h4:    status_word = {16'd0, unmatched};
+                    4'h5:    status_word = tod_now;
+                    default: status_word = 32'd0;
+                endcase
+            end
+
+            6'h0A: begin
+                status_word = {24'd0, fill[8*read_slot +: 8]};
+            end
+
+            default: begin
+                status_word = 32'd0;
+            end
+        endcase
+    end
+
+    // Read data
+    // Status words are taken in the strobe cycle and counters one cycle later from their own
+    // read register, so every read returns the value of the strobe cycle.
+    wire counter_page = (read_word[9:7] == 3'b010);
+    wire rd_data_load = (rd_strobe & ~counter_page) | (rd_second & counter_page);
+    wire rd_data_clk;
+
+    ces_icg u_rd_data_gate (
+        .clk         (clk),
+        .enable      (rd_data_load),
+        .test_enable (scan_en),
+        .gated_clk   (rd_data_clk)
+    );
+
+    always @(posedge rd_data_clk) begin
+        if (counter_page) begin
+            rd_data <= cnt_rd_data;
+        end else begin
+            rd_data <= status_word;
+        end
+    end
+
+    // Event toggles
+    reg [1:0]  event_slot;
+    reg [20:0] event_pending;
+
+    always @(posedge clk or negedge link_rst_n) begin
+        if (!link_rst_n) begin
+            event_slot    <= 2'd0;
+            event_pending <= 21'd0;
+            event_toggle  <= 21'd0;
+        end else begin
+            event_slot <= event_slot + 2'd1;
+            if (event_slot == 2'd0) begin
+                event_toggle  <= event_toggle ^ (event_pending | core_event);
+                event_pending <= 21'd0;
+            end else begin
+                event_pending <= event_pending | core_event;
+            end
+        end
+    end
+
+endmodule

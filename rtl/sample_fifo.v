@@ -1,0 +1,70 @@
+// Sample queue between the timing difference unit and the loop engine
+module sample_fifo (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
+    input  wire        push,
+    input  wire [31:0] push_data,
+    output wire        full,
+    input  wire        pop,
+    output wire        valid,
+    output wire [31:0] head,
+    output reg  [4:0]  high_water
+);
+
+    genvar e;
+
+    reg  [3:0]   write_index;
+    reg  [3:0]   read_index;
+    reg  [4:0]   count;
+    wire [511:0] entry_all;
+    wire         push_ok;
+    wire         pop_ok;
+
+    assign full    = count[4];
+    assign valid   = (count != 5'd0);
+    assign push_ok = push & ~full;
+    assign pop_ok  = pop & valid;
+    assign head    = entry_all[32*read_index +: 32];
+
+    // Entries
+    generate
+        for (e = 0; e < 16; e = e + 1) begin : g_entry
+            localparam [3:0] INDEX = e;
+
+            wire       entry_clk;
+            reg [31:0] entry;
+
+            ces_icg u_icg (
+                .clk         (clk),
+                .enable      (push_ok & (write_index == INDEX)),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                entry <= push_data;
+            end
+
+            assign entry_all[32*e +: 32] = entry;
+        end
+    endgenerate
+
+    // Pointers, occupancy and high-water mark
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_index <= 4'd0;
+            read_index  <= 4'd0;
+            count       <= 5'd0;
+            high_water  <= 5'd0;
+        end else begin
+            write_index <= write_index + {3'd0, push_ok};
+            read_index  <= read_index + {3'd0, pop_ok};
+            count       <= count + {4'd0, push_ok} - {4'd0, pop_ok};
+            if (count > high_water) begin
+                high_water <= count;
+            end
+        end
+    end
+
+endmodule

@@ -1,0 +1,1758 @@
+`timescale 1ns/1ps
+
+// Self-checking testbench of ces_top, with the reference model as scoreboard
+module ces_tb;
+
+  // ------------------------------------------------------------------
+  // Clocks and resets
+  // ------------------------------------------------------------------
+
+  real core_period;
+  real core_half;
+  real run_limit_ns;
+  string test_name;
+
+  reg core_clk;
+  reg hclk;
+  reg tdm_ref;
+  reg core_rst_n;
+  reg hresetn;
+  reg tdm_rst_n;
+  real core_free_until;
+
+  initial begin
+    core_period = 12.0;
+    void'($value$plusargs("period_ns=%f", core_period));
+    core_half = core_period / 2.0;
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    core_clk = 0;
+    hclk = 0;
+    tdm_ref = 0;
+    core_rst_n = 1;
+    hresetn = 1;
+    tdm_rst_n = 1;
+    core_free_until = 0.0;
+    // asserted with an edge, so that every asynchronous reset acts at once
+    #0.2;
+    core_rst_n = 0;
+    hresetn = 0;
+    tdm_rst_n = 0;
+  end
+
+  // non-integer phases between the three clocks
+  initial begin
+    #0.9;
+    forever #(core_half) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #3.7;
+    forever #10.0 hclk = ~hclk;
+  end
+
+  // tdm_ref can be stopped in runs that need no tributary
+  reg tdm_clock_on = 1;
+  initial begin
+    #1.3;
+    forever #7.629 tdm_ref = tdm_clock_on ? ~tdm_ref : 1'b0;
+  end
+
+  // ------------------------------------------------------------------
+  // Design, model and bench components
+  // ------------------------------------------------------------------
+
+  wire        gem_valid;
+  wire        gem_ready;
+  wire [31:0] gem_data;
+  wire [11:0] gem_port_id;
+  wire        gem_sof;
+  wire        gem_eof;
+  wire        gem_err;
+  reg  [29:0] pon_sfc;
+  reg         pon_frame_sync;
+  reg  [31:0] pon_eqd;
+  reg         pon_eqd_load;
+  wire        hsel;
+  wire [11:0] haddr;
+  wire [1:0]  htrans;
+  wire        hwrite;
+  wire [2:0]  hsize;
+  wire [31:0] hwdata;
+  wire        hready;
+  wire [31:0] hrdata;
+  wire        hreadyout;
+  wire        hresp;
+  wire [15:0] trib_clk;
+  wire [15:0] trib_data;
+  wire [15:0] trib_frame;
+  wire        irq;
+  wire [15:0] scan_out;
+
+  ces_top dut (
+    .gem_valid      (gem_valid),
+    .gem_ready      (gem_ready),
+    .gem_data       (gem_data),
+    .gem_port_id    (gem_port_id),
+    .gem_sof        (gem_sof),
+    .gem_eof        (gem_eof),
+    .gem_err        (gem_err),
+    .pon_sfc        (pon_sfc),
+    .pon_frame_sync (pon_frame_sync),
+    .pon_eqd        (pon_eqd),
+    .pon_eqd_load   (pon_eqd_load),
+    .hclk           (hclk),
+    .hresetn        (hresetn),
+    .hsel           (hsel),
+    .haddr          (haddr),
+    .htrans         (htrans),
+    .hwrite         (hwrite),
+    .hsize          (hsize),
+    .hwdata         (hwdata),
+    .hready         (hready),
+    .hrdata         (hrdata),
+    .hreadyout      (hreadyout),
+    .hresp          (hresp),
+    .tdm_ref        (tdm_ref),
+    .tdm_rst_n      (tdm_rst_n),
+    .trib_clk       (trib_clk),
+    .trib_data      (trib_data),
+    .trib_frame     (trib_frame),
+    .irq            (irq),
+    .scan_clk       (1'b0),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        (16'd0),
+    .scan_out       (scan_out),
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n)
+  );
+
+  ces_model model ();
+
+  ces_gem_source gem (
+    .core_clk    (core_clk),
+    .gem_valid   (gem_valid),
+    .gem_ready   (gem_ready),
+    .gem_data    (gem_data),
+    .gem_port_id (gem_port_id),
+    .gem_sof     (gem_sof),
+    .gem_eof     (gem_eof),
+    .gem_err     (gem_err)
+  );
+
+  ces_ahb_master ahb (
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (hsel),
+    .haddr     (haddr),
+    .htrans    (htrans),
+    .hwrite    (hwrite),
+    .hsize     (hsize),
+    .hwdata    (hwdata),
+    .hready    (hready),
+    .hrdata    (hrdata),
+    .hreadyout (hreadyout),
+    .hresp     (hresp)
+  );
+
+  genvar gi;
+  generate
+    for (gi = 0; gi < 16; gi = gi + 1) begin : g_trib
+      ces_trib_monitor u_mon (
+        .index      (4'(gi)),
+        .tdm_ref    (tdm_ref),
+        .trib_clk   (trib_clk[gi]),
+        .trib_data  (trib_data[gi]),
+        .trib_frame (trib_frame[gi])
+      );
+
+      always begin
+        #1000.0;
+        u_mon.nco_advance(model.horizon_now - 3000.0);
+      end
+    end
+  endgenerate
+
+  // ------------------------------------------------------------------
+  // Errors and the end of a run
+  // ------------------------------------------------------------------
+
+  // a run-time bound keeps Verilator from unrolling loops over circuits
+  integer circuits = 16;
+  integer errors;
+  initial errors = 0;
+
+  task automatic fail(input string text);
+    errors = errors + 1;
+    if (errors <= 40)
+      $display("ERROR t=%0.1f bench: %s", $realtime, text);
+  endtask
+
+  function automatic integer monitor_errors();
+    integer sum;
+    sum = 0;
+    sum = sum + g_trib[0].u_mon.errors + g_trib[1].u_mon.errors + g_trib[2].u_mon.errors
+              + g_trib[3].u_mon.errors + g_trib[4].u_mon.errors + g_trib[5].u_mon.errors
+              + g_trib[6].u_mon.errors + g_trib[7].u_mon.errors + g_trib[8].u_mon.errors
+              + g_trib[9].u_mon.errors + g_trib[10].u_mon.errors + g_trib[11].u_mon.errors
+              + g_trib[12].u_mon.errors + g_trib[13].u_mon.errors + g_trib[14].u_mon.errors
+              + g_trib[15].u_mon.errors;
+    return sum;
+  endfunction
+
+  function automatic longint nco_checked_total();
+    return g_trib[0].u_mon.nco_checked + g_trib[1].u_mon.nco_checked + g_trib[2].u_mon.nco_checked
+         + g_trib[3].u_mon.nco_checked + g_trib[4].u_mon.nco_checked + g_trib[5].u_mon.nco_checked
+         + g_trib[6].u_mon.nco_checked + g_trib[7].u_mon.nco_checked + g_trib[8].u_mon.nco_checked
+         + g_trib[9].u_mon.nco_checked + g_trib[10].u_mon.nco_checked + g_trib[11].u_mon.nco_checked
+         + g_trib[12].u_mon.nco_checked + g_trib[13].u_mon.nco_checked + g_trib[14].u_mon.nco_checked
+         + g_trib[15].u_mon.nco_checked;
+  endfunction
+
+  function automatic integer words_seen(input integer c);
+    case (c)
+      0: return g_trib[0].u_mon.data_words_seen;
+      1: return g_trib[1].u_mon.data_words_seen;
+      2: return g_trib[2].u_mon.data_words_seen;
+      3: return g_trib[3].u_mon.data_words_seen;
+      4: return g_trib[4].u_mon.data_words_seen;
+      5: return g_trib[5].u_mon.data_words_seen;
+      6: return g_trib[6].u_mon.data_words_seen;
+      7: return g_trib[7].u_mon.data_words_seen;
+      8: return g_trib[8].u_mon.data_words_seen;
+      9: return g_trib[9].u_mon.data_words_seen;
+      10: return g_trib[10].u_mon.data_words_seen;
+      11: return g_trib[11].u_mon.data_words_seen;
+      12: return g_trib[12].u_mon.data_words_seen;
+      13: return g_trib[13].u_mon.data_words_seen;
+      14: return g_trib[14].u_mon.data_words_seen;
+      default: return g_trib[15].u_mon.data_words_seen;
+    endcase
+  endfunction
+
+  function automatic integer words_seen_all(input integer c);
+    case (c)
+      0: return g_trib[0].u_mon.words_seen;
+      default: return g_trib[1].u_mon.words_seen;
+    endcase
+  endfunction
+
+  function automatic integer frames_seen(input integer c);
+    case (c)
+      0: return g_trib[0].u_mon.frames_seen;
+      1: return g_trib[1].u_mon.frames_seen;
+      2: return g_trib[2].u_mon.frames_seen;
+      3: return g_trib[3].u_mon.frames_seen;
+      4: return g_trib[4].u_mon.frames_seen;
+      5: return g_trib[5].u_mon.frames_seen;
+      6: return g_trib[6].u_mon.frames_seen;
+      7: return g_trib[7].u_mon.frames_seen;
+      8: return g_trib[8].u_mon.frames_seen;
+      9: return g_trib[9].u_mon.frames_seen;
+      10: return g_trib[10].u_mon.frames_seen;
+      11: return g_trib[11].u_mon.frames_seen;
+      12: return g_trib[12].u_mon.frames_seen;
+      13: return g_trib[13].u_mon.frames_seen;
+      14: return g_trib[14].u_mon.frames_seen;
+      default: return g_trib[15].u_mon.frames_seen;
+    endcase
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Word loads seen at the tributaries, for the fragment scheduler
+  // ------------------------------------------------------------------
+
+  real load_t [0:15];
+  real load_prev_t [0:15];
+  real flag_load_t [0:15];
+  real load_word_ns [0:15];
+  integer loads [0:15];
+
+  initial begin
+    for (int c = 0; c < circuits; c++) begin
+      load_t[c] = -1.0e9;
+      load_prev_t[c] = -1.0e9;
+      flag_load_t[c] = -1.0e9;
+      load_word_ns[c] = 15625.0;
+      loads[c] = 0;
+    end
+  end
+
+  task automatic note_load(input integer c, input real t, input bit flag);
+    if (t - load_t[c] > 10000.0 && t - load_t[c] < 30000.0)
+      load_word_ns[c] = t - load_t[c];
+    else
+      load_word_ns[c] = tr_t1[c] ? 20725.0 : 15625.0;
+    load_prev_t[c] = load_t[c];
+    load_t[c] = t;
+    if (flag)
+      flag_load_t[c] = t;
+    loads[c] = loads[c] + 1;
+  endtask
+
+  // ------------------------------------------------------------------
+  // PON timing inputs
+  // ------------------------------------------------------------------
+
+  integer frame_cycles;
+  integer frame_count;
+  integer cycle_count;
+  reg     eqd_load_request;
+  reg [31:0] eqd_request_value;
+
+  initial begin
+    pon_sfc = 30'd1000;
+    pon_frame_sync = 0;
+    pon_eqd = 0;
+    pon_eqd_load = 0;
+    frame_cycles = 10417;
+    frame_count = 0;
+    cycle_count = 0;
+    eqd_load_request = 0;
+    eqd_request_value = 0;
+  end
+
+  always @(posedge core_clk) begin
+    cycle_count <= cycle_count + 1;
+    // what the design samples at this edge
+    if (pon_eqd_load)
+      model.pon_eqd_load(pon_eqd, pon_frame_sync);
+    if (pon_frame_sync)
+      model.pon_frame_sync(pon_sfc);
+
+    pon_frame_sync <= 0;
+    pon_eqd_load <= 0;
+    if (frame_count + 1 >= frame_cycles) begin
+      frame_count <= 0;
+      pon_frame_sync <= 1;
+      pon_sfc <= pon_sfc + 1;
+    end else
+      frame_count <= frame_count + 1;
+    if (eqd_load_request) begin
+      eqd_load_request <= 0;
+      pon_eqd_load <= 1;
+      pon_eqd <= eqd_request_value;
+    end else
+      pon_eqd <= $urandom;
+  end
+
+  // ------------------------------------------------------------------
+  // Register access
+  // ------------------------------------------------------------------
+
+  localparam [11:0] A_ID = 12'h000;
+  localparam [11:0] A_STATUS = 12'h004;
+  localparam [11:0] A_IRQ_STATUS = 12'h008;
+  localparam [11:0] A_IRQ_ENABLE = 12'h00C;
+  localparam [11:0] A_TEQD = 12'h010;
+  localparam [11:0] A_TOD_SFC = 12'h014;
+  localparam [11:0] A_TOD_NS = 12'h018;
+  localparam [11:0] A_TOD_CTRL = 12'h01C;
+  localparam [11:0] A_GAIN_ADAPT = 12'h020;
+  localparam [11:0] A_GAIN_DIFF = 12'h024;
+  localparam [11:0] A_LOCK_THRESH = 12'h028;
+  localparam [11:0] A_CIRCUIT = 12'h100;
+  localparam [11:0] A_FREQ = 12'h200;
+  localparam [11:0] A_LOCK = 12'h240;
+  localparam [11:0] A_AIS = 12'h244;
+  localparam [11:0] A_HWM = 12'h248;
+  localparam [11:0] A_SAT = 12'h24C;
+  localparam [11:0] A_UNMATCHED = 12'h250;
+  localparam [11:0] A_TOD_NOW = 12'h254;
+  localparam [11:0] A_FILL = 12'h280;
+  localparam [11:0] A_COUNT = 12'h400;
+
+  task automatic reg_write(input [11:0] addr, input [31:0] data);
+    bit error;
+    ahb.write(addr, data, error);
+    if (error)
+      fail($sformatf("write %h answered ERROR", addr));
+  endtask
+
+  // hclk register read, compared with the model's copy
+  task automatic reg_check(input [11:0] addr);
+    bit error;
+    reg [31:0] data;
+    real t_req;
+    real t_resp;
+    ahb.read(addr, data, error, t_req, t_resp);
+    if (error)
+      fail($sformatf("read %h answered ERROR", addr));
+    else if (data != model.ahb_local_read(addr))
+      fail($sformatf("register %h read %h, expected %h", addr, data, model.ahb_local_read(addr)));
+  endtask
+
+  task automatic reg_read(input [11:0] addr, output [31:0] data);
+    bit error;
+    real t_req;
+    real t_resp;
+    ahb.read(addr, data, error, t_req, t_resp);
+    if (error)
+      fail($sformatf("read %h answered ERROR", addr));
+  endtask
+
+  // core register read, judged by the model once its events are known
+  task automatic core_read(input [11:0] addr, output [31:0] data);
+    bit error;
+    real t_req;
+    real t_resp;
+    ahb.read(addr, data, error, t_req, t_resp);
+    if (error)
+      fail($sformatf("core read %h answered ERROR", addr));
+    else
+      model.check_core_read(addr, data, t_req, t_resp);
+  endtask
+
+  task automatic core_check(input [11:0] addr);
+    reg [31:0] data;
+    core_read(addr, data);
+  endtask
+
+  task automatic irq_status_check();
+    reg [31:0] data;
+    bit error;
+    real t_req;
+    real t_resp;
+    ahb.read(A_IRQ_STATUS, data, error, t_req, t_resp);
+    if (error)
+      fail("IRQ_STATUS read answered ERROR");
+    else begin
+      if (data[31:21] != 0)
+        fail($sformatf("IRQ_STATUS unused bits %h", data));
+      model.check_irq_status(data[20:0], t_req);
+    end
+  endtask
+
+  task automatic wait_cfg_idle();
+    reg [31:0] status;
+    integer polls;
+    polls = 0;
+    do begin
+      reg_read(A_STATUS, status);
+      polls = polls + 1;
+    end while (status[0] && polls < 200);
+    if (status[0])
+      fail("STATUS.cfg_busy stuck at 1");
+  endtask
+
+  task automatic set_circuit(input integer c, input bit enable, input bit t1, input bit differential,
+                             input integer rsel, input [11:0] port_id);
+    reg [31:0] value;
+    value = {4'd0, port_id, 10'd0, rsel[1:0], 1'b0, differential, t1, enable};
+    reg_write(A_CIRCUIT + 4 * c, value);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Fragments
+  // ------------------------------------------------------------------
+
+  // per-circuit traffic
+  localparam integer T_NONE = 0;
+  localparam integer T_LINE = 1;
+  localparam integer T_PACED = 2;
+
+  integer    tr_mode [0:15];
+  integer    tr_frames [0:15];
+  real       tr_pace_ns [0:15];
+  real       tr_next_due [0:15];
+  reg [15:0] tr_seq [0:15];
+  reg [31:0] tr_ts_base [0:15];
+  real       tr_ts_step [0:15];
+  reg [31:0] tr_ts_extra [0:15];
+  integer    tr_step_at [0:15];
+  integer    tr_index [0:15];
+  reg        tr_avoid [0:15];
+  reg        tr_hold [0:15];
+  reg        tr_t1 [0:15];
+  reg [11:0] tr_port [0:15];
+  integer    tr_sent [0:15];
+  integer    tr_burst_circuit;
+  integer    tr_burst_left;
+  reg        feeder_on;
+  reg        filler_on;
+  integer    line_next;
+
+  initial begin
+    for (int c = 0; c < circuits; c++) begin
+      tr_mode[c] = T_NONE;
+      tr_frames[c] = 1;
+      tr_pace_ns[c] = 125000.0;
+      tr_next_due[c] = 0.0;
+      tr_seq[c] = 16'(c * 1000);
+      tr_ts_base[c] = 32'h6000_0000 + c * 32'h0010_0000;
+      tr_ts_step[c] = 125000.0;
+      tr_ts_extra[c] = 0;
+      tr_step_at[c] = 1 << 30;
+      tr_index[c] = 0;
+      tr_avoid[c] = 0;
+      tr_hold[c] = 0;
+      tr_t1[c] = 0;
+      tr_port[c] = 12'h100 + c;
+      tr_sent[c] = 0;
+    end
+    tr_burst_circuit = -1;
+    tr_burst_left = 0;
+    feeder_on = 0;
+    filler_on = 0;
+    line_next = 0;
+  end
+
+  function automatic integer centre(input integer c);
+    return tr_t1[c] ? 60 : 64;
+  endfunction
+
+  function automatic integer frame_len(input integer c);
+    return tr_t1[c] ? 6 : 8;
+  endfunction
+
+  function automatic [31:0] payload_word(input integer c, input integer tag);
+    return {c[3:0], 4'h5, 8'hEE, tag[15:0]};
+  endfunction
+
+  function automatic [31:0] fragment_ts(input integer c, input integer index);
+    reg [31:0] ts;
+    ts = tr_ts_base[c] + 32'($rtoi(tr_ts_step[c] * index));
+    if (index >= tr_step_at[c])
+      ts = ts + tr_ts_extra[c];
+    return ts;
+  endfunction
+
+  // A whole fragment with the given control fields. bad_word puts gem_err on
+  // that word; eof_word moves gem_eof (-1 for the right place, -2 for none).
+  task automatic send_fragment(input integer c, input integer frames, input [15:0] seq,
+                               input bit lbit, input [31:0] ts,
+                               input integer bad_word = -1, input integer eof_word = -1,
+                               input integer length_field = -1, input [11:0] port = 12'hFFF,
+                               input integer words = -1);
+    integer length;
+    integer total;
+    reg [9:0] lf;
+    reg [11:0] pid;
+    length = frames * (tr_t1[c] ? 6 : 8);
+    lf = (length_field >= 0) ? length_field[9:0] : length[9:0];
+    pid = (port != 12'hFFF) ? port : tr_port[c];
+    total = (words >= 0) ? words : length + 2;
+    if (eof_word == -1)
+      eof_word = total - 1;
+    gem.push_fragment(c, total, {seq, lbit, 1'b0, 4'b0000, lf}, ts, pid, bad_word, eof_word);
+  endtask
+
+  // the next fragment of a circuit's own sequence
+  task automatic next_fragment(input integer c);
+    send_fragment(c, tr_frames[c], tr_seq[c], 1'b0, fragment_ts(c, tr_index[c]));
+    tr_seq[c] = tr_seq[c] + 1;
+    tr_index[c] = tr_index[c] + 1;
+    tr_sent[c] = tr_sent[c] + 1;
+  endtask
+
+  // the next fragment of a circuit, once no read of it is near
+  task automatic next_fragment_clear(input integer c);
+    integer n;
+    n = 0;
+    while (!window_ok(c, tr_frames[c] * frame_len(c) + 2) && n < 100000) begin
+      @(posedge core_clk);
+      n = n + 1;
+    end
+    next_fragment(c);
+  endtask
+
+  // an unmatched fragment of ten words, for a full line
+  task automatic filler_fragment();
+    send_fragment(0, 1, 16'h0000, 1'b0, 32'h0, -1, -1, -1, 12'hF0F);
+  endtask
+
+  // A read near a control word or commit would make the fill uncertain, so
+  // a circuit that asks for it is not sent to while a read may come.
+  function automatic bit window_ok(input integer c, input integer words);
+    real now;
+    real span_end;
+    real l;
+    real slack;
+    if (!tr_avoid[c])
+      return 1;
+    now = $realtime;
+    if (now - load_t[c] > 2.0 * load_word_ns[c] + 5000.0)
+      return 0;
+    span_end = now + (gem.depth() + words + 4) * core_period + model.pipe_ns;
+    slack = tr_t1[c] ? 700.0 : 100.0;
+    for (int k = 0; k <= 2; k++) begin
+      l = load_t[c] + k * load_word_ns[c];
+      if (span_end > l - model.read_early_ns - model.pipe_ns - slack
+          && now < l + model.read_late_ns + model.pipe_ns + slack)
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  always @(posedge core_clk) begin : feeder
+    integer pick;
+    integer f;
+    if (feeder_on && gem.depth() < 3) begin
+      pick = -1;
+      for (int k = 0; k < 16 && pick < 0; k++) begin
+        integer c;
+        c = (line_next + k) % 16;
+        if (tr_mode[c] == T_PACED && !tr_hold[c] && tr_next_due[c] <= $realtime) begin
+          f = tr_t1[c] ? 6 : 8;
+          if (window_ok(c, tr_frames[c] * f + 2)) begin
+            pick = c;
+            tr_next_due[c] = tr_next_due[c] + tr_pace_ns[c];
+          end
+        end
+      end
+      if (pick < 0 && tr_burst_left > 0 && tr_burst_circuit >= 0) begin
+        if (window_ok(tr_burst_circuit, 8)) begin
+          pick = tr_burst_circuit;
+          tr_burst_left = tr_burst_left - 1;
+        end
+      end
+      for (int k = 0; k < 16 && pick < 0; k++) begin
+        integer c;
+        c = (line_next + k) % 16;
+        if (tr_mode[c] == T_LINE && !tr_hold[c]) begin
+          f = tr_t1[c] ? 6 : 8;
+          if (window_ok(c, tr_frames[c] * f + 2))
+            pick = c;
+        end
+      end
+      if (pick >= 0) begin
+        next_fragment(pick);
+        line_next = (pick + 1) % 16;
+      end else if (filler_on)
+        filler_fragment();
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Resets and bring-up
+  // ------------------------------------------------------------------
+
+  task automatic wait_core_cycles(input integer n);
+    repeat (n) @(posedge core_clk);
+  endtask
+
+  task automatic wait_ns(input real t);
+    #(t);
+  endtask
+
+  // hresetn is released synchronously to hclk by the fabric
+  task automatic release_hresetn();
+    @(posedge hclk);
+    #1.0;
+    hresetn = 1;
+    model.ahb_reset_release();
+  endtask
+
+  task automatic wait_gem_ready();
+    integer n;
+    n = 0;
+    while (!gem_ready && n < 2000) begin
+      @(posedge core_clk);
+      n = n + 1;
+    end
+    if (!gem_ready)
+      fail("gem_ready did not rise after the core reset");
+    model.core_ready();
+    core_free_until = $realtime + model.restart_ns + 1000.0;
+  endtask
+
+  task automatic release_tdm();
+    #3.17;
+    tdm_rst_n = 1;
+    model.tdm_reset(0);
+  endtask
+
+  task automatic bring_up();
+    model.core_edge_ref = 0.9 + core_half;
+    model.core_period = core_period;
+    model.ahb_reset_assert();
+    model.core_reset_assert();
+    model.tdm_reset(1);
+    core_free_until = 0.0;
+    #47.3;
+    release_hresetn();
+    #31.1;
+    core_rst_n = 1;
+    model.core_reset_release();
+    // gem_ready must stay low through the memory clear
+    repeat (500) begin
+      @(posedge core_clk);
+      if (gem_ready)
+        fail("gem_ready high during the memory clear");
+    end
+    wait_gem_ready();
+    reg_check(A_ID);
+  endtask
+
+  // ------------------------------------------------------------------
+  // End of a run
+  // ------------------------------------------------------------------
+
+  task automatic read_everything();
+    reg [31:0] data;
+    for (int c = 0; c < circuits; c++) begin
+      core_check(A_FREQ + 4 * c);
+      core_check(A_FILL + 4 * c);
+      for (int k = 0; k < circuits / 2; k++)
+        core_check(A_COUNT + 32 * c + 4 * k);
+    end
+    core_check(A_LOCK);
+    core_check(A_AIS);
+    core_check(A_SAT);
+    core_check(A_UNMATCHED);
+    core_check(A_TOD_NOW);
+    irq_status_check();
+  endtask
+
+  integer hwm_seen;
+  initial hwm_seen = 0;
+
+  task automatic read_hwm();
+    reg [31:0] data;
+    core_read(A_HWM, data);
+    hwm_seen = data;
+  endtask
+
+  task automatic finish_run();
+    integer total;
+    integer pending;
+    feeder_on = 0;
+    filler_on = 0;
+    read_everything();
+    wait_ns(model.lag_ns + 4000.0);
+    pending = model.checks_pending(0);
+    if (pending != 0)
+      fail($sformatf("%0d register checks still pending", pending));
+    total = errors + model.errors + ahb.errors + monitor_errors();
+    $display("FIGURE cycles %0d", cycle_count);
+    $display("run %s: %0d GEM words, %0d fragments committed, %0d register checks, %0d NCO cycles checked",
+             test_name, model.words_taken, model.fragments_committed, model.checks_done, nco_checked_total());
+    $display("run %s: %0d AHB transfers, %0d ambiguous control words, %0d reads resolved by a commit",
+             test_name, ahb.transfers, model.ambiguous_controls, model.resolved_reads);
+    if (total == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("%0d errors", total);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Tests
+  // ------------------------------------------------------------------
+
+  // ------------------------------------------------------------------
+  // Common steps of the tests
+  // ------------------------------------------------------------------
+
+  task automatic enable_circuits(input integer first, input integer last, input bit differential,
+                                 input integer rsel, input bit mixed_types);
+    for (int c = first; c <= last; c++) begin
+      tr_t1[c] = mixed_types ? c[0] : 1'b0;
+      set_circuit(c, 1, tr_t1[c], differential, rsel, tr_port[c]);
+    end
+  endtask
+
+  task automatic prefill(input integer c, input integer fragments);
+    repeat (fragments)
+      next_fragment(c);
+  endtask
+
+  task automatic drain_source();
+    integer n;
+    n = 0;
+    while (gem.depth() > 0 && n < 100000) begin
+      @(posedge core_clk);
+      n = n + 1;
+    end
+    wait_core_cycles(4);
+  endtask
+
+  // FREQ of every circuit, and a few status registers
+  task automatic sweep_reads();
+    for (int c = 0; c < circuits; c++)
+      core_check(A_FREQ + 4 * c);
+    core_check(A_LOCK);
+    core_check(A_AIS);
+  endtask
+
+  // ------------------------------------------------------------------
+  // workload: line rate on all 16 circuits
+  // ------------------------------------------------------------------
+
+  task automatic test_workload();
+    integer window;
+    integer words_per_kcycle;
+    real start_t;
+    bring_up();
+    reg_write(A_GAIN_ADAPT, {16'h0400, 16'h8000});
+    reg_write(A_GAIN_DIFF, {16'h0010, 16'h0100});
+    reg_write(A_LOCK_THRESH, 32'd16);
+    reg_write(A_IRQ_ENABLE, 32'h001F_0000);
+
+    // even circuits E1, odd T1; 0 to 7 adaptive at line rate, 8 to 15
+    // differential at their own rate
+    for (int c = 0; c < circuits; c++) begin
+      tr_t1[c] = c[0];
+      set_circuit(c, 1, tr_t1[c], c >= 8, 0, tr_port[c]);
+      tr_mode[c] = (c >= 8) ? T_PACED : T_LINE;
+      tr_avoid[c] = (c < 8);
+    end
+    wait_cfg_idle();
+
+    // up to the centre while the tributaries are held in reset
+    for (int c = 0; c < circuits; c++)
+      prefill(c, centre(c) / frame_len(c));
+    drain_source();
+
+    // Released together, the differential tributaries request their words
+    // in the same cycles, which gives the bursts of playout samples.
+    release_tdm();
+    start_t = $realtime;
+    for (int c = 8; c < 16; c++)
+      tr_next_due[c] = start_t + 125000.0;
+    filler_on = 1;
+    feeder_on = 1;
+    wait_ns(4000.0);
+
+    gem.cycles = 0;
+    gem.taken = 0;
+    gem.counting = 1;
+    window = 50000;
+    fork
+      begin
+        // samples of one circuit queued behind a burst of playout samples
+        while (gem.counting) begin
+          real burst_t;
+          burst_t = flag_load_t[8] + 7.0 * load_word_ns[8];
+          if (burst_t > $realtime + 200.0) begin
+            wait_ns(burst_t - $realtime - 200.0);
+            tr_burst_circuit = 1;
+            tr_burst_left = 4;
+          end
+          wait_ns(20000.0);
+        end
+      end
+      begin
+        while (gem.counting) begin
+          wait_ns(100000.0);
+          if (gem.counting) begin
+            sweep_reads();
+            core_check(A_FILL + 4 * 0);
+            core_check(A_FILL + 4 * 9);
+            core_check(A_COUNT + 32 * 1 + 4 * 4);
+          end
+        end
+      end
+    join_none
+    wait_core_cycles(window);
+    gem.counting = 0;
+    words_per_kcycle = (gem.cycles > 0) ? 32'((gem.taken * 1000) / gem.cycles) : 0;
+    $display("FIGURE ingress_words_per_kcycle %0d", words_per_kcycle);
+    $display("workload: %0d words in %0d cycles, gem_ready low in %0d of them",
+             gem.taken, gem.cycles, gem.ready_low_cycles);
+    feeder_on = 0;
+    filler_on = 0;
+    while (ahb.bus_lock)
+      @(posedge hclk);
+    read_hwm();
+    $display("FIGURE sample_queue_hwm %0d", hwm_seen);
+    if (hwm_seen < 2)
+      fail($sformatf("sample-queue high-water mark %0d, the bursts did not queue", hwm_seen));
+    for (int c = 0; c < circuits; c++)
+      if (model.count_value[c * 8 + 6] != 0)
+        fail($sformatf("circuit %0d lost pending timestamps", c));
+    finish_run();
+  endtask
+
+  // ------------------------------------------------------------------
+  // playout: underrun, overrun, frame alignment, loops, EqD and ToD
+  // ------------------------------------------------------------------
+
+  reg  t1_periodic_done;
+  reg  playout_running;
+  integer t1_periodic_rises [0:2];
+
+  // Records trib_clk of circuit 10 over three spans of 8,192 cycles; at the
+  // nominal T1 word the accumulator returns to its start after each span.
+  task automatic t1_word_check();
+    reg window_bits [0:3*8192-1];
+    for (int i = 0; i < 3 * 8192; i++) begin
+      @(negedge tdm_ref);
+      window_bits[i] = trib_clk[10];
+    end
+    for (int w = 0; w < 3; w++) begin
+      t1_periodic_rises[w] = 0;
+      for (int i = 1; i < 8192; i++)
+        if (window_bits[w * 8192 + i] && !window_bits[w * 8192 + i - 1])
+          t1_periodic_rises[w] = t1_periodic_rises[w] + 1;
+    end
+    for (int i = 0; i < 8192; i++)
+      if (window_bits[i] != window_bits[8192 + i] || window_bits[i] != window_bits[16384 + i]) begin
+        fail($sformatf("T1 trib_clk not periodic over 8192 tdm_ref cycles (cycle %0d)", i));
+        break;
+      end
+    $display("T1 nominal word: %0d, %0d, %0d clock periods in three spans of 8192 cycles",
+             t1_periodic_rises[0], t1_periodic_rises[1], t1_periodic_rises[2]);
+    t1_periodic_done = 1;
+  endtask
+
+  task automatic test_playout();
+    integer words_at_64;
+    real start_t;
+    reg [31:0] data;
+    reg [29:0] sfc;
+    // a PON frame shorter than 125 us, which the block does not depend on
+    frame_cycles = 1000;
+    bring_up();
+
+    // a ToD load before any circuit is enabled, with timestamps near
+    // 0x6000_0000 far from the local time
+    sfc = pon_sfc;
+    reg_write(A_TOD_SFC, {2'b00, sfc + 30'd2});
+    reg_write(A_TOD_NS, 32'h5FF0_0000);
+    reg_write(A_TOD_CTRL, 32'd1);
+    begin
+      integer polls;
+      polls = 0;
+      do begin
+        reg_read(A_STATUS, data);
+        polls = polls + 1;
+        wait_ns(2000.0);
+      end while (data[2] && polls < 100);
+      if (data[2])
+        fail("ToD load before enable was not applied");
+    end
+    core_check(A_TOD_NOW);
+
+    reg_write(A_GAIN_ADAPT, {16'h1000, 16'h4000});
+    reg_write(A_GAIN_DIFF, {16'h0800, 16'h4000});
+    reg_write(A_LOCK_THRESH, 32'd100);
+    reg_write(A_IRQ_ENABLE, 32'h001F_FFFF);
+
+    // 0 E1 underrun, 1 T1 overrun (10% fast), 2 to 5 differential with the
+    // far end at +-5% in the timestamps (scaled from +-50 ppm to give a
+    // slope within one decimation), 6 and 7 adaptive slow and fast, 8 gap
+    // and L bit, 9 E1 switched to T1, 10 T1 on the nominal word, 11 R = 16
+    // and an overrun that empties the buffer,
+    // 12 T1 adaptive, 13 differential at 0 ppm, 14 disabled, 15 saturation
+    for (int c = 0; c < circuits; c++)
+      tr_t1[c] = 0;
+    tr_t1[1] = 1;
+    tr_t1[4] = 1;
+    tr_t1[5] = 1;
+    tr_t1[10] = 1;
+    tr_t1[12] = 1;
+    for (int c = 0; c < circuits; c++) begin
+      bit differential;
+      differential = (c >= 2 && c <= 5) || c == 13 || c == 15;
+      if (c != 14)
+        set_circuit(c, 1, tr_t1[c], differential, (c == 11) ? 1 : 0, tr_port[c]);
+      tr_avoid[c] = !differential;
+    end
+    tr_ts_step[2] = 118750.0;
+    tr_ts_step[3] = 131250.0;
+    tr_ts_step[4] = 118750.0;
+    tr_ts_step[5] = 131250.0;
+    tr_ts_extra[15] = 32'd10_000_000;
+    tr_step_at[15] = 1;
+    wait_cfg_idle();
+
+    prefill(0, 8);
+    prefill(1, 21);
+    for (int c = 2; c <= 5; c++)
+      prefill(c, centre(c) / frame_len(c));
+    prefill(6, 8);
+    prefill(7, 10);
+    // a sequence gap of one fragment and an L-bit fragment
+    next_fragment(8);
+    tr_seq[8] = tr_seq[8] + 1;
+    next_fragment(8);
+    send_fragment(8, 1, tr_seq[8], 1'b1, 32'h0);
+    tr_seq[8] = tr_seq[8] + 1;
+    prefill(8, 5);
+    prefill(9, 8);
+    prefill(11, 8);
+    prefill(12, 10);
+    prefill(13, 8);
+    prefill(15, 8);
+    drain_source();
+
+    release_tdm();
+    start_t = $realtime;
+    for (int c = 0; c < circuits; c++)
+      tr_next_due[c] = start_t + 125000.0;
+    tr_mode[1] = T_PACED;
+    tr_pace_ns[1] = 125000.0 / 1.1;
+    for (int c = 2; c <= 5; c++)
+      tr_mode[c] = T_PACED;
+    tr_mode[6] = T_PACED;
+    tr_pace_ns[6] = 125000.0 / 0.9;
+    tr_mode[7] = T_PACED;
+    tr_pace_ns[7] = 125000.0 / 1.1;
+    tr_mode[8] = T_PACED;
+    tr_mode[9] = T_PACED;
+    tr_mode[11] = T_PACED;
+    tr_mode[12] = T_PACED;
+    tr_mode[13] = T_PACED;
+    tr_mode[15] = T_PACED;
+    feeder_on = 1;
+    t1_periodic_done = 0;
+    playout_running = 1;
+
+    fork
+      begin
+        wait_ns(20000.0);
+        t1_word_check();
+      end
+      begin
+        // An overrun whose slip would empty the buffer: it is emptied
+        // instead, plays AIS and resumes data on a frame start.
+        wait_ns(150000.0);
+        tr_hold[11] = 1;
+        next_fragment_clear(11);
+        next_fragment_clear(11);
+        tr_frames[11] = 8;
+        next_fragment_clear(11);
+        tr_frames[11] = 1;
+        tr_next_due[11] = $realtime + 125000.0;
+        tr_hold[11] = 0;
+      end
+      begin
+        // E1 switched to T1 while running
+        wait_ns(300000.0);
+        tr_hold[9] = 1;
+        wait_ns(3000.0);
+        tr_t1[9] = 1;
+        set_circuit(9, 1, 1, 0, 0, tr_port[9]);
+        wait_cfg_idle();
+        prefill(9, 10);
+        tr_next_due[9] = $realtime + 125000.0;
+        tr_hold[9] = 0;
+      end
+      begin
+        // EqD update, a TEQD change and a ToD load while the loops run
+        wait_ns(400000.0);
+        core_check(A_TOD_NOW);
+        eqd_request_value = 32'd2_000_000;
+        eqd_load_request = 1;
+        wait_ns(70000.0);
+        core_check(A_TOD_NOW);
+        reg_write(A_TEQD, 32'd5000);
+        wait_ns(70000.0);
+        core_check(A_TOD_NOW);
+        sfc = pon_sfc;
+        reg_write(A_TOD_SFC, {2'b00, sfc + 30'd2});
+        reg_write(A_TOD_NS, 32'h1234_5678);
+        reg_write(A_TOD_CTRL, 32'd1);
+        wait_ns(100000.0);
+        reg_read(A_STATUS, data);
+        if (data[2])
+          fail("ToD load while running was not applied");
+        core_check(A_TOD_NOW);
+        irq_status_check();
+      end
+      begin
+        while (playout_running) begin
+          wait_ns(100000.0);
+          if (playout_running) begin
+            sweep_reads();
+            core_check(A_FILL + 4 * 0);
+            core_check(A_FILL + 4 * 1);
+            core_check(A_SAT);
+            core_check(A_COUNT + 32 * 1 + 4 * 4);
+          end
+        end
+      end
+    join_none
+
+    // underrun of circuit 0 after its 64 words
+    while (words_seen(0) < 64 && $realtime < start_t + 1.3e6)
+      wait_ns(2000.0);
+    if (words_seen(0) < 64)
+      fail("circuit 0 did not play its 64 words");
+    words_at_64 = words_seen_all(0);
+    // the AIS word of the underrun, then two more of the same frame
+    while (words_seen_all(0) < words_at_64 + 3 && $realtime < start_t + 1.4e6)
+      wait_ns(2000.0);
+    core_check(A_AIS);
+    core_check(A_COUNT + 32 * 0 + 4 * 5);
+    while (!t1_periodic_done)
+      wait_ns(10000.0);
+    playout_running = 0;
+    feeder_on = 0;
+    if (model.decimations[15] < 1)
+      fail("circuit 15 made no decimation");
+    $display("playout: decimations %0d %0d %0d %0d %0d %0d %0d, saturations %0d",
+             model.decimations[2], model.decimations[3], model.decimations[4], model.decimations[5],
+             model.decimations[6], model.decimations[7], model.decimations[15], model.saturations_seen);
+    for (int c = 2; c <= 5; c++)
+      $display("playout: circuit %0d frequency word %h", c, model.l_freq[c]);
+    finish_run();
+  endtask
+
+  // ------------------------------------------------------------------
+  // errors: lost, malformed and errored fragments
+  // ------------------------------------------------------------------
+
+  task automatic test_errors();
+    integer f;
+    bring_up();
+    for (int c = 0; c < 8; c++)
+      tr_t1[c] = c[0];
+    tr_port[4] = 12'h444;
+    tr_port[5] = 12'h444;
+    for (int c = 0; c < 8; c++)
+      set_circuit(c, 1, tr_t1[c], (c == 2 || c == 3), 0, tr_port[c]);
+    wait_cfg_idle();
+
+    // circuit 0, E1: every drop rule between good fragments
+    tr_seq[0] = 16'd100;
+    next_fragment(0);
+    send_fragment(0, 1, 16'd101, 1'b0, 32'h0, 4);                    // gem_err on a payload word
+    next_fragment(0);                                                 // 101 takes its place
+    send_fragment(0, 1, 16'd102, 1'b0, 32'h0, -1, 5, -1, 12'hFFF, 6); // eof early
+    send_fragment(0, 1, 16'd102, 1'b0, 32'h0, -1, 10, -1, 12'hFFF, 11); // eof late
+    send_fragment(0, 1, 16'd102, 1'b0, 32'h0, -1, -2, -1, 12'hFFF, 6);  // cut short by a new sof
+    next_fragment(0);                                                 // 102, the cutting fragment
+    send_fragment(0, 1, 16'd103, 1'b0, 32'h0, -1, -1, 0);             // length 0
+    send_fragment(0, 1, 16'd103, 1'b0, 32'h0, -1, -1, 12);            // not whole frames
+    send_fragment(0, 1, 16'd103, 1'b0, 32'h0, -1, 3, 128, 12'hFFF, 4);  // above 120
+    send_fragment(0, 1, 16'd102, 1'b0, 32'h0);                        // duplicate
+    send_fragment(0, 1, 16'd90, 1'b0, 32'h0);                         // behind
+    gem.push(32'h1111_1111, 12'h100, 0, 0, 0);                        // words outside a fragment
+    gem.push(32'h2222_2222, 12'h100, 0, 1, 0);
+    next_fragment(0);                                                 // 103
+    send_fragment(0, 1, 16'd104, 1'b1, 32'h0);                        // L bit
+    tr_seq[0] = 16'd105;
+    prefill(0, 3);
+    drain_source();
+
+    // circuit 1, T1: sequence gaps and their filler
+    tr_seq[1] = 16'd200;
+    next_fragment(1);
+    drain_source();
+    // two lost: 12 words of filler, with gem_ready low for one run of
+    // exactly 12 cycles that starts five cycles after the control word
+    send_fragment(1, 1, 16'd203, 1'b0, 32'h0);
+    begin
+      integer cycle;
+      integer control_cycle;
+      integer low_first;
+      integer low_last;
+      integer low_count;
+      cycle = 0;
+      control_cycle = -1;
+      low_first = -1;
+      low_last = -1;
+      low_count = 0;
+      while (gem.depth() > 0 && cycle < 200) begin
+        @(posedge core_clk);
+        cycle = cycle + 1;
+        if (gem_valid && gem_ready && gem_sof && control_cycle < 0)
+          control_cycle = cycle;
+        if (gem_valid && !gem_ready) begin
+          if (low_first < 0)
+            low_first = cycle;
+          low_last = cycle;
+          low_count = low_count + 1;
+        end
+      end
+      $display("errors: filler of 12 words, gem_ready low in %0d cycles, from %0d to %0d cycles after the control word",
+               low_count, low_first - control_cycle, low_last - control_cycle);
+      if (low_count != 12 || low_last - low_first != 11)
+        fail($sformatf("gem_ready low in %0d cycles (%0d to %0d) over a 12-word filler",
+                       low_count, low_first - control_cycle, low_last - control_cycle));
+      else if (low_first - control_cycle != 5 && low_first - control_cycle != 6)
+        fail($sformatf("filler stall starts %0d cycles after the control word", low_first - control_cycle));
+    end
+    send_fragment(1, 1, 16'd206, 1'b0, 32'h0, 7);                     // gap, dropped after its filler
+    send_fragment(1, 2, 16'd207, 1'b0, 32'h0);                        // three lost: 36 words of filler
+    tr_seq[1] = 16'd208;
+    prefill(1, 1);
+    drain_source();
+
+    // circuits 2 and 3, differential: the sequence number wraps
+    tr_seq[2] = 16'hFFFE;
+    prefill(2, 8);
+    tr_seq[3] = 16'hFFFD;
+    prefill(3, 10);
+    // circuits 4 and 5 share a port ID, and the lower one takes it
+    prefill(4, 4);
+    // a disabled circuit's port and an unknown one are unmatched
+    send_fragment(8, 1, 16'd1, 1'b0, 32'h0, -1, -1, -1, 12'h108);
+    send_fragment(8, 1, 16'd1, 1'b0, 32'h0, -1, -1, -1, 12'hABC);
+    prefill(6, 2);
+    prefill(7, 2);
+    drain_source();
+
+    // a configuration change in the middle of a fragment discards it
+    f = 8;
+    for (int i = 0; i < 2 + 8 * f; i++) begin
+      reg [31:0] data;
+      if (i == 0)
+        data = {tr_seq[6], 16'd64};
+      else if (i == 1)
+        data = 32'h0;
+      else
+        data = payload_word(6, 16'hFFF0 + i);
+      gem.push(data, tr_port[6], i == 0, i == 2 + 8 * f - 1, 0);
+      if (i == 20) begin
+        drain_source();
+        tr_port[6] = 12'h606;
+        set_circuit(6, 1, 0, 0, 1, tr_port[6]);
+        wait_cfg_idle();
+      end
+    end
+    drain_source();
+    prefill(6, 8);
+    drain_source();
+
+    release_tdm();
+    wait_ns(20000.0);
+    sweep_reads();
+    for (int c = 0; c < 8; c++)
+      core_check(A_FILL + 4 * c);
+    core_check(A_UNMATCHED);
+    // play the first frames of circuit 0
+    while (words_seen(0) < 11 && $realtime < 600000.0)
+      wait_ns(5000.0);
+    finish_run();
+  endtask
+
+  // ------------------------------------------------------------------
+  // dpll: loop arithmetic at R = 8 to 64, lock, gains, restarts
+  // ------------------------------------------------------------------
+
+  task automatic test_dpll();
+    reg [31:0] data;
+    // no tributary runs in this test
+    tdm_clock_on = 0;
+    bring_up();
+    reg_write(A_GAIN_ADAPT, {16'h0900, 16'h7000});
+    reg_write(A_GAIN_DIFF, {16'h0100, 16'h0100});
+    reg_write(A_LOCK_THRESH, 32'd24);
+    reg_write(A_IRQ_ENABLE, 32'h0000_00FF);
+    for (int c = 0; c < 8; c++)
+      tr_t1[c] = c[0];
+    set_circuit(0, 1, 0, 0, 0, tr_port[0]);
+    set_circuit(1, 1, 1, 0, 1, tr_port[1]);
+    set_circuit(2, 1, 0, 0, 2, tr_port[2]);
+    set_circuit(3, 1, 1, 0, 3, tr_port[3]);
+    set_circuit(4, 1, 0, 0, 0, tr_port[4]);
+    set_circuit(5, 1, 1, 0, 0, tr_port[5]);
+    set_circuit(6, 1, 0, 1, 0, tr_port[6]);
+    set_circuit(7, 1, 1, 0, 0, tr_port[7]);
+    wait_cfg_idle();
+
+    // The tributaries stay in reset, so no read moves a fill and every
+    // sample is exact. R = 8 to 64 first, with the shortest fragments.
+    tr_mode[0] = T_LINE;
+    tr_mode[1] = T_LINE;
+    tr_mode[2] = T_LINE;
+    tr_mode[3] = T_LINE;
+    feeder_on = 1;
+    wait_core_cycles(6000);
+    sweep_reads();
+
+    // then every adaptive circuit, with fragment sizes that spread the
+    // fill errors
+    for (int c = 0; c < 8; c++)
+      if (c != 6)
+        tr_mode[c] = T_LINE;
+    fork
+      begin
+        while (feeder_on) begin
+          @(posedge core_clk);
+          for (int c = 0; c < 8; c++)
+            tr_frames[c] = 1 + ($urandom % 5);
+        end
+      end
+    join_none
+    wait_ns(30000.0);
+    sweep_reads();
+    irq_status_check();
+
+    // samples of one circuit back to back
+    feeder_on = 0;
+    drain_source();
+    tr_frames[1] = 1;
+    repeat (8)
+      next_fragment(1);
+    drain_source();
+    feeder_on = 1;
+
+    // new gains from the next decimation, a restart and a disable
+    reg_write(A_GAIN_ADAPT, {16'h0200, 16'hFFFF});
+    tr_hold[4] = 1;
+    tr_hold[5] = 1;
+    wait_ns(2000.0);
+    set_circuit(4, 1, 0, 0, 1, tr_port[4]);
+    set_circuit(5, 0, 1, 0, 0, tr_port[5]);
+    wait_cfg_idle();
+    // a restart empties the buffer
+    wait_ns(3000.0);
+    core_check(A_FILL + 4 * 4);
+    core_check(A_FILL + 4 * 5);
+    core_check(A_FREQ + 4 * 4);
+    core_check(A_FREQ + 4 * 5);
+    tr_hold[4] = 0;
+    wait_ns(30000.0);
+    sweep_reads();
+    feeder_on = 0;
+    drain_source();
+
+    // irq follows IRQ_STATUS and IRQ_ENABLE
+    reg_read(A_IRQ_STATUS, data);
+    wait_ns(100.0);
+    if (irq != ((data[20:0] & model.r_irq_enable) != 0))
+      fail($sformatf("irq %b with IRQ_STATUS %h", irq, data));
+    reg_write(A_IRQ_STATUS, data);
+    wait_ns(100.0);
+    reg_read(A_IRQ_STATUS, data);
+    if (irq != ((data[20:0] & model.r_irq_enable) != 0))
+      fail($sformatf("irq %b after clearing, IRQ_STATUS %h", irq, data));
+    reg_write(A_IRQ_ENABLE, 32'd0);
+    wait_ns(100.0);
+    if (irq)
+      fail("irq high with every enable clear");
+    irq_status_check();
+    read_hwm();
+    $display("dpll: decimations %0d %0d %0d %0d %0d %0d %0d %0d, queue high-water mark %0d",
+             model.decimations[0], model.decimations[1], model.decimations[2], model.decimations[3],
+             model.decimations[4], model.decimations[5], model.decimations[6], model.decimations[7],
+             hwm_seen);
+    for (int c = 0; c < 4; c++)
+      if (model.decimations[c] < 2)
+        fail($sformatf("circuit %0d made fewer than two decimations", c));
+    finish_run();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Resets of one domain alone, in mid-traffic
+  // ------------------------------------------------------------------
+
+  // Circuit n makes one to four frequency updates before the tributaries
+  // start, so the toggles of the 16 circuits have mixed parities.
+  task automatic reset_prep();
+    bring_up();
+    reg_write(A_GAIN_ADAPT, {16'h0900, 16'h7000});
+    reg_write(A_LOCK_THRESH, 32'd40);
+    reg_write(A_IRQ_ENABLE, 32'h001F_FFFF);
+    for (int c = 0; c < circuits; c++) begin
+      tr_t1[c] = c[0];
+      set_circuit(c, 1, tr_t1[c], 0, 0, tr_port[c]);
+      tr_avoid[c] = 1;
+    end
+    wait_cfg_idle();
+    for (int c = 0; c < circuits; c++)
+      prefill(c, (8 * (c % 5) > centre(c) / frame_len(c)) ? 8 * (c % 5) : centre(c) / frame_len(c));
+    drain_source();
+    release_tdm();
+    for (int c = 0; c < circuits; c++) begin
+      tr_mode[c] = T_PACED;
+      tr_next_due[c] = $realtime + 20000.0 + 5000.0 * c;
+    end
+    filler_on = 1;
+    feeder_on = 1;
+    wait_ns(40000.0);
+    sweep_reads();
+  endtask
+
+  // A time at which no running tributary is close to a word request, so the
+  // model knows which words were in flight when tdm_rst_n falls.
+  task automatic wait_quiet_instant();
+    real t;
+    real phase;
+    bit ok;
+    t = $realtime + 2000.0;
+    do begin
+      ok = 1;
+      for (int c = 0; c < circuits; c++)
+        if (load_t[c] > $realtime - 40000.0) begin
+          phase = t - load_t[c];
+          while (phase > load_word_ns[c])
+            phase = phase - load_word_ns[c];
+          if (phase < 1800.0 || phase > load_word_ns[c] - 1800.0)
+            ok = 0;
+        end
+      if (!ok)
+        t = t + 150.0;
+    end while (!ok && t < $realtime + 60000.0);
+    if (!ok)
+      fail("no instant clear of every word request");
+    wait_ns(t - $realtime);
+  endtask
+
+  task automatic test_resets();
+    reg [31:0] data;
+    bit error;
+    real t_req;
+    real t_resp;
+    reset_prep();
+
+    // tdm_rst_n alone: no word is served, the core keeps receiving and these
+    // circuits overrun
+    wait_quiet_instant();
+    tdm_rst_n = 0;
+    model.tdm_reset(1);
+    for (int c = 0; c < circuits; c++)
+      load_t[c] = -1.0e9;
+    tr_mode[2] = T_LINE;
+    tr_mode[3] = T_LINE;
+    tr_avoid[2] = 0;
+    tr_avoid[3] = 0;
+    wait_ns(4000.0);
+    tr_mode[2] = T_PACED;
+    tr_mode[3] = T_PACED;
+    tr_avoid[2] = 1;
+    tr_avoid[3] = 1;
+    wait_ns(1000.0);
+    release_tdm();
+    // every tributary runs its word again within 5 us
+    wait_ns(5000.0);
+    core_check(A_COUNT + 32 * 2 + 4 * 4);
+    core_check(A_COUNT + 32 * 3 + 4 * 4);
+    sweep_reads();
+    wait_ns(30000.0);
+
+    // hresetn alone, between transfers
+    while (ahb.bus_lock)
+      @(posedge hclk);
+    #(777.7);
+    hresetn = 0;
+    model.ahb_reset_assert();
+    wait_ns(1500.0);
+    if (irq)
+      fail("irq high during hresetn");
+    release_hresetn();
+    // a write in the first hclk cycle after the release
+    ahb.x_addr[0] = A_CIRCUIT + 4 * 3;
+    ahb.x_write[0] = 1;
+    ahb.x_size[0] = 3'd2;
+    ahb.x_wdata[0] = {4'd0, tr_port[3], 10'd0, 2'd0, 1'b0, 1'b0, tr_t1[3], 1'b1};
+    ahb.x_busy_before[0] = 0;
+    ahb.run(1);
+    if (ahb.x_error[0])
+      fail("write in the first cycle after hresetn answered ERROR");
+    // every hclk register at its reset value, apart from that write
+    for (int a = 0; a < 12'h02C; a = a + 4)
+      if (a != A_STATUS && a != A_IRQ_STATUS)
+        reg_check(a);
+    for (int c = 0; c < circuits; c++)
+      reg_check(A_CIRCUIT + 4 * c);
+    irq_status_check();
+    wait_cfg_idle();
+    // Counters ran on. Every circuit but 3 is now disabled.
+    for (int c = 0; c < circuits; c++)
+      if (c != 3)
+        tr_mode[c] = T_NONE;
+    for (int c = 0; c < circuits; c++)
+      for (int k = 0; k < 6; k++)
+        core_check(A_COUNT + 32 * c + 4 * k);
+    sweep_reads();
+    // configured again, the circuits restart in AIS
+    reg_write(A_GAIN_ADAPT, {16'h0900, 16'h7000});
+    reg_write(A_IRQ_ENABLE, 32'h001F_FFFF);
+    for (int c = 0; c < 8; c++)
+      if (c != 3)
+        set_circuit(c, 1, tr_t1[c], 0, 0, tr_port[c]);
+    wait_cfg_idle();
+    for (int c = 0; c < 8; c++)
+      if (c != 3) begin
+        prefill(c, centre(c) / frame_len(c));
+        tr_mode[c] = T_PACED;
+        tr_next_due[c] = $realtime + 125000.0;
+      end
+    wait_ns(20000.0);
+    sweep_reads();
+
+    // core_rst_n alone; a core read in flight as the core enters reset
+    fork
+      begin
+        ahb.read(A_FREQ + 4 * 5, data, error, t_req, t_resp);
+      end
+      begin
+        @(posedge hclk);
+        @(posedge hclk);
+        #(3.3);
+        core_rst_n = 0;
+        model.core_reset_assert();
+        core_free_until = 1.0e30;
+      end
+    join
+    if (!error)
+      model.check_core_read(A_FREQ + 4 * 5, data, t_req, t_resp);
+    @(posedge core_clk);
+    @(posedge core_clk);
+    if (gem_ready)
+      fail("gem_ready high during the core reset");
+    ahb.read(A_COUNT, data, error, t_req, t_resp);
+    if (!error)
+      fail("core register read during the core reset answered OKAY");
+    reg_read(A_STATUS, data);
+    if (!data[1])
+      fail("STATUS.core_in_reset is 0 during the core reset");
+    // configuration written during the reset is kept and sent afterwards
+    reg_write(A_LOCK_THRESH, 32'd50);
+    reg_check(A_LOCK_THRESH);
+    for (int c = 0; c < circuits; c++)
+      tr_mode[c] = T_NONE;
+    wait_ns(3000.0);
+    core_rst_n = 1;
+    model.core_reset_release();
+    repeat (500) begin
+      @(posedge core_clk);
+      if (gem_ready)
+        fail("gem_ready high during the memory clear");
+    end
+    wait_gem_ready();
+    // the first core read after core_in_reset falls returns counters at 0
+    do
+      reg_read(A_STATUS, data);
+    while (data[1]);
+    core_check(A_COUNT + 32 * 1 + 4 * 0);
+    core_check(A_COUNT + 32 * 1 + 4 * 1);
+    wait_cfg_idle();
+    sweep_reads();
+    // the circuits start again in AIS and are filled once more
+    for (int c = 0; c < 8; c++) begin
+      prefill(c, centre(c) / frame_len(c));
+      tr_mode[c] = T_PACED;
+      tr_next_due[c] = $realtime + 125000.0;
+    end
+    wait_ns(30000.0);
+    sweep_reads();
+    finish_run();
+  endtask
+
+  // ------------------------------------------------------------------
+  // ahb: protocol, responses and hclk registers
+  // ------------------------------------------------------------------
+
+  task automatic test_ahb();
+    reg [31:0] data;
+    bit error;
+    real t_req;
+    real t_resp;
+    reg [31:0] values [0:5];
+    bring_up();
+    set_circuit(0, 1, 0, 0, 0, tr_port[0]);
+    set_circuit(1, 1, 1, 0, 0, tr_port[1]);
+    wait_cfg_idle();
+    values[0] = 32'h0000_1234;
+    values[1] = 32'h8765_4321;
+    values[2] = 32'h00FF_00FF;
+    values[3] = 32'hF0F0_0F0F;
+    values[4] = 32'h0000_5A5A;
+    values[5] = 32'h0123_4567;
+    reg_write(A_TEQD, values[0]);
+    reg_write(A_TOD_NS, values[1]);
+    reg_write(A_GAIN_ADAPT, values[2]);
+    reg_write(A_GAIN_DIFF, values[3]);
+    reg_write(A_LOCK_THRESH, values[4]);
+    reg_write(A_TOD_SFC, values[5]);
+    wait_cfg_idle();
+
+    // reads back to back, registers holding different values
+    ahb.x_addr[0] = A_TEQD;
+    ahb.x_addr[1] = A_TOD_NS;
+    ahb.x_addr[2] = A_GAIN_ADAPT;
+    ahb.x_addr[3] = A_ID;
+    ahb.x_addr[4] = A_GAIN_DIFF;
+    ahb.x_addr[5] = A_LOCK_THRESH;
+    ahb.x_addr[6] = A_FREQ;
+    ahb.x_addr[7] = A_FREQ + 4;
+    ahb.x_addr[8] = A_TOD_SFC;
+    ahb.x_addr[9] = A_FREQ;
+    for (int i = 0; i < 10; i++) begin
+      ahb.x_write[i] = 0;
+      ahb.x_size[i] = 3'd2;
+      ahb.x_busy_before[i] = (i == 4);
+    end
+    ahb.run(10);
+    for (int i = 0; i < 10; i++) begin
+      if (ahb.x_error[i])
+        fail($sformatf("back-to-back read %0d answered ERROR", i));
+      else if (model.is_core_address(ahb.x_addr[i]))
+        model.check_core_read(ahb.x_addr[i], ahb.x_rdata[i], ahb.x_t_req[i], ahb.x_t_resp[i]);
+      else if (ahb.x_rdata[i] != model.ahb_local_read(ahb.x_addr[i]))
+        fail($sformatf("back-to-back read of %h gave %h, expected %h", ahb.x_addr[i],
+                       ahb.x_rdata[i], model.ahb_local_read(ahb.x_addr[i])));
+    end
+    if (ahb.x_rdata[6] == ahb.x_rdata[7])
+      fail("FREQ of an E1 and a T1 circuit read alike");
+
+    // a read right after a write of the same register
+    ahb.x_addr[0] = A_IRQ_ENABLE;
+    ahb.x_write[0] = 1;
+    ahb.x_wdata[0] = 32'h0010_0001;
+    ahb.x_addr[1] = A_IRQ_ENABLE;
+    ahb.x_write[1] = 0;
+    ahb.x_addr[2] = A_TEQD;
+    ahb.x_write[2] = 1;
+    ahb.x_wdata[2] = 32'h0000_0777;
+    ahb.x_addr[3] = A_TOD_NS;
+    ahb.x_write[3] = 1;
+    ahb.x_wdata[3] = 32'h0000_0999;
+    ahb.x_addr[4] = A_TEQD;
+    ahb.x_write[4] = 0;
+    for (int i = 0; i < 5; i++) begin
+      ahb.x_size[i] = 3'd2;
+      ahb.x_busy_before[i] = 0;
+    end
+    ahb.run(5);
+    if (ahb.x_rdata[1] != 32'h0010_0001)
+      fail($sformatf("IRQ_ENABLE read after its write gave %h", ahb.x_rdata[1]));
+    if (ahb.x_rdata[4] != 32'h0000_0777)
+      fail($sformatf("TEQD read after its write gave %h", ahb.x_rdata[4]));
+    for (int i = 0; i < 5; i++)
+      if (ahb.x_error[i])
+        fail($sformatf("transfer %0d of a write-read sequence answered ERROR", i));
+    wait_cfg_idle();
+    reg_check(A_TOD_NS);
+
+    // sizes other than a word get ERROR, and writes are ignored
+    for (int s = 0; s < 8; s++)
+      if (s != 2) begin
+        ahb.x_addr[0] = A_TEQD;
+        ahb.x_write[0] = s[0];
+        ahb.x_size[0] = s[2:0];
+        ahb.x_wdata[0] = 32'hBAD0_0000 + s;
+        ahb.x_busy_before[0] = 0;
+        ahb.x_addr[1] = A_GAIN_DIFF;
+        ahb.x_write[1] = 0;
+        ahb.x_size[1] = 3'd2;
+        ahb.x_busy_before[1] = 0;
+        ahb.run(2);
+        if (!ahb.x_error[0])
+          fail($sformatf("size %0d answered OKAY", s));
+        if (ahb.x_error[1] || ahb.x_rdata[1] != model.ahb_local_read(A_GAIN_DIFF))
+          fail("read after an ERROR went wrong");
+      end
+    reg_check(A_TEQD);
+
+    // unmapped addresses and writes to core registers
+    for (int a = 12'h02C; a < 12'h100; a = a + 12'h034)
+      reg_check(a);
+    reg_check(12'h140);
+    reg_check(12'h1FC);
+    reg_check(12'h800);
+    reg_check(12'hFFC);
+    reg_write(12'h0F0, 32'hFFFF_FFFF);
+    reg_check(12'h0F0);
+    reg_write(A_FREQ, 32'h1111_1111);
+    reg_write(A_COUNT, 32'h2222_2222);
+    core_check(A_FREQ);
+    core_check(A_COUNT);
+    core_check(A_HWM);
+    core_check(12'h2FC);
+    core_check(12'h600);
+    core_check(12'h7FC);
+
+    // another slave's wait states, then a read
+    ahb.foreign(4);
+    reg_check(A_GAIN_ADAPT);
+    ahb.foreign(1);
+    core_check(A_FREQ + 4);
+
+    // configuration writes back to back: the second waits for the first
+    ahb.x_addr[0] = A_GAIN_ADAPT;
+    ahb.x_wdata[0] = 32'h0001_0002;
+    ahb.x_addr[1] = A_GAIN_DIFF;
+    ahb.x_wdata[1] = 32'h0003_0004;
+    ahb.x_addr[2] = A_STATUS;
+    for (int i = 0; i < 3; i++) begin
+      ahb.x_write[i] = (i < 2);
+      ahb.x_size[i] = 3'd2;
+      ahb.x_busy_before[i] = 0;
+    end
+    ahb.run(3);
+    if (ahb.x_waits[1] == 0)
+      $display("ahb: the second configuration write had no wait state");
+    if (!ahb.x_rdata[2][0])
+      fail("STATUS.cfg_busy is 0 right after a configuration write");
+    wait_cfg_idle();
+    reg_check(A_GAIN_ADAPT);
+    reg_check(A_GAIN_DIFF);
+
+    // an armed ToD load that is cancelled never applies
+    reg_write(A_TOD_SFC, {2'b00, pon_sfc + 30'd1000});
+    reg_write(A_TOD_CTRL, 32'd1);
+    reg_read(A_STATUS, data);
+    if (!data[2])
+      fail("STATUS.tod_armed is 0 after arming");
+    reg_write(A_TOD_CTRL, 32'd0);
+    reg_read(A_STATUS, data);
+    if (data[2])
+      fail("STATUS.tod_armed is 1 after cancelling");
+    reg_check(A_TOD_CTRL);
+
+    // a ToD load sets IRQ_STATUS[20]; W1C and irq
+    reg_write(A_IRQ_ENABLE, 32'h0010_0000);
+    reg_write(A_TOD_SFC, {2'b00, pon_sfc + 30'd1});
+    reg_write(A_TOD_NS, 32'hABCD_0000);
+    reg_write(A_TOD_CTRL, 32'd1);
+    begin
+      integer polls;
+      polls = 0;
+      do begin
+        reg_read(A_STATUS, data);
+        wait_ns(1000.0);
+        polls = polls + 1;
+      end while (data[2] && polls < 200);
+    end
+    wait_ns(1000.0);
+    reg_read(A_IRQ_STATUS, data);
+    if (!data[20])
+      fail("IRQ_STATUS[20] not set by the ToD load");
+    if (!irq)
+      fail("irq low with IRQ_STATUS[20] and its enable set");
+    reg_check(A_TOD_CTRL);
+    core_check(A_TOD_NOW);
+    reg_write(A_IRQ_STATUS, 32'h0010_0000);
+    reg_read(A_IRQ_STATUS, data);
+    if (data[20])
+      fail("IRQ_STATUS[20] not cleared by writing 1");
+    @(posedge hclk);
+    @(posedge hclk);
+    if (irq)
+      fail("irq high after its status bit was cleared");
+    irq_status_check();
+    reg_check(A_ID);
+    finish_run();
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "playout": test_playout();
+      "errors": test_errors();
+      "dpll": test_dpll();
+      "resets": test_resets();
+      "ahb": test_ahb();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endcase
+  endtask
+
+  initial begin
+    #0.5;
+    run_test();
+  end
+
+  // watchdog on simulated time
+  initial begin
+    run_limit_ns = 2.0e6;
+    #(run_limit_ns);
+    fail("watchdog: the run did not finish");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
