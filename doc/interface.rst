@@ -475,6 +475,10 @@ The core compares each new configuration with the one it holds. A change to
 any field of an enabled circuit's ``CIRCUIT_CFG`` restarts that circuit as an
 enable does. The buffer starts in FILLING, the differential reference is taken
 again, the loop starts fresh at the nominal word and the tributary restarts.
+The circuit is disabled for eight core cycles before it starts with the new
+fields. A fragment whose first word arrives in those cycles is not matched to
+the circuit. The tributary holds its outputs low for less than a microsecond
+and then starts in AIS with its first word flagged.
 A change of ``GAIN_*`` or ``LOCK_THRESH`` applies from the next decimation.
 
 ToD load

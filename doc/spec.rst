@@ -96,6 +96,14 @@ The core side of the crossings is kept in ``cfg_link`` (configuration and
 register reads) and ``trib_link`` (frequency words and mailboxes). Both are
 counted with the wrappers.
 
+``cfg_link`` compares each configuration that it takes with the one it holds.
+When any field of a circuit that is enabled before and after changes, the new
+fields apply at once and that circuit's enable is held low for eight core
+cycles. Every unit therefore sees the restart as a disable followed by an
+enable. The eight cycles also cover the two ingress stages between the port-ID
+match and the parser, so a fragment matched under the old fields is discarded
+and counted as dropped.
+
 
 Fragments
 =========
@@ -184,13 +192,15 @@ fragment is dropped later. Because slips move the read pointer by whole frames,
 they leave ``word_in_frame`` unchanged.
 
 The read pointer never passes the write pointer. When filler and payload
-together reach the centre, the slip would empty the buffer, and the circuit is
-then reset to an empty buffer instead: the read pointer takes the write
-pointer, the circuit returns to FILLING without counting an underrun, and it
-plays all ones until it has refilled to the centre and restarts on a frame
-start. The same happens when the rest of the frame being played does not fit
-beside the new words, which only filler can cause. ``word_in_frame`` runs on
-through the AIS words, so frames stay aligned.
+together reach the centre, the slip would empty the buffer or pass the write
+pointer, whether the read pointer is at a frame start or in mid-frame. The
+buffer is then emptied instead. The read pointer takes the write pointer, the
+circuit returns to FILLING without counting an underrun, and it plays all ones
+until it has refilled to the centre and restarts on a frame start. This is
+still an overrun, which sets the overrun counter and interrupt bit and flushes
+the pending timestamps. The same happens when the rest of the frame being
+played does not fit beside the new words, which only filler can cause.
+``word_in_frame`` runs on through the AIS words, so frames stay aligned.
 
 Each tributary raises a word request by a toggle in the ``tdm_ref`` domain,
 which is synchronized into the core. ``jbuf`` serves at most one request per
@@ -495,6 +505,9 @@ synchronized toggle changes. ``trib_link`` sends a circuit again whenever the
 engine or the configuration changes any of them, and sends every circuit after
 either domain's reset ends. An enable restarts the tributary with an empty
 shift register, an empty holding register and the T1 frame counter at 0.
+A restart reaches the tributary as a disable and an enable. When the short
+disable begins and ends while another transfer is in flight, ``trib_link``
+still sends the disable first, so the tributary always restarts.
 
 ``trib_data`` and ``trib_frame`` are registers that change only in the
 ``tdm_ref`` cycle in which ``trib_clk`` falls. All three outputs launch from

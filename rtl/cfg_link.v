@@ -102,7 +102,58 @@ module cfg_link (
         end
     end
 
-    assign cfg_enable      = cfg_word[15:0];
+    // Restart of a reconfigured circuit
+    // A transfer that changes any field of a circuit that is enabled before
+    // and after holds that circuit's enable low for eight cycles. Every unit
+    // then sees a disable and a new enable, and the eight cycles cover the
+    // ingress stages between the port-ID match and the parser.
+    reg  [15:0] restart_hold;
+    reg  [2:0]  hold_count;
+    wire [15:0] restart_next;
+
+    genvar c;
+    generate
+        for (c = 0; c < 16; c = c + 1) begin : circuit
+            wire [15:0] fields_now;
+            wire [15:0] fields_new;
+
+            assign fields_now = {cfg_word[80 + 12*c +: 12], cfg_word[48 + 2*c +: 2], cfg_word[32 + c], cfg_word[16 + c]};
+            assign fields_new = {cfg_bus[80 + 12*c +: 12], cfg_bus[48 + 2*c +: 2], cfg_bus[32 + c], cfg_bus[16 + c]};
+
+            assign restart_next[c] = cfg_word[c] & cfg_bus[c] & (fields_now != fields_new);
+        end
+    endgenerate
+
+    // The enable seen by the units is registered. It is the word's enable
+    // without the circuits that are held.
+    reg  [15:0] enable_applied;
+    wire        hold_start;
+    wire        hold_end;
+    wire [15:0] hold_next;
+    wire [15:0] word_enable_next;
+
+    assign hold_start       = cfg_take & |restart_next;
+    assign hold_end         = ~hold_start & (hold_count == 3'd0);
+    assign hold_next        = hold_start ? (restart_hold | restart_next) : hold_end ? 16'd0 : restart_hold;
+    assign word_enable_next = cfg_take ? cfg_bus[15:0] : cfg_word[15:0];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            restart_hold   <= 16'd0;
+            hold_count     <= 3'd0;
+            enable_applied <= 16'd0;
+        end else begin
+            restart_hold   <= hold_next;
+            enable_applied <= word_enable_next & ~hold_next;
+            if (hold_start) begin
+                hold_count <= 3'd7;
+            end else if (hold_count != 3'd0) begin
+                hold_count <= hold_count - 3'd1;
+            end
+        end
+    end
+
+    assign cfg_enable      = enable_applied;
     assign cfg_type        = cfg_word[31:16];
     assign cfg_mode        = cfg_word[47:32];
     assign cfg_rsel        = cfg_word[79:48];

@@ -64,22 +64,20 @@ module dpll (
     localparam [1:0] SOURCE_FIRST    = 2'd2;
     localparam [1:0] SOURCE_INTEGRAL = 2'd3;
 
-    // Configuration changes
+    // Restart while disabled and in the first enabled cycle
+    // A change of an enabled circuit's configuration reaches the engine as a
+    // disable and a new enable.
     reg [15:0] enable_seen;
-    reg [15:0] type_seen;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             enable_seen <= 16'd0;
-            type_seen   <= 16'd0;
         end else begin
             enable_seen <= cfg_enable;
-            type_seen   <= cfg_type;
         end
     end
 
-    wire [15:0] config_change = (cfg_enable ^ enable_seen) | (cfg_type ^ type_seen);
-    wire [15:0] restart       = ~cfg_enable | config_change;
+    wire [15:0] restart = ~(cfg_enable & enable_seen);
 
     // Per-circuit state, gathered from the circuit blocks below
     wire [95:0] decimation_count;
@@ -576,9 +574,13 @@ module dpll (
                 end
             end
 
+            // A disabled circuit reloads its nominal word in every cycle, so the
+            // word does not rest on the asynchronous reset of a register whose
+            // clock is stopped. A two-state simulation that starts in reset
+            // never applies that reset.
             ces_icg u_frequency_gate (
                 .clk         (clk),
-                .enable      (config_change[c] | finish_select[c]),
+                .enable      (restart[c] | finish_select[c]),
                 .test_enable (scan_en),
                 .gated_clk   (frequency_clock)
             );
@@ -586,7 +588,7 @@ module dpll (
             always @(posedge frequency_clock or negedge rst_n) begin
                 if (!rst_n)
                     frequency <= NOMINAL_E1;
-                else if (config_change[c])
+                else if (restart[c])
                     frequency <= cfg_type[c] ? NOMINAL_T1 : NOMINAL_E1;
                 else
                     frequency <= new_frequency;

@@ -215,7 +215,6 @@ module gem_ingress (
     reg  [15:0] next_sequence;
     reg  [15:0] current_gap;
     reg         current_fault;
-    reg         current_type;
     reg  [31:0] timestamp;
     reg  [15:0] have_expected;
     wire [255:0] expected_all;
@@ -312,7 +311,7 @@ module gem_ingress (
     wire commit;
     wire abort;
 
-    assign config_lost    = active & (~cfg_enable[frag_circuit] | (cfg_type[frag_circuit] ^ current_type));
+    assign config_lost    = active & ~cfg_enable[frag_circuit];
     assign timestamp_word = active & ~in_payload & parse_valid & ~check_sof;
     assign payload_word   = active & in_payload & parse_valid & ~check_sof;
     assign last_word      = (remaining == 7'd1);
@@ -405,7 +404,6 @@ module gem_ingress (
         next_sequence <= check_data[31:16] + 16'd1;
         current_gap   <= expected_valid ? sequence_gap : 16'd0;
         current_fault <= check_data[15];
-        current_type  <= check_type;
     end
 
     // Source timestamp

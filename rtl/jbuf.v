@@ -95,12 +95,9 @@ module jbuf (
     reg  [6:0]  fragment_filler;
     reg  [7:0]  room;
     reg  [7:0]  fill_whole;
-    reg  [7:0]  fill_partial;
     reg         whole_empties;
-    reg  [3:0]  flush_limit;
     wire        start_t1;
     wire [7:0]  start_centre;
-    wire [3:0]  start_frame;
     wire [7:0]  start_total;
     wire [7:0]  start_room;
     wire [8:0]  start_base;
@@ -109,7 +106,6 @@ module jbuf (
 
     assign start_t1            = frame_type[frag_circuit];
     assign start_centre        = start_t1 ? 8'd60 : 8'd64;
-    assign start_frame         = start_t1 ? 4'd6 : 4'd8;
     assign start_total         = {1'b0, frag_length[6:0]} + {1'b0, frag_filler};
     assign start_room          = (frag_length[9:7] != 3'd0) ? 8'd0 : 8'd128 - start_total;
     assign start_base          = {1'b0, start_centre} - {1'b0, start_total};
@@ -165,29 +161,28 @@ module jbuf (
 
     assign fragment_playing = |(fragment_select & playing_all);
 
-    // Fill after a slip from a frame start, and from mid-frame plus one frame
-    // The base (centre less filler and payload) is a whole number of frames,
-    // so one more frame than the base, never below zero, is the larger of
-    // the base and one frame.
+    // Fill after a slip from a frame start
+    // The base (centre less filler and payload) is a whole number of frames.
+    // A base of zero or less means that the slip would reach the write
+    // pointer.
     always @(posedge fragment_clk) begin
         room          <= start_room;
         fill_whole    <= start_base_positive ? start_base[7:0] : 8'd0;
-        fill_partial  <= start_base_positive ? start_base[7:0] : {4'd0, start_frame};
         whole_empties <= ~start_base_positive;
-        flush_limit   <= (start_room < {4'd0, start_frame}) ? start_frame - start_room[3:0] : 4'd0;
     end
 
     // Overrun check, one cycle after frag_start
     // Fill after a slip: the words up to the next frame start, plus whole
-    // frames up to the centre less this fragment, never below zero. A slip
-    // checked in the previous cycle is not yet in the circuit's registers, so
-    // its fill is forwarded when two fragments start back to back; the write
-    // pointer is the same before and after a slip.
-    // When filler and payload leave less room than the rest of the frame
-    // being played, that rest is dropped as well. A slip that empties the
-    // buffer stops playout, so the circuit plays all ones until it has
-    // refilled instead of running into an underrun before the commit, and
-    // data resume on a frame start.
+    // frames up to the centre less this fragment. A slip checked in the
+    // previous cycle is not yet in the circuit's registers, so its fill is
+    // forwarded when two fragments start back to back; the write pointer is
+    // the same before and after a slip.
+    // When filler and payload reach the centre, the slip would pass the
+    // write pointer, from a frame start or from mid-frame alike. The buffer
+    // is emptied instead and playout stops, so the circuit plays all ones
+    // until it has refilled and data resume on a frame start. The rest of a
+    // frame being played always fits beside the new words otherwise, since
+    // they then leave more than 64 words of room.
     reg         slip_valid;
     reg  [3:0]  slip_circuit;
     reg  [7:0]  slip_level;
@@ -199,8 +194,6 @@ module jbuf (
     wire [6:0]  check_write_pointer;
     wire        overrun;
     wire        mid_frame;
-    wire        flush;
-    wire        empty_next;
     wire [7:0]  slip_level_next;
 
     assign forward             = slip_valid & (slip_circuit == fragment_circuit);
@@ -208,9 +201,7 @@ module jbuf (
     assign check_write_pointer = forward ? start_pointer : fragment_read_pointer + check_level[6:0];
     assign overrun             = (check_level > room);
     assign mid_frame           = fragment_playing & (fragment_position != 3'd0);
-    assign flush               = mid_frame & ({1'b0, fragment_position} < flush_limit);
-    assign empty_next          = flush | (~mid_frame & whole_empties);
-    assign slip_level_next     = flush ? 8'd0 : mid_frame ? fill_partial - {5'd0, fragment_position} : fill_whole;
+    assign slip_level_next     = (whole_empties | ~mid_frame) ? fill_whole : fill_whole - {5'd0, fragment_position};
 
     wire slip_clk;
 
@@ -243,7 +234,7 @@ module jbuf (
         end else begin
             slip_circuit    <= fragment_circuit;
             slip_level      <= slip_level_next;
-            slip_empty      <= empty_next;
+            slip_empty      <= whole_empties;
             arrival_overrun <= overrun;
             arrival_level   <= check_level;
             start_pointer   <= check_write_pointer;

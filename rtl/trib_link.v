@@ -69,14 +69,20 @@ module trib_link (
             reg         enable_value;
             reg         request;
             reg         resend;
+            reg         stop_due;
 
+            wire        enable_next;
             wire [33:0] current;
             wire [33:0] sent;
             wire        in_flight;
             wire        send;
             wire        freq_gated_clk;
 
-            assign current = {freq_word[32*c +: 32], cfg_type[c], cfg_enable[c]};
+            // A restart lowers the enable for a few cycles only, which can
+            // fall entirely inside a transfer. The disable is then kept until
+            // it has been sent, so the tributary always restarts.
+            assign enable_next = cfg_enable[c] & ~stop_due;
+            assign current = {freq_word[32*c +: 32], cfg_type[c], enable_next};
             assign sent = {freq_value, type_value, enable_value};
             assign in_flight = request ^ freq_ack_sync[c];
             assign send = ~in_flight & (resend | (current != sent));
@@ -91,7 +97,7 @@ module trib_link (
             always @(posedge freq_gated_clk) begin
                 freq_value <= freq_word[32*c +: 32];
                 type_value <= cfg_type[c];
-                enable_value <= cfg_enable[c];
+                enable_value <= enable_next;
             end
 
             // resend comes out of reset set, so both domains leaving reset
@@ -103,6 +109,14 @@ module trib_link (
                 end else if (send) begin
                     request <= ~request;
                     resend <= 1'b0;
+                end
+            end
+
+            always @(posedge clk or negedge handshake_rst_n) begin
+                if (!handshake_rst_n) begin
+                    stop_due <= 1'b0;
+                end else begin
+                    stop_due <= (stop_due | (enable_value & ~cfg_enable[c])) & ~send;
                 end
             end
 
