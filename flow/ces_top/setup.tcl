@@ -1,0 +1,86 @@
+# ces_top block settings
+
+set design ces_top
+set top_module ces_top
+set build_dir build/ces_top
+set report_dir $build_dir/reports
+
+# Eight threads everywhere, so that reruns give the same database
+set threads 8
+
+# Kit views
+set kit_dir $::env(PDK_ROOT)/sky130A/libs.ref
+set tech_lef $kit_dir/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+set cell_lef $kit_dir/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+set site unithd
+
+set sram_masters {
+    sky130_sram_2kbyte_1rw1r_32x512_8
+    sky130_sram_1kbyte_1rw1r_32x256_8
+}
+set sram_lefs {}
+set sram_models {}
+foreach master $sram_masters {
+    lappend sram_lefs $kit_dir/sky130_sram_macros/lef/$master.lef
+    lappend sram_models $kit_dir/sky130_sram_macros/verilog/$master.v
+}
+
+# Corners: ss for setup and synthesis, ff for hold. The SRAM views are the
+# run-time copies of the typical view, one for each corner.
+set corners {slow fast}
+foreach corner $corners {
+    set sram_libs($corner) {}
+    foreach master $sram_masters {
+        lappend sram_libs($corner) $build_dir/views/$master.$corner.lib
+    }
+}
+set corner_lib(slow) $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set corner_lib(fast) $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set synth_corner slow
+
+# Constraints; the flow times the functional mode
+set sdc_file constraints/ces_top.func.sdc
+
+# Synthesis
+set synth_delay_target_ps 9000
+set synth_dont_use {
+    sky130_fd_sc_hd__probe_*
+    sky130_fd_sc_hd__lpflow_*
+    sky130_fd_sc_hd__sdf*
+    sky130_fd_sc_hd__sedf*
+    sky130_fd_sc_hd__edf*
+    sky130_fd_sc_hd__dlclkp*
+    sky130_fd_sc_hd__sdlclkp*
+}
+set tie_cell {sky130_fd_sc_hd__conb_1 HI LO}
+set port_buffer {sky130_fd_sc_hd__buf_4 A X}
+
+# Floorplan
+set utilization 0.46
+set aspect_ratio 1.4
+set core_margin {10.12 10.88}
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+set macro_halo 10.0
+set macro_spacing 60.0
+set macro_edge_clearance 20.0
+set west_band 300.0
+set east_band 230.0
+set jitter_buffer_channel 80.0
+set jitter_buffer_inner_channel 120.0
+set state_port1_gap 130.0
+set horizontal_pin_layer met3
+set vertical_pin_layer met2
+
+# Routing layers
+set min_routing_layer met1
+set max_routing_layer met5
+set min_clock_layer met3
+
+# Scan
+set scan_chains 16
+set scan_domains {core u_clk_core hclk u_clk_h tdm_ref u_clk_tdm}
+
+# Placement
+set place_density 0.60
+set setup_margin 0.05

@@ -1,0 +1,72 @@
+# Layout picture from an instance dump: cells coloured by unit, macros dark
+import struct
+import sys
+import zlib
+
+dump_path, png_path = sys.argv[1], sys.argv[2]
+width = 900
+
+units = [
+    ("u_gem_ingress", (230, 120, 40)),
+    ("u_jbuf", (60, 140, 220)),
+    ("u_tdu", (150, 90, 200)),
+    ("u_dpll", (220, 60, 60)),
+    ("u_perf_counters", (90, 170, 90)),
+    ("u_ahb_regs", (200, 180, 40)),
+    ("u_cfg_link", (200, 180, 40)),
+    ("u_trib_link", (40, 170, 170)),
+    ("g_trib", (20, 120, 120)),
+]
+other = (205, 205, 205)
+macro = (40, 40, 40)
+background = (255, 255, 255)
+
+with open(dump_path) as handle:
+    lines = handle.read().split("\n")
+die = [int(value) for value in lines[0].split()[1:]]
+scale = width / (die[2] - die[0])
+height = int((die[3] - die[1]) * scale) + 1
+pixels = [[background for _ in range(width)] for _ in range(height)]
+
+def paint(box, colour):
+    x0 = int((box[0] - die[0]) * scale)
+    x1 = max(x0 + 1, int((box[2] - die[0]) * scale))
+    y0 = int((box[1] - die[1]) * scale)
+    y1 = max(y0 + 1, int((box[3] - die[1]) * scale))
+    for y in range(max(y0, 0), min(y1, height)):
+        row = pixels[height - 1 - y]
+        for x in range(max(x0, 0), min(x1, width)):
+            row[x] = colour
+
+macros = []
+for line in lines[1:]:
+    if not line:
+        continue
+    name, kind, *box = line.split()
+    box = [int(value) for value in box]
+    if kind == "BLOCK":
+        macros.append(box)
+        continue
+    if kind != "CORE" or "TAP" in name.upper() or name.startswith(("FILLER", "PHY_", "TAP_")):
+        continue
+    colour = other
+    for prefix, unit_colour in units:
+        if name.startswith(prefix):
+            colour = unit_colour
+            break
+    paint(box, colour)
+for box in macros:
+    paint(box, macro)
+
+raw = b"".join(b"\x00" + bytes(value for pixel in row for value in pixel) for row in pixels)
+
+def chunk(tag, data):
+    body = tag + data
+    return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
+
+png = b"\x89PNG\r\n\x1a\n"
+png += chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0))
+png += chunk(b"IDAT", zlib.compress(raw, 9))
+png += chunk(b"IEND", b"")
+with open(png_path, "wb") as handle:
+    handle.write(png)
