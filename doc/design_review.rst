@@ -29,7 +29,7 @@ open until its test or run has passed.
        one wait state and IDLE gets a zero-wait OKAY.
      - AHB-Lite protocol monitor in the testbench, with IDLE responses and
        back-to-back reads of registers that hold different values.
-     - open: test not yet run
+     - closed: bench run ``ahb`` passes
    * - DR-2
      - A difference of 2^28 ns through two 40-bit integrators at R = 64
        grows by 2^12 and wraps. Circuit number and sample also need 36 bits
@@ -42,7 +42,7 @@ open until its test or run has passed.
        before enable, at R = 32 and 64, against the model. A 10 ms step in
        circuit 15's timestamps checks the saturation, its count and the
        queue entry.
-     - open: test not yet run
+     - partly closed: bench run ``playout`` passes (24-bit saturation on circuit 15, ToD load before enable with timestamps near 0x6000_0000). Open: differential mode at R = 32 and 64 needs 4 to 8 ms of playout, beyond the bench's time, so those R values run in adaptive mode only (run ``dpll``)
    * - DR-3
      - Every circuit at R = 8 with shortest fragments. The comb and PI rows
        need port slots after E4. Either a sample then takes 8 cycles and the
@@ -55,7 +55,7 @@ open until its test or run has passed.
      - Line-rate run of at least 50,000 cycles with no queue drop, printing
        the queue high-water mark. Wrapper assertions for one request per port
        per cycle and no read meeting a write on one address.
-     - open: test not yet run
+     - partly closed: bench run ``workload`` passes with no pending-queue drop over a 50,000-cycle window and prints the high-water mark (3). The wrapper assertions are live in every run. Open: the bench cannot see that two samples of one circuit issued exactly five cycles apart
    * - DR-4
      - The nominal T1 word was given as 101,187,585. 1.544 / 65.536 x 2^32 is
        exactly 193 x 2^19 = 101,187,584. The old word ran the T1 clock fast by
@@ -64,7 +64,7 @@ open until its test or run has passed.
      - Word corrected.
      - Testbench assertion that the accumulator returns exactly to its start
        after 8,192 ``tdm_ref`` cycles at the nominal T1 word.
-     - closed: document change, assertion not yet run
+     - closed: bench run ``playout`` passes (accumulator period of 8,192 cycles, three times over)
    * - DR-5
      - ``tdm_rst_n`` alone while the toggles of the 16 circuits have mixed
        parities. Circuits whose toggle was 1 take a new word and the others
@@ -82,7 +82,7 @@ open until its test or run has passed.
        tributary in reset, that every NCO word equals the core's within 5 us
        of release, the configuration after ``hresetn`` and the first counter
        read.
-     - open: test not yet run
+     - closed: bench run ``resets`` passes
    * - DR-6
      - A write in the first ``hclk`` cycle after ``hresetn`` rises. A two-stage
        reset synchronizer keeps the slave in reset while ``hreadyout`` is
@@ -92,7 +92,7 @@ open until its test or run has passed.
        Its release is timed as a north input.
      - Testbench write in the first cycle after ``hresetn`` ends, then a read
        back. Recovery and removal on ``hresetn`` in sign-off timing.
-     - open: test not yet run
+     - partly closed: bench run ``resets`` passes. Open: recovery and removal on ``hresetn`` in the sign-off timing, after the clock tree
    * - DR-7
      - A T1 re-centre by 64 words moves 2,048 bits, which is 10.61 frames of
        193 bits. AIS of any length after an underrun also leaves the data off
@@ -105,7 +105,7 @@ open until its test or run has passed.
      - Runs with a T1 overrun (source 10% fast) and an E1 underrun. The
        model checks that every ``trib_frame`` pulse afterwards marks the first
        bit of a payload frame.
-     - open: test not yet run
+     - closed: bench run ``playout`` passes
    * - DR-8
      - Circuit 9 switched from E1 to T1 while running. Nothing carries the
        type into ``tdm_ref``, so ``trib_frame`` keeps a 256-bit period.
@@ -115,7 +115,7 @@ open until its test or run has passed.
      - Switch a running circuit and check that the frame spacing becomes 193
        bits. The sign-off crossing check shows the bits qualified by that
        toggle.
-     - open: test not yet run
+     - closed: bench run ``playout`` passes (193-bit frames after the switch)
    * - DR-9
      - The 512x32 macros have vertical met4 supply bars. Turned by 90
        degrees, the bars run parallel to the met5 straps and stay
@@ -128,7 +128,7 @@ open until its test or run has passed.
      - Flow through placement with the power grid, with no unconnected supply
        and no illegal macro. The floorplan check in CI holds orientations and
        channel widths.
-     - open: test not yet run
+     - closed: flow check and floorplan check pass on the placed trial
    * - DR-10
      - The core was sized without taps or scan flops. About 0.05 mm2 of taps
        and 0.03 mm2 of scan growth put the starting utilization near 48%
@@ -138,7 +138,7 @@ open until its test or run has passed.
        macros, about 2,625 x 1,875 um, recomputed from the first synthesis.
      - The floorplan check reads the utilization after taps and scan
        replacement.
-     - closed: document change, check not yet run
+     - closed: the floorplan check reads 46.3% after taps and scan replacement
    * - DR-11
      - The plan held the mean insertion plus a late offset to 3.5 ns, but the
        cap binds every sink. A 3.05 ns mean with 0.5 ns of spread puts flops
@@ -150,7 +150,7 @@ open until its test or run has passed.
        still holds.
      - The clock script reports the latest arrival of each kind of sink at ss
        and ff, after the tree is built and at sign-off.
-     - closed: document change, check not yet run
+     - open: the clock script belongs to the clock-tree stage
    * - R2-1
      - An E1 source at +50 ppm with a constant 200 us transit, in
        differential mode. Arrival time less timestamp is always 200 us, so
@@ -168,7 +168,7 @@ open until its test or run has passed.
      - Differential runs with the far end offset in frequency (for example
        +50 and -50 ppm) and a constant transit. The frequency word converges
        to the model's and the sample returns to zero.
-     - open: test not yet run
+     - partly closed: bench run ``playout`` passes with the far end offset by +5% and -5% in its timestamps (scaled from 50 ppm so that the slope shows within one decimation). Differential frequency words are compared within the read-time tolerance of the model, not bit for bit
    * - R2-2
      - The state macros hold read data only until their next rising port 1
        clock, and the macro model drives them invalid about 1 ns after it.
@@ -184,7 +184,7 @@ open until its test or run has passed.
        clock pin and its latch gates, and for ``jb0`` to ``jb3`` and ``pts``
        between the macro clock pin and the registers capturing its read
        data, at ss and ff after the tree is built and at sign-off.
-     - open: test not yet run
+     - open: the check belongs to the clock-tree stage
    * - R2-3
      - An E1 circuit has played words 0 to 3 of a frame when ``tdm_rst_n``
        alone is asserted. The tributary restarts at the start of a frame while
@@ -198,7 +198,7 @@ open until its test or run has passed.
        follows the data whatever either side's reset did.
      - Bench runs with each reset alone in mid-traffic. The model checks that
        every frame pulse marks the first bit of a payload frame afterwards.
-     - open: test not yet run
+     - closed: bench run ``resets`` passes, with every frame pulse checked after each reset
    * - R2-4
      - An E1 circuit with one-frame fragments sits at its centre and one
        fragment is lost. Nothing takes its place, so the next frame plays
@@ -214,7 +214,7 @@ open until its test or run has passed.
      - Bench run with lost and dropped fragments: fill and frame positions
        unchanged by the loss, filler played as all ones, counters as the
        model's.
-     - open: test not yet run
+     - closed: bench runs ``errors`` and ``playout`` pass (gaps with filler, the filler dropped with its fragment)
 
 The reviews also checked and found sound the integrator row schedule and its
 issue guard, the macro depths and port roles, one payload write per cycle, the

@@ -804,8 +804,9 @@ Floorplan
 
 The core is a rectangle 1.4 times as wide as tall at 46% starting utilization,
 counting cells, taps and macros over the core area. It is sized from the
-scan-mapped cell area plus taps plus macros, which gives about 2,625 x 1,875 um
-from the current estimate. The size is recomputed from the first synthesis.
+scan-mapped cell area plus taps plus macros. From the synthesized netlist at
+``PERF_COUNTERS`` = 3 this gives a core of 2,615.1 x 1,860.5 um and a die of
+2,635.3 x 1,882.2 um (derived below).
 
 .. list-table::
    :header-rows: 1
@@ -982,8 +983,14 @@ Outline
 The estimate is 0.50 mm2 of scan-mapped cells, 0.05 mm2 of taps and 1.71 mm2
 of macros (4 x 683.1 x 416.54 um plus 3 x 479.78 x 397.5 um). At 46% this
 needs 2.26 / 0.46 = 4.91 mm2. At 1.4:1 the height is sqrt(4.91 / 1.4) =
-1.873 mm and the width 2.623 mm, about 2,625 x 1,875 um. These figures are
-recomputed from the first synthesis.
+1.873 mm and the width 2.623 mm, about 2,625 x 1,875 um.
+
+The flow recomputes the core from the synthesized netlist. At
+``PERF_COUNTERS`` = 3 the scan-mapped cells take 0.474 mm2 and the taps, one
+every 14 um of row, about 0.05 mm2, so the core is 2,615.1 x 1,860.5 um
+(4.865 mm2, ratio 1.406 before it is snapped to rows and sites). The floorplan
+then reads 46.3% utilization. These figures come from the trial placement
+recorded in the run table.
 
 Between the 300 um west band and the 230 um east band the centre is 2,095 um
 wide. It takes two jitter-buffer macros side by side with a 60 um channel
@@ -1047,9 +1054,15 @@ Size parameter
 
 ``PERF_COUNTERS`` sets the number of counters per circuit, which are kept in
 the order of the counter table in ``interface.rst``. The requirement allows 3
-to 8. The unit estimates add up to 36,400 instances at 6. Each counter index
-adds 16 counters of 32 bits, about 1,917 instances (11,500 / 6). The estimate
-therefore runs from 30,650 at 3 to 40,233 at 8. Of these values 6 comes nearest
-37,000 (7 would give 38,317), and 6 is the starting value. After the first
-synthesis the cells are counted and the value is set to the one that comes
-nearest 37,000 instances.
+to 8. The unit estimates of the plan added up to 36,400 instances at 6, with
+about 1,917 instances for each counter index.
+
+The first synthesis of the full RTL at 6 gave 51,732 instances with the seven
+macros (11,371 flops, 0.46 mm2 of cells). Each counter index measured about
+1,560 cells in the unit synthesis, so no allowed value reaches 37,000, and 3
+comes nearest. ``PERF_COUNTERS`` is therefore 3, which synthesizes to 45,336
+instances (0.41 mm2 of cells, 0.47 mm2 once the flops are scan-mapped). The
+rest of the gap lies in the register-heavy units: the tributary crossings
+hold 16 mailboxes and frequency words on each side, and the engine, the
+timing difference unit and the configuration copies are each larger than the
+plan's estimate. Nothing was added or removed to reach a size.

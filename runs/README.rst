@@ -1,0 +1,43 @@
+====
+Runs
+====
+
+Each run that decided something has a record beside this table. Slack is the
+worst of each clock's flop and port endpoints (the state-read latches borrow
+and are reported apart), at ss 1.60 V 100 C for setup and at ff 1.95 V -40 C
+for hold, with the SRAMs' typical-only view derated by 10%. Figures that rest
+on that view are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 14 22 8 14 9 7 18
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS at ss (core_clk, tdm_ref, hclk)
+     - TNS
+     - Hold WNS at ff (core_clk)
+     - Overflow
+     - DRC
+     - Size
+   * - r01
+     - before 88eedd7
+     - synthesis
+     - not timed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 51,732 instances at ``PERF_COUNTERS`` = 6, 0.460 mm2 of cells
+   * - r02
+     - 69de2f0
+     - detailed placement
+     - +0.976, +7.015, +6.831 ns (ideal clocks)
+     - 0
+     - +0.046 ns (ideal clocks, no hold repair yet)
+     - not routed
+     - not routed
+     - 45,336 instances at ``PERF_COUNTERS`` = 3, 0.409 mm2 of cells, 46.34% utilization
+
+Records: ``r01-first-synthesis.rst``, ``r02-trial-place.rst``.
