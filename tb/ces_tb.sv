@@ -259,6 +259,27 @@ module ces_tb;
     endcase
   endfunction
 
+  function automatic integer idle_seen(input integer c);
+    case (c)
+      0: return g_trib[0].u_mon.idle_samples;
+      1: return g_trib[1].u_mon.idle_samples;
+      2: return g_trib[2].u_mon.idle_samples;
+      3: return g_trib[3].u_mon.idle_samples;
+      4: return g_trib[4].u_mon.idle_samples;
+      5: return g_trib[5].u_mon.idle_samples;
+      6: return g_trib[6].u_mon.idle_samples;
+      7: return g_trib[7].u_mon.idle_samples;
+      8: return g_trib[8].u_mon.idle_samples;
+      9: return g_trib[9].u_mon.idle_samples;
+      10: return g_trib[10].u_mon.idle_samples;
+      11: return g_trib[11].u_mon.idle_samples;
+      12: return g_trib[12].u_mon.idle_samples;
+      13: return g_trib[13].u_mon.idle_samples;
+      14: return g_trib[14].u_mon.idle_samples;
+      default: return g_trib[15].u_mon.idle_samples;
+    endcase
+  endfunction
+
   // ------------------------------------------------------------------
   // Word loads seen at the tributaries, for the fragment scheduler
   // ------------------------------------------------------------------
@@ -706,7 +727,12 @@ module ces_tb;
   endtask
 
   integer hwm_seen;
-  initial hwm_seen = 0;
+  integer decimations_due [0:15];
+  initial begin
+    hwm_seen = 0;
+    for (int c = 0; c < 16; c++)
+      decimations_due[c] = 0;
+  end
 
   task automatic read_hwm();
     reg [31:0] data;
@@ -724,6 +750,10 @@ module ces_tb;
     pending = model.checks_pending(0);
     if (pending != 0)
       fail($sformatf("%0d register checks still pending", pending));
+    for (int c = 0; c < circuits; c++)
+      if (model.decimations[c] < decimations_due[c])
+        fail($sformatf("circuit %0d made %0d decimations, fewer than %0d", c, model.decimations[c],
+                       decimations_due[c]));
     total = errors + model.errors + ahb.errors + monitor_errors();
     $display("FIGURE cycles %0d", cycle_count);
     $display("run %s: %0d GEM words, %0d fragments committed, %0d register checks, %0d NCO cycles checked",
@@ -899,6 +929,19 @@ module ces_tb;
     t1_periodic_done = 1;
   endtask
 
+  // A restart of a running differential circuit with a new port ID, filled
+  // again at once
+  task automatic restart_running(input integer c, input [11:0] port);
+    tr_hold[c] = 1;
+    wait_ns(3000.0);
+    tr_port[c] = port;
+    set_circuit(c, 1, tr_t1[c], 1, 0, tr_port[c]);
+    wait_cfg_idle();
+    prefill(c, centre(c) / frame_len(c));
+    tr_next_due[c] = $realtime + 125000.0;
+    tr_hold[c] = 0;
+  endtask
+
   task automatic test_playout();
     integer words_at_64;
     real start_t;
@@ -932,47 +975,50 @@ module ces_tb;
     reg_write(A_LOCK_THRESH, 32'd100);
     reg_write(A_IRQ_ENABLE, 32'h001F_FFFF);
 
-    // 0 E1 underrun, 1 T1 overrun (10% fast), 2 to 5 differential with the
-    // far end at +-5% in the timestamps (scaled from +-50 ppm to give a
-    // slope within one decimation), 6 and 7 adaptive slow and fast, 8 gap
-    // and L bit, 9 E1 switched to T1, 10 T1 on the nominal word, 11 R = 16
-    // and an overrun that empties the buffer,
-    // 12 T1 adaptive, 13 differential at 0 ppm, 14 disabled, 15 saturation
+    // 0 E1 underrun, 1 T1 overrun (10% fast), 2 and 6 adaptive fast and
+    // slow, 3, 5, 7, 8 and 14 differential with the far end at -5% to +5%
+    // in the timestamps (scaled from +-50 ppm to give a slope within one
+    // decimation), 4 gap and L bit, 9 E1 switched to T1, 10 T1 on the
+    // nominal word, 11 R = 16 and an overrun that empties the buffer,
+    // 12 T1 adaptive, 13 differential at 0 ppm and restarted,
+    // 15 saturation
     for (int c = 0; c < circuits; c++)
       tr_t1[c] = 0;
     tr_t1[1] = 1;
-    tr_t1[4] = 1;
     tr_t1[5] = 1;
+    tr_t1[8] = 1;
     tr_t1[10] = 1;
     tr_t1[12] = 1;
+    tr_t1[14] = 1;
     for (int c = 0; c < circuits; c++) begin
       bit differential;
-      differential = (c >= 2 && c <= 5) || c == 13 || c == 15;
-      if (c != 14)
-        set_circuit(c, 1, tr_t1[c], differential, (c == 11) ? 1 : 0, tr_port[c]);
+      differential = c == 3 || c == 5 || c == 7 || c == 8 || c >= 13;
+      set_circuit(c, 1, tr_t1[c], differential, (c == 11) ? 1 : 0, tr_port[c]);
       tr_avoid[c] = !differential;
     end
-    tr_ts_step[2] = 118750.0;
     tr_ts_step[3] = 131250.0;
-    tr_ts_step[4] = 118750.0;
     tr_ts_step[5] = 131250.0;
+    tr_ts_step[7] = 118750.0;
+    tr_ts_step[8] = 118750.0;
+    tr_ts_step[14] = 122500.0;
     tr_ts_extra[15] = 32'd10_000_000;
     tr_step_at[15] = 1;
     wait_cfg_idle();
 
     prefill(0, 8);
     prefill(1, 21);
-    for (int c = 2; c <= 5; c++)
-      prefill(c, centre(c) / frame_len(c));
+    prefill(2, 10);
     prefill(6, 8);
-    prefill(7, 10);
+    for (int c = 0; c < circuits; c++)
+      if (c == 3 || c == 5 || c == 7 || c == 8 || c == 14)
+        prefill(c, centre(c) / frame_len(c));
     // a sequence gap of one fragment and an L-bit fragment
-    next_fragment(8);
-    tr_seq[8] = tr_seq[8] + 1;
-    next_fragment(8);
-    send_fragment(8, 1, tr_seq[8], 1'b1, 32'h0);
-    tr_seq[8] = tr_seq[8] + 1;
-    prefill(8, 5);
+    next_fragment(4);
+    tr_seq[4] = tr_seq[4] + 1;
+    next_fragment(4);
+    send_fragment(4, 1, tr_seq[4], 1'b1, 32'h0);
+    tr_seq[4] = tr_seq[4] + 1;
+    prefill(4, 5);
     prefill(9, 8);
     prefill(11, 8);
     prefill(12, 10);
@@ -984,20 +1030,12 @@ module ces_tb;
     start_t = $realtime;
     for (int c = 0; c < circuits; c++)
       tr_next_due[c] = start_t + 125000.0;
-    tr_mode[1] = T_PACED;
+    for (int c = 1; c < circuits; c++)
+      if (c != 10)
+        tr_mode[c] = T_PACED;
     tr_pace_ns[1] = 125000.0 / 1.1;
-    for (int c = 2; c <= 5; c++)
-      tr_mode[c] = T_PACED;
-    tr_mode[6] = T_PACED;
+    tr_pace_ns[2] = 125000.0 / 1.1;
     tr_pace_ns[6] = 125000.0 / 0.9;
-    tr_mode[7] = T_PACED;
-    tr_pace_ns[7] = 125000.0 / 1.1;
-    tr_mode[8] = T_PACED;
-    tr_mode[9] = T_PACED;
-    tr_mode[11] = T_PACED;
-    tr_mode[12] = T_PACED;
-    tr_mode[13] = T_PACED;
-    tr_mode[15] = T_PACED;
     feeder_on = 1;
     t1_periodic_done = 0;
     playout_running = 1;
@@ -1031,6 +1069,11 @@ module ces_tb;
         prefill(9, 10);
         tr_next_due[9] = $realtime + 125000.0;
         tr_hold[9] = 0;
+      end
+      begin
+        // a differential circuit restarted takes its reference again
+        wait_ns(200000.0);
+        restart_running(13, 12'h70D);
       end
       begin
         // EqD update, a TEQD change and a ToD load while the loops run
@@ -1083,19 +1126,51 @@ module ces_tb;
       wait_ns(10000.0);
     playout_running = 0;
     feeder_on = 0;
-    if (model.decimations[15] < 1)
-      fail("circuit 15 made no decimation");
+    for (int c = 0; c < circuits; c++)
+      if (c == 3 || c == 5 || c == 7 || c == 8 || c == 14 || c == 15)
+        decimations_due[c] = 1;
     $display("playout: decimations %0d %0d %0d %0d %0d %0d %0d, saturations %0d",
-             model.decimations[2], model.decimations[3], model.decimations[4], model.decimations[5],
-             model.decimations[6], model.decimations[7], model.decimations[15], model.saturations_seen);
-    for (int c = 2; c <= 5; c++)
-      $display("playout: circuit %0d frequency word %h", c, model.l_freq[c]);
+             model.decimations[2], model.decimations[3], model.decimations[5], model.decimations[6],
+             model.decimations[7], model.decimations[8], model.decimations[14], model.saturations_seen);
+    for (int c = 0; c < circuits; c++)
+      if (c == 3 || c == 5 || c == 7 || c == 8 || c == 14)
+        $display("playout: circuit %0d frequency word %h", c, model.l_freq[c]);
     finish_run();
   endtask
 
   // ------------------------------------------------------------------
   // errors: lost, malformed and errored fragments
   // ------------------------------------------------------------------
+
+  // Restarts of circuit c (T1, adaptive, R = 8) swept across the frequency
+  // word that its eighth fragment brings. Eight one-frame T1 fragments stay
+  // below the T1 centre, so the tributary plays AIS, which never has all
+  // three outputs low. The disable of each restart must show as low outputs.
+  // The restarts follow the last control word by 260 ns to 358 ns, so that
+  // their disable begins before, during and after the transfer of that word.
+  task automatic restart_sweep(input integer c, input integer trials, input real first_ns, input real step_ns);
+    integer idle_before;
+    tr_t1[c] = 1;
+    tr_frames[c] = 1;
+    tr_port[c] = 12'h900 + c;
+    set_circuit(c, 1, 1, 0, 0, tr_port[c]);
+    wait_cfg_idle();
+    for (int i = 0; i < trials; i++) begin
+      repeat (7)
+        next_fragment(c);
+      drain_source();
+      wait_ns(2000.0);
+      idle_before = idle_seen(c);
+      next_fragment(c);
+      wait_ns(first_ns + step_ns * i);
+      tr_port[c] = tr_port[c] ^ 12'h010;
+      set_circuit(c, 1, 1, 0, 0, tr_port[c]);
+      wait_ns(1500.0);
+      if (idle_seen(c) == idle_before)
+        fail($sformatf("tributary %0d did not restart (restart %0d of the sweep)", c, i));
+      wait_cfg_idle();
+    end
+  endtask
 
   task automatic test_errors();
     integer f;
@@ -1186,6 +1261,15 @@ module ces_tb;
     send_fragment(8, 1, 16'd1, 1'b0, 32'h0, -1, -1, -1, 12'hABC);
     prefill(6, 2);
     prefill(7, 2);
+    // fragments above 64 words, up to the 120-word limit
+    tr_frames[4] = 15;
+    next_fragment(4);
+    tr_frames[4] = 1;
+    tr_frames[7] = 11;
+    next_fragment(7);
+    tr_frames[7] = 20;
+    next_fragment(7);
+    tr_frames[7] = 1;
     drain_source();
 
     // a configuration change in the middle of a fragment discards it
@@ -1219,12 +1303,47 @@ module ces_tb;
     // play the first frames of circuit 0
     while (words_seen(0) < 11 && $realtime < 600000.0)
       wait_ns(5000.0);
+
+    // restarts while the frequency word of a decimation is on its way
+    reg_write(A_GAIN_ADAPT, {16'h4000, 16'h4000});
+    restart_sweep(12, 8, 260.0, 14.0);
     finish_run();
   endtask
 
   // ------------------------------------------------------------------
   // dpll: loop arithmetic at R = 8 to 64, lock, gains, restarts
   // ------------------------------------------------------------------
+
+  // Line-rate fragments until every circuit has sent the given number more
+  reg random_lengths;
+  initial random_lengths = 0;
+
+  task automatic run_fragments(input integer count);
+    integer base [0:15];
+    integer least;
+    integer polls;
+    for (int c = 0; c < circuits; c++)
+      base[c] = tr_sent[c];
+    feeder_on = 1;
+    polls = 0;
+    do begin
+      wait_core_cycles(200);
+      polls = polls + 1;
+      least = 1 << 30;
+      for (int c = 0; c < circuits; c++)
+        if (tr_sent[c] - base[c] < least)
+          least = tr_sent[c] - base[c];
+    end while (least < count && polls < 2000);
+    if (least < count)
+      fail($sformatf("only %0d fragments on some circuit", least));
+    feeder_on = 0;
+    drain_source();
+  endtask
+
+  always @(posedge core_clk)
+    if (random_lengths)
+      for (int c = 0; c < circuits; c++)
+        tr_frames[c] = 1 + ($urandom % (tr_t1[c] ? 13 : 10));
 
   task automatic test_dpll();
     reg [31:0] data;
@@ -1303,6 +1422,33 @@ module ces_tb;
     sweep_reads();
     feeder_on = 0;
     drain_source();
+
+    // Every circuit at R = 64, with gains whose low bits are set
+    reg_write(A_GAIN_ADAPT, {16'h1B6D, 16'h2C5B});
+    reg_write(A_LOCK_THRESH, 32'd12);
+    for (int c = 0; c < circuits; c++) begin
+      tr_t1[c] = c[1];
+      tr_frames[c] = 1;
+      tr_hold[c] = 0;
+      tr_mode[c] = T_LINE;
+      set_circuit(c, 1, tr_t1[c], 0, 3, tr_port[c]);
+    end
+    wait_cfg_idle();
+    run_fragments(66);
+    sweep_reads();
+    irq_status_check();
+
+    // KP = 0xFFFF without integral gain makes the correction y - 1 for a
+    // negative y, so every bit of the product shows in the word. Long
+    // fragments empty the buffer and give the negative samples.
+    reg_write(A_GAIN_ADAPT, {16'h0000, 16'hFFFF});
+    for (int c = 0; c < circuits; c++)
+      set_circuit(c, 1, tr_t1[c], 0, 0, tr_port[c]);
+    wait_cfg_idle();
+    random_lengths = 1;
+    run_fragments(17);
+    random_lengths = 0;
+    sweep_reads();
 
     // irq follows IRQ_STATUS and IRQ_ENABLE
     reg_read(A_IRQ_STATUS, data);
@@ -1418,7 +1564,10 @@ module ces_tb;
     sweep_reads();
     wait_ns(30000.0);
 
-    // hresetn alone, between transfers
+    // hresetn alone, between transfers, with a ToD load armed far ahead
+    reg_write(A_TOD_SFC, {2'b00, pon_sfc + 30'd100000});
+    reg_write(A_TOD_CTRL, 32'd1);
+    wait_cfg_idle();
     while (ahb.bus_lock)
       @(posedge hclk);
     #(777.7);
@@ -1441,6 +1590,9 @@ module ces_tb;
     for (int a = 0; a < 12'h02C; a = a + 4)
       if (a != A_STATUS && a != A_IRQ_STATUS)
         reg_check(a);
+    reg_read(A_STATUS, data);
+    if (data[2] || data[1])
+      fail($sformatf("STATUS %h after hresetn", data));
     for (int c = 0; c < circuits; c++)
       reg_check(A_CIRCUIT + 4 * c);
     irq_status_check();
@@ -1529,6 +1681,93 @@ module ces_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Counter reads in the cycle of an increment
+  // ------------------------------------------------------------------
+
+  // core edge that took the last gem_eof
+  real eof_t;
+  initial eof_t = 0.0;
+  always @(posedge core_clk)
+    if (gem_valid && gem_ready && gem_eof)
+      eof_t <= $realtime;
+
+  function automatic integer core_edge_after(input real t);
+    real edges;
+    edges = (t - model.core_edge_ref) / core_period;
+    return $rtoi(edges) + ((edges > $rtoi(edges)) ? 1 : 0);
+  endfunction
+
+  // where an hclk edge falls in the core cycle, in steps of 0.1 ns
+  function automatic integer core_phase(input real t);
+    real edges;
+    edges = (t - model.core_edge_ref) / core_period;
+    return $rtoi((edges - $rtoi(edges)) * core_period * 10.0 + 0.5);
+  endfunction
+
+  // Reads of counters 0 to 2 of circuit c swept across a commit. All three
+  // change at that commit, and a read returns the counters of one core
+  // cycle. Reads whose address phases end at one phase of the core clock
+  // reach the core a fixed number of cycles later, so among them a read
+  // that comes later after the last word of the fragment never misses a
+  // commit that an earlier one includes, whichever of the three it reads.
+  localparam integer SWEEP = 54;
+  integer sweep_count = SWEEP;
+  integer sweep_delta [0:SWEEP-1];
+  integer sweep_phase [0:SWEEP-1];
+  integer sweep_index [0:SWEEP-1];
+  reg     sweep_after [0:SWEEP-1];
+
+  task automatic counter_sweep(input integer c, input real first_ns, input real span_ns);
+    reg [31:0] data;
+    reg [31:0] old_value;
+    reg [31:0] new_value;
+    bit error;
+    real t_req;
+    real t_resp;
+    integer k;
+    integer conflicts;
+    for (int i = 0; i < sweep_count; i++) begin
+      k = i % 3;
+      drain_source();
+      wait_ns(300.0 + 3.7 * (i % 7));
+      old_value = model.count_value[c * 8 + k];
+      // a gap of one fragment for the lost-fragment counter
+      if (k == 2)
+        tr_seq[c] = tr_seq[c] + 1;
+      next_fragment(c);
+      // the filler of the gap holds the stream for one cycle per word
+      wait_ns(first_ns + span_ns * ((i * 29) % SWEEP) / SWEEP
+              + ((k == 2) ? tr_frames[c] * frame_len(c) * core_period : 0.0));
+      ahb.read(A_COUNT + 32 * c + 4 * k, data, error, t_req, t_resp);
+      drain_source();
+      wait_ns(300.0);
+      new_value = model.count_value[c * 8 + k];
+      if (error)
+        fail("counter read answered ERROR");
+      else if (new_value == old_value)
+        fail($sformatf("the fragment for COUNT[%0d][%0d] was not taken", c, k));
+      else if (data != old_value && data != new_value)
+        fail($sformatf("COUNT[%0d][%0d] read %h, neither %h before the commit nor %h after", c, k, data,
+                       old_value, new_value));
+      sweep_index[i] = k;
+      sweep_phase[i] = core_phase(t_req);
+      sweep_delta[i] = core_edge_after(t_req) - core_edge_after(eof_t - 0.5 * core_period);
+      sweep_after[i] = (data == new_value);
+    end
+
+    conflicts = 0;
+    for (int i = 0; i < sweep_count; i++)
+      for (int j = 0; j < sweep_count; j++)
+        if (sweep_phase[i] == sweep_phase[j] && sweep_delta[i] <= sweep_delta[j]
+            && sweep_after[i] && !sweep_after[j]) begin
+          conflicts = conflicts + 1;
+          if (conflicts <= 3)
+            fail($sformatf("COUNT[%0d][%0d] includes a commit %0d cycles after it, COUNT[%0d][%0d] misses one after %0d",
+                           c, sweep_index[i], sweep_delta[i], c, sweep_index[j], sweep_delta[j]));
+        end
+  endtask
+
+  // ------------------------------------------------------------------
   // ahb: protocol, responses and hclk registers
   // ------------------------------------------------------------------
 
@@ -1539,6 +1778,7 @@ module ces_tb;
     real t_resp;
     reg [31:0] values [0:5];
     bring_up();
+    tr_t1[1] = 1;
     set_circuit(0, 1, 0, 0, 0, tr_port[0]);
     set_circuit(1, 1, 1, 0, 0, tr_port[1]);
     wait_cfg_idle();
@@ -1678,6 +1918,67 @@ module ces_tb;
     reg_check(A_GAIN_ADAPT);
     reg_check(A_GAIN_DIFF);
 
+    // Only configuration writes wait for a transfer in flight. Writes to
+    // unmapped and core addresses while one is in flight take no wait state.
+    ahb.x_addr[0] = A_TEQD;
+    ahb.x_wdata[0] = 32'h0000_0321;
+    ahb.x_addr[1] = A_STATUS;
+    ahb.x_addr[2] = 12'h0F0;
+    ahb.x_wdata[2] = 32'hFFFF_FFFF;
+    ahb.x_addr[3] = A_FREQ + 4 * 3;
+    ahb.x_wdata[3] = 32'h5555_5555;
+    ahb.x_addr[4] = 12'h02C;
+    ahb.x_wdata[4] = 32'hAAAA_AAAA;
+    ahb.x_addr[5] = 12'h800;
+    ahb.x_wdata[5] = 32'h1234_5678;
+    for (int i = 0; i < 6; i++) begin
+      ahb.x_write[i] = (i != 1);
+      ahb.x_size[i] = 3'd2;
+      ahb.x_busy_before[i] = 0;
+    end
+    ahb.run(6);
+    for (int i = 2; i < 6; i++)
+      if (ahb.x_waits[i] != 0)
+        fail($sformatf("write to %h during a configuration transfer took %0d wait states", ahb.x_addr[i],
+                       ahb.x_waits[i]));
+    if (!ahb.x_rdata[1][0])
+      fail("STATUS.cfg_busy is 0 right after a configuration write");
+    wait_cfg_idle();
+    reg_check(A_TEQD);
+    reg_check(12'h0F0);
+    reg_check(12'h02C);
+    core_check(A_FREQ + 4 * 3);
+    // none of those writes marks the configuration for a transfer
+    reg_write(12'h0F0, 32'hFFFF_FFFF);
+    reg_write(A_IRQ_ENABLE, 32'h0000_0004);
+    reg_read(A_STATUS, data);
+    if (data != 0)
+      fail($sformatf("STATUS %h after writes outside the configuration", data));
+
+    // A configuration write followed at once by another write is still
+    // sent, so circuit 2 takes its fragments.
+    tr_t1[2] = 0;
+    ahb.x_addr[0] = A_CIRCUIT + 4 * 2;
+    ahb.x_wdata[0] = {4'd0, tr_port[2], 16'h0001};
+    ahb.x_addr[1] = A_IRQ_ENABLE;
+    ahb.x_wdata[1] = 32'h0010_0000;
+    for (int i = 0; i < 2; i++) begin
+      ahb.x_write[i] = 1;
+      ahb.x_size[i] = 3'd2;
+      ahb.x_busy_before[i] = 0;
+    end
+    ahb.run(2);
+    wait_cfg_idle();
+    reg_check(A_CIRCUIT + 4 * 2);
+    reg_check(A_IRQ_ENABLE);
+    prefill(2, 3);
+    drain_source();
+    wait_ns(1000.0);
+    core_check(A_COUNT + 32 * 2 + 4 * 0);
+    core_check(A_COUNT + 32 * 2 + 4 * 1);
+    core_check(A_FILL + 4 * 2);
+    core_check(A_UNMATCHED);
+
     // an armed ToD load that is cancelled never applies
     reg_write(A_TOD_SFC, {2'b00, pon_sfc + 30'd1000});
     reg_write(A_TOD_CTRL, 32'd1);
@@ -1722,6 +2023,9 @@ module ces_tb;
       fail("irq high after its status bit was cleared");
     irq_status_check();
     reg_check(A_ID);
+
+    counter_sweep(0, 50.0, 60.0);
+    counter_sweep(1, 50.0, 60.0);
     finish_run();
   endtask
 

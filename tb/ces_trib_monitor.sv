@@ -323,6 +323,29 @@ module ces_trib_monitor (
     end
   endtask
 
+  // An enabled tributary marks every frame, with data and in AIS alike.
+  // The first frame after a restart or a reset may be partial, so the limit
+  // of one and a half frames at the slowest clock, plus a word, runs from
+  // the later of the last pulse and the restart.
+  localparam real FRAME_LIMIT_NS = 1.5 * 126000.0 + 21000.0;
+  real pulse_watch_t;
+  initial pulse_watch_t = -1.0e9;
+
+  task automatic pulse_watch(input real t);
+    real from;
+    from = (last_pulse_t > pulse_watch_t) ? last_pulse_t : pulse_watch_t;
+    if (restart_t + ces_tb.model.restart_ns > from)
+      from = restart_t + ces_tb.model.restart_ns;
+    if (held_t > from)
+      from = held_t;
+    if (ces_tb.core_free_until > from)
+      from = ces_tb.core_free_until;
+    if (enabled && !held && ces_tb.core_rst_n && t - from > FRAME_LIMIT_NS) begin
+      fail($sformatf("no frame pulse for %0.1f us while enabled (%s)", (t - from) / 1000.0, type_t1 ? "T1" : "E1"));
+      pulse_watch_t = t;
+    end
+  endtask
+
   // ------------------------------------------------------------------
   // Sampling, half a tdm_ref cycle after the outputs change
   // ------------------------------------------------------------------
@@ -340,16 +363,21 @@ module ces_trib_monitor (
   // a tributary that has been low for a while has stopped, and starts
   // again as after an enable
   integer idle_cycles;
-  initial idle_cycles = 0;
+  integer idle_samples;
+  initial begin
+    idle_cycles = 0;
+    idle_samples = 0;
+  end
 
   always @(negedge tdm_ref) begin : sample
     real t;
     reg fall;
     reg [31:0] cfg;
     t = $realtime - tdm_half;
-    if (!trib_clk && !trib_data && !trib_frame)
+    if (!trib_clk && !trib_data && !trib_frame) begin
       idle_cycles = idle_cycles + 1;
-    else begin
+      idle_samples = idle_samples + 1;
+    end else begin
       if (idle_cycles > 100) begin
         aligned = 0;
         prev_complete = 0;
@@ -392,6 +420,8 @@ module ces_trib_monitor (
         fail("no frame pulse within a word of the enable");
       pulse_due = 0.0;
     end
+    if (ring_write % 16 == 0)
+      pulse_watch(t);
     fall = prev_clk && !trib_clk;
     if (trib_clk === 1'bx || trib_data === 1'bx || trib_frame === 1'bx) begin
       if (!held)
@@ -431,6 +461,9 @@ module ces_trib_monitor (
   real    settle_until;
   longint word;
   longint tolerance;
+  longint change_low;
+  longint change_high;
+  real    change_until;
   integer change_index;
   integer nco_errors_reported;
   longint nco_checked;
@@ -444,6 +477,9 @@ module ces_trib_monitor (
     settle_until = 0.0;
     word = 0;
     tolerance = 0;
+    change_low = 0;
+    change_high = 0;
+    change_until = -1.0e9;
     change_index = 0;
     nco_errors_reported = 0;
     nco_checked = 0;
@@ -465,8 +501,10 @@ module ces_trib_monitor (
       acquired = 0;
       nco_active = 0;
       settle_until = 1.0e30;
+      change_until = -1.0e9;
     end else if (kind == 2) begin
       acquired = 0;
+      change_until = -1.0e9;
       word = new_word;
       nco_active = (new_word != 0);
       settle_until = ces_tb.model.nco_hi[slot];
@@ -480,11 +518,20 @@ module ces_trib_monitor (
       if (spread > 64'h2000_0000) begin
         acquired = 0;
         settle_until = ces_tb.model.nco_hi[slot];
-      end else if (acquired) begin
-        if (delta * cycles < 0)
-          acc_lo = acc_lo + delta * cycles;
-        acc_width = acc_width + spread;
       end
+      // Until the new word is certain to have arrived, each cycle may add
+      // the old or the new one, so the candidates widen by their difference
+      // in every cycle of the window.
+      if (change_until < ces_tb.model.nco_lo[slot]) begin
+        change_low = word;
+        change_high = word;
+      end
+      if (ces_tb.model.nco_hi[slot] > change_until)
+        change_until = ces_tb.model.nco_hi[slot];
+      if (new_word < change_low)
+        change_low = new_word;
+      if (new_word > change_high)
+        change_high = new_word;
       word = new_word;
       tolerance = ces_tb.model.nco_tol[slot];
     end
@@ -536,8 +583,13 @@ module ces_trib_monitor (
       acquired = 1;
       return;
     end
-    acc_lo = (acc_lo + word - tolerance) & (TWO32 - 1);
-    acc_width = acc_width + 2 * tolerance;
+    if (t < change_until) begin
+      acc_lo = (acc_lo + change_low - tolerance) & (TWO32 - 1);
+      acc_width = acc_width + (change_high - change_low) + 2 * tolerance;
+    end else begin
+      acc_lo = (acc_lo + word - tolerance) & (TWO32 - 1);
+      acc_width = acc_width + 2 * tolerance;
+    end
     constrain(b);
     nco_checked = nco_checked + 1;
     if (acc_width <= 0) begin

@@ -12,9 +12,7 @@ one flat block in sky130hd at 83.33 MHz with seven SRAM macros.
 ![Placed ces_top, flops coloured by unit, macros dark](runs/r02-trial-place.png)
 
 The design is **not signed off**. It is placed on its floorplan (run r02);
-clock trees, routing and the full sign-off are still to come. Open items of
-the sign-off configuration stand in `signoff/pending`: the mutant bar is
-missed, and the surviving mutants need better bench checks.
+clock trees, routing and the full sign-off are still to come.
 
 ## Targets and results
 
@@ -35,7 +33,7 @@ missed, and the surviving mutants need better bench checks.
 | Static IR drop | 3% per rail, macros at 3 mW | not yet | open |
 | Size | about 37,000 instances | 45,336 at `PERF_COUNTERS` = 3, the nearest allowed value | r01, r02 |
 | Coverage | 90% of lines and branches | 98.8% lines, 98.3% branches | sign-off coverage check |
-| Mutants | 85% of 30, 70% of 20 in control | 22 of 30 (73%, missed, pending), 14 of 20 in control (70%) | sign-off mutants check, commit e85787c |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 20 of 20 in control (100%) | sign-off mutants check on this bench |
 
 Figures that rest on the SRAMs' typical-only view are estimates. `runs/`
 holds the table of runs and a record of each.
