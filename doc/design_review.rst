@@ -42,7 +42,7 @@ open until its test or run has passed.
        before enable, at R = 32 and 64, against the model. A 10 ms step in
        circuit 15's timestamps checks the saturation, its count and the
        queue entry.
-     - partly closed: bench run ``playout`` passes (24-bit saturation on circuit 15, ToD load before enable with timestamps near 0x6000_0000). Open: differential mode at R = 32 and 64 needs 4 to 8 ms of playout, beyond the bench's time, so those R values run in adaptive mode only (run ``dpll``)
+     - partly closed: bench run ``playout`` passes (ToD load before enable, timestamps near 0x6000_0000, and on circuit 15 differences near 2^30 that wrap modulo 2^25 and saturate at both ends, with each saturation counted and the saturated samples checked through the frequency word). Open: one decimation at R = 32 or 64 in differential mode needs 32 or 64 played frames (4 or 8 ms), which at the bench's 100 to 125 us of simulated time per second takes 32 to 80 s against 40 s for the whole bench, so those R values run in adaptive mode only (run ``dpll``)
    * - DR-3
      - Every circuit at R = 8 with shortest fragments. The comb and PI rows
        need port slots after E4. Either a sample then takes 8 cycles and the

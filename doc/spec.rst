@@ -281,9 +281,10 @@ source.
    modulo 2^25 and the head is popped. Otherwise nothing happens.
 #. The first ``raw`` after the circuit is enabled becomes its reference
    ``ref`` and gives sample 0. Every later sample is ``raw - ref`` taken
-   modulo 2^25 as a signed number, then saturated to the 24-bit signed
-   range (-8,388,608 to 8,388,607 ns). Saturations are counted in
-   ``SAT_COUNT`` and set an interrupt bit.
+   modulo 2^25 as a signed number, then saturated symmetrically to the
+   range -8,388,607 to 8,388,607 ns. A difference of exactly -8,388,608 ns
+   therefore also saturates. Saturations are counted in ``SAT_COUNT`` and
+   set an interrupt bit.
 #. Slips, overruns and underruns flush the ring (head := tail).
 
 The entry is written at least one cycle before the committed pointer lets
@@ -975,7 +976,9 @@ The T1 clock periods are 42 or 43 ``tdm_ref`` cycles.
 The clamp of +-2^19 allows +-2^19 / 2^27 = +-0.39% on E1 and +-1/193 = +-0.52%
 on T1. Across that range each half period of ``trib_clk`` lasts at least 15
 ``tdm_ref`` cycles (2^31 / (2^27 + 2^19) = 15.9 for E1, and 21.1 for T1),
-which is 229 ns.
+which is 229 ns. The multicycle paths of ``trib_data`` and ``trib_frame``
+rely on this minimum, and the testbench checks it on every phase of every
+tributary.
 
 Outline
 -------

@@ -1430,9 +1430,9 @@ module ces_model;
             if ($signed(diff) > 25'sd8388607) begin
               x = 28'd8388607;
               sat_event(lo, abs_integer($signed(diff) - 8388607) <= err);
-            end else if ($signed(diff) < -25'sd8388608) begin
-              x = -28'sd8388608;
-              sat_event(lo, abs_integer($signed(diff) + 8388608) <= err);
+            end else if ($signed(diff) < -25'sd8388607) begin
+              x = -28'sd8388607;
+              sat_event(lo, abs_integer($signed(diff) + 8388607) <= err);
             end else
               x = {{3{diff[24]}}, diff};
             if (abs_integer($signed(diff)) > 8388607 + err)

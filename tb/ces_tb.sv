@@ -313,6 +313,35 @@ module ces_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Phases of trib_clk checked by the monitors
+  // ------------------------------------------------------------------
+
+  integer phases_checked;
+  integer phases_stopped;
+  integer shortest_high;
+  integer shortest_low;
+
+  initial begin
+    phases_checked = 0;
+    phases_stopped = 0;
+    shortest_high = 1 << 30;
+    shortest_low = 1 << 30;
+  end
+
+  // a high phase that a disable or a reset cuts short is counted apart
+  task automatic note_phase(input bit high, input integer length, input bit stopped);
+    if (stopped)
+      phases_stopped = phases_stopped + 1;
+    else begin
+      phases_checked = phases_checked + 1;
+      if (high && length < shortest_high)
+        shortest_high = length;
+      if (!high && length < shortest_low)
+        shortest_low = length;
+    end
+  endtask
+
+  // ------------------------------------------------------------------
   // PON timing inputs
   // ------------------------------------------------------------------
 
@@ -480,8 +509,7 @@ module ces_tb;
   reg [15:0] tr_seq [0:15];
   reg [31:0] tr_ts_base [0:15];
   real       tr_ts_step [0:15];
-  reg [31:0] tr_ts_extra [0:15];
-  integer    tr_step_at [0:15];
+  reg [31:0] tr_ts_offset [0:16*8-1];
   integer    tr_index [0:15];
   reg        tr_avoid [0:15];
   reg        tr_hold [0:15];
@@ -503,8 +531,8 @@ module ces_tb;
       tr_seq[c] = 16'(c * 1000);
       tr_ts_base[c] = 32'h6000_0000 + c * 32'h0010_0000;
       tr_ts_step[c] = 125000.0;
-      tr_ts_extra[c] = 0;
-      tr_step_at[c] = 1 << 30;
+      for (int i = 0; i < 8; i++)
+        tr_ts_offset[c * 8 + i] = 0;
       tr_index[c] = 0;
       tr_avoid[c] = 0;
       tr_hold[c] = 0;
@@ -531,11 +559,12 @@ module ces_tb;
     return {c[3:0], 4'h5, 8'hEE, tag[15:0]};
   endfunction
 
+  // the first eight fragments of a circuit may carry an offset
   function automatic [31:0] fragment_ts(input integer c, input integer index);
     reg [31:0] ts;
     ts = tr_ts_base[c] + 32'($rtoi(tr_ts_step[c] * index));
-    if (index >= tr_step_at[c])
-      ts = ts + tr_ts_extra[c];
+    if (index < 8)
+      ts = ts + tr_ts_offset[c * 8 + index];
     return ts;
   endfunction
 
@@ -760,6 +789,9 @@ module ces_tb;
              test_name, model.words_taken, model.fragments_committed, model.checks_done, nco_checked_total());
     $display("run %s: %0d AHB transfers, %0d ambiguous control words, %0d reads resolved by a commit",
              test_name, ahb.transfers, model.ambiguous_controls, model.resolved_reads);
+    if (phases_checked > 0)
+      $display("run %s: %0d trib_clk phases checked, shortest high %0d and low %0d tdm_ref cycles, %0d cut short by a disable or reset",
+               test_name, phases_checked, shortest_high, shortest_low, phases_stopped);
     if (total == 0)
       $display("BENCH PASS");
     else begin
@@ -1001,8 +1033,19 @@ module ces_tb;
     tr_ts_step[7] = 118750.0;
     tr_ts_step[8] = 118750.0;
     tr_ts_step[14] = 122500.0;
-    tr_ts_extra[15] = 32'd10_000_000;
-    tr_step_at[15] = 1;
+    // Circuit 15 gets differences near 2^30 ns, which are seen modulo 2^25.
+    // Its samples 1 to 7 are +12, +8, +16, -10, +17, +8 and +8 ms. The
+    // first, third, fourth and fifth saturate, +17 ms wrapping to -16.55 ms
+    // on the way. The decimation leaves the correction near 500,000, just
+    // inside its clamp, so every one of these samples shows in the word and
+    // the tributary then runs close to the fastest E1 rate.
+    tr_ts_offset[15 * 8 + 1] = 32'h4000_0000 - 32'd12_000_000;
+    tr_ts_offset[15 * 8 + 2] = 32'h4000_0000 - 32'd8_000_000;
+    tr_ts_offset[15 * 8 + 3] = 32'h4000_0000 - 32'd16_000_000;
+    tr_ts_offset[15 * 8 + 4] = 32'h4000_0000 + 32'd10_000_000;
+    tr_ts_offset[15 * 8 + 5] = 32'h4000_0000 - 32'd17_000_000;
+    tr_ts_offset[15 * 8 + 6] = 32'h4000_0000 - 32'd8_000_000;
+    tr_ts_offset[15 * 8 + 7] = 32'h4000_0000 - 32'd8_000_000;
     wait_cfg_idle();
 
     prefill(0, 8);
@@ -1133,8 +1176,16 @@ module ces_tb;
              model.decimations[2], model.decimations[3], model.decimations[5], model.decimations[6],
              model.decimations[7], model.decimations[8], model.decimations[14], model.saturations_seen);
     for (int c = 0; c < circuits; c++)
-      if (c == 3 || c == 5 || c == 7 || c == 8 || c == 14)
+      if (c == 3 || c == 5 || c == 7 || c == 8 || c == 14 || c == 15)
         $display("playout: circuit %0d frequency word %h", c, model.l_freq[c]);
+    // circuit 15 saturates four times and then runs near the E1 clamp
+    if (model.saturations_seen != 4)
+      fail($sformatf("%0d saturations, expected the 4 of circuit 15", model.saturations_seen));
+    if (model.l_freq[15] < 32'h0800_0000 + 32'd400_000 || model.l_freq[15] > 32'h0800_0000 + 32'd524_287)
+      fail($sformatf("circuit 15 frequency word %h, not close below the E1 clamp", model.l_freq[15]));
+    $display("playout: tributary 15 showed %0d phases of 15 tdm_ref cycles", g_trib[15].u_mon.phases_at_minimum);
+    if (g_trib[15].u_mon.phases_at_minimum == 0)
+      fail("tributary 15 showed no phase of 15 tdm_ref cycles near the E1 clamp");
     finish_run();
   endtask
 

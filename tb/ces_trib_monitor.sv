@@ -347,6 +347,46 @@ module ces_trib_monitor (
   endtask
 
   // ------------------------------------------------------------------
+  // Phases of trib_clk
+  // ------------------------------------------------------------------
+
+  // The functional constraints give trib_data and trib_frame 15 tdm_ref
+  // cycles before each rising trib_clk for setup and 15 after it for hold.
+  // That holds only while every low and every high phase of trib_clk lasts
+  // at least 15 cycles and the data change only in the cycle in which
+  // trib_clk falls. A disable or a reset may end a high phase early, and
+  // then every output goes low.
+  localparam integer MIN_PHASE = 15;
+  longint phase_start;
+  integer phases_at_minimum;
+  initial begin
+    phase_start = -1;
+    phases_at_minimum = 0;
+  end
+
+  function automatic bit stopping(input real t);
+    return held || t < held_t + 100.0 || !enabled || !settled(t) || t < ces_tb.core_free_until;
+  endfunction
+
+  task automatic phase_end(input bit high, input bit idle, input real t);
+    integer length;
+    length = 32'(ring_write - phase_start);
+    if (phase_start >= 0) begin
+      if (length < MIN_PHASE && high && idle && stopping(t))
+        ces_tb.note_phase(high, length, 1);
+      else begin
+        if (length < MIN_PHASE)
+          fail($sformatf("trib_clk %s for %0d tdm_ref cycles, fewer than %0d", high ? "high" : "low", length,
+                         MIN_PHASE));
+        if (length == MIN_PHASE)
+          phases_at_minimum = phases_at_minimum + 1;
+        ces_tb.note_phase(high, length, 0);
+      end
+    end
+    phase_start = ring_write;
+  endtask
+
+  // ------------------------------------------------------------------
   // Sampling, half a tdm_ref cycle after the outputs change
   // ------------------------------------------------------------------
 
@@ -372,6 +412,7 @@ module ces_trib_monitor (
   always @(negedge tdm_ref) begin : sample
     real t;
     reg fall;
+    reg idle;
     reg [31:0] cfg;
     t = $realtime - tdm_half;
     if (!trib_clk && !trib_data && !trib_frame) begin
@@ -426,11 +467,13 @@ module ces_trib_monitor (
     if (trib_clk === 1'bx || trib_data === 1'bx || trib_frame === 1'bx) begin
       if (!held)
         fail("unknown tributary output");
+      phase_start = -1;
     end else begin
-      // going to the idle state (disable or reset) is the exception
-      if (!fall && (trib_data != prev_data || trib_frame != prev_frame)
-          && (trib_clk || trib_data || trib_frame))
+      idle = !trib_clk && !trib_data && !trib_frame;
+      if (!fall && (trib_data != prev_data || trib_frame != prev_frame) && !(idle && stopping(t)))
         fail("data or frame changed without a falling trib_clk");
+      if (trib_clk != prev_clk)
+        phase_end(prev_clk, idle, t);
       if ((held && t > held_t + 100.0) || (!enabled && settled(t) && t > ces_tb.core_free_until))
         if (trib_clk || trib_data || trib_frame)
           fail("outputs not low while disabled or in reset");
