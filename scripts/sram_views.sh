@@ -22,4 +22,19 @@ for master in "$@"; do
         fi
         mv "$copy.tmp" "$copy"
     done
+
+    # The kit's LEF gives no antenna figures, so the router would leave long
+    # nets into the macro unprotected. The copy gives every input pin a gate
+    # area, which lets antenna repair see those nets.
+    source_lef=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lef/${master}.lef
+    test -f "$source_lef"
+    copy=$out/${master}.lef
+    sed -e 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' "$source_lef" > "$copy.tmp"
+    inputs=$(grep -c 'DIRECTION INPUT ;' "$copy.tmp")
+    areas=$(grep -c 'ANTENNAGATEAREA 0.06 ;' "$copy.tmp")
+    if [ "$inputs" -eq 0 ] || [ "$inputs" -ne "$areas" ]; then
+        echo "sram_views: $copy not written as intended" >&2
+        exit 1
+    fi
+    mv "$copy.tmp" "$copy"
 done

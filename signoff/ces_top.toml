@@ -16,11 +16,15 @@ sdc = ["constraints/ces_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/ces_top.shift.sdc"]
 
+# The run-time copies of the macros' LEF give every input pin a gate area,
+# which the kit's LEF lacks, so that antenna repair protects those nets
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/ces_top/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/ces_top/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -21,7 +21,7 @@ set sram_masters {
 set sram_lefs {}
 set sram_models {}
 foreach master $sram_masters {
-    lappend sram_lefs $kit_dir/sky130_sram_macros/lef/$master.lef
+    lappend sram_lefs $build_dir/views/$master.lef
     lappend sram_models $kit_dir/sky130_sram_macros/verilog/$master.v
 }
 
