@@ -19,10 +19,13 @@ views = scripts/sram_views.sh $(BUILD)/views $(SRAM_MASTERS)
 
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan global_place scan place ci-flow check-floorplan check-flow clean FORCE \
-	ci check-tools ci-function ci-early picture
+.PHONY: all synth floorplan global_place scan place cts global_route detail_route ci-flow check-floorplan check-flow clean FORCE \
+	ci check-tools ci-function ci-early picture clock-report signoff
 
-all: place
+all: gds
+
+include flow/finish.mk
+include scripts/checks.mk
 
 # Stage inputs are judged by content: each stamp changes only with its hash
 $(STAMPS)/synth: FORCE
@@ -41,11 +44,24 @@ $(STAMPS)/scan: $(BUILD)/3_1_global_place.odb FORCE
 $(STAMPS)/place: $(BUILD)/3_2_scan.odb FORCE
 	@scripts/stamp.sh $@ $< flow/lib.tcl flow/place.tcl $(SETUP) $(SDC_FILES)
 
+$(STAMPS)/cts: $(BUILD)/3_place.odb FORCE
+	@scripts/stamp.sh $@ $< flow/lib.tcl flow/cts.tcl flow/clock_sinks.tcl flow/$(DESIGN)/clock.tcl \
+		$(SETUP) $(SDC_FILES)
+
+$(STAMPS)/global_route: $(BUILD)/4_cts.odb FORCE
+	@scripts/stamp.sh $@ $< flow/lib.tcl flow/global_route.tcl flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/route.tcl $(SETUP) $(SDC_FILES)
+
+$(STAMPS)/detail_route: $(BUILD)/5_1_grt.odb FORCE
+	@scripts/stamp.sh $@ $< flow/lib.tcl flow/detail_route.tcl flow/$(DESIGN)/route.tcl $(SETUP)
+
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 global_place: $(BUILD)/3_1_global_place.odb
 scan: $(BUILD)/3_2_scan.odb
 place: $(BUILD)/3_place.odb
+cts: $(BUILD)/4_cts.odb
+global_route: $(BUILD)/5_1_grt.odb
+detail_route: $(BUILD)/5_2_route.odb
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth
 	@mkdir -p $(LOGS)
@@ -66,6 +82,28 @@ $(BUILD)/3_2_scan.odb: $(STAMPS)/scan
 $(BUILD)/3_place.odb: $(STAMPS)/place
 	$(views)
 	$(call run_openroad,3_place,flow/place.tcl)
+
+$(BUILD)/4_cts.odb: $(STAMPS)/cts
+	$(views)
+	$(call run_openroad,4_cts,flow/cts.tcl)
+
+$(BUILD)/5_1_grt.odb: $(STAMPS)/global_route
+	$(views)
+	$(call run_openroad,5_1_grt,flow/global_route.tcl)
+
+$(BUILD)/5_2_route.odb: $(STAMPS)/detail_route
+	$(views)
+	$(call run_openroad,5_2_route,flow/detail_route.tcl)
+
+# Insertion, skew and scheduled offsets of a database's clock trees
+CLOCK_ODB ?= $(BUILD)/4_cts.odb
+clock-report: $(CLOCK_ODB)
+	@mkdir -p $(LOGS)
+	$(views)
+	@ODB=$(CLOCK_ODB) openroad -no_init -exit -log $(LOGS)/clock_report.log scripts/clock_report.tcl > /dev/null; \
+		sed -n '/^Clock tree report/,$$p' $(LOGS)/clock_report.log; \
+		tail -1 $(LOGS)/clock_report.log | grep -q '^CLOCK REPORT PASS$$' \
+		|| { echo "clock report failed: $(LOGS)/clock_report.log"; exit 1; }
 
 # CI: the flow through global placement, then its checks
 ci-flow: scan check-flow
@@ -110,6 +148,15 @@ PICTURE ?= $(BUILD)/layout.png
 picture: $(PICTURE_ODB)
 	ODB=$(PICTURE_ODB) DUMP=$(BUILD)/layout_dump.txt openroad -no_init -exit scripts/layout_dump.tcl > $(LOGS)/picture.log
 	python3 scripts/layout_picture.py $(BUILD)/layout_dump.txt $(PICTURE)
+
+# Sign-off from a clean checkout: the flow to GDS and the hand-off views, the
+# command, the clock report on the final database and the project's own checks
+signoff: gds handoff
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)/$(DESIGN) || status=1; \
+	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(BUILD)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -626,6 +626,28 @@ frequency words, mailboxes, shift and holding registers, configuration) is
 clocked through ``ces_icg``, a sky130_fd_sc_hd__sdlclkp_4 whose test enable is
 ``scan_en``.
 
+Clock trees
+-----------
+
+Each root mux is held beside its clock pin and drives a clkbuf_16 next to it,
+which carries the trunk to the tree's root buffer. The trees are built by
+OpenROAD's tree builder from the clock pins through the root muxes. The
+clock gates and their flops form trees of their own, which the builder
+balances against the free flops. Clusters of at most three gates within
+40 um under one buffer keep that balancing from loading a few buffers with a
+dozen long branches each, and leaf clusters of at most 30 flops within
+120 um keep the number of levels low. The tree has no non-default rules.
+
+The SRAM clock pins and the read-data latches of ``st_a`` and ``st_b`` are
+taken off the root net before the tree is built, because the builder would
+otherwise put the macros on a tree of their own, well ahead of the flops.
+Afterwards each plain macro clock pin joins a nearby leaf net whose flops
+arrive nearest its target: the registers that capture the macro's read data
+for a port 1 clock, and the mean flop insertion for a port 0 clock. Each
+early group (OFS-1) gets a leaf buffer at its pins and a tap buffer beside a
+driver higher in the free tree, chosen from a few trials to come nearest the
+planned offset at both corners.
+
 
 Resets
 ======

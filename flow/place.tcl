@@ -3,6 +3,11 @@
 source flow/lib.tcl
 source flow/$::env(DESIGN)/setup.tcl
 load_stage $build_dir/3_2_scan.odb
+
+# The flow leaves the scan enable free. Under case analysis its net, which
+# reaches every scan flop, would get no buffer tree, and the shift paths
+# between neighbouring flops no hold repair. Sign-off's modes hold it.
+unset_case_analysis [get_ports scan_en]
 set buffer_cell [lindex $port_buffer 0]
 
 estimate_parasitics -placement

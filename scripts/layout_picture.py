@@ -1,9 +1,11 @@
 # Layout picture from an instance dump: cells coloured by unit, macros dark
+import re
 import struct
 import sys
 import zlib
 
 dump_path, png_path = sys.argv[1], sys.argv[2]
+congestion_path = sys.argv[3] if len(sys.argv) > 3 else None
 width = 900
 
 units = [
@@ -57,6 +59,22 @@ for line in lines[1:]:
     paint(box, colour)
 for box in macros:
     paint(box, macro)
+
+# Global-route overflow, from the router's congestion report, in red over
+# the cells; the report gives microns, the dump database units
+if congestion_path:
+    units_per_micron = float(lines[0].split()[5]) if len(lines[0].split()) > 5 else 1000.0
+    overflow = 0
+    with open(congestion_path) as handle:
+        for line in handle:
+            found = re.search(r"overflow:(\d+)", line)
+            if found:
+                overflow = int(found.group(1))
+            found = re.search(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", line)
+            if found:
+                box = [round(float(value) * units_per_micron) for value in found.groups()]
+                level = min(overflow, 4)
+                paint(box, (255, 200 - 45 * level, 200 - 45 * level))
 
 raw = b"".join(b"\x00" + bytes(value for pixel in row for value in pixel) for row in pixels)
 

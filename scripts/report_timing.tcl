@@ -3,7 +3,19 @@
 source flow/lib.tcl
 source flow/$::env(DESIGN)/setup.tcl
 load_stage $::env(ODB)
-estimate_parasitics -placement
+
+# Once the trees are built, port budgets count from them and clocks are
+# propagated
+if {[info exists ::env(PROPAGATED)] && $::env(PROPAGATED)} {
+    set ::clock_tree_built 1
+    read_sdc $sdc_file
+    set_propagated_clock [all_clocks]
+}
+if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "global_route"} {
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
 
 # Latch endpoints report zero slack while they borrow, so flop and port
 # endpoints are summarized apart from them

@@ -81,6 +81,7 @@ set min_clock_layer met3
 set scan_chains 16
 set scan_domains {core u_clk_core hclk u_clk_h tdm_ref u_clk_tdm}
 
-# Placement
-set place_density 0.60
+# Placement. A low target density spreads the cells into the west, north
+# and south bands and keeps them from packing the channels between macros.
+set place_density 0.35
 set setup_margin 0.05

@@ -1,0 +1,55 @@
+# Global routing, antenna repair and repair against routed estimates
+
+source flow/lib.tcl
+source flow/$::env(DESIGN)/setup.tcl
+source flow/$::env(DESIGN)/clock.tcl
+source flow/$::env(DESIGN)/route.tcl
+load_stage $build_dir/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+file mkdir $report_dir
+# Timing-driven rerouting re-estimates every critical net at each maze pass,
+# which took most of the run at this size; repair below works on the routed
+# estimates instead
+# Overflow that 30 passes leave is reported and left to the detailed
+# router, so that every run reaches a routed database to judge
+global_route -congestion_iterations 30 -critical_nets_percentage 0 -allow_congestion \
+    -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
+
+# Repair with routed parasitics; hold buffers added here join the list
+estimate_parasitics -global_routing
+report_stage_timing 5_1_grt_before_repair
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+}
+repair_timing -hold -hold_margin $hold_margin
+set handle [open $report_dir/hold_buffers.txt a]
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        puts $handle [$inst getName]
+    }
+}
+close $handle
+set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair.rpt
+
+repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+check_placement -verbose
+estimate_parasitics -global_routing
+
+save_stage 5_1_grt
+report_stage_timing 5_1_grt
+report_design_area
