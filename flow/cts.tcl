@@ -77,7 +77,7 @@ proc add_buffer {cell name net loads x y} {
     lassign [clear_of_macros $x $y] x y
     $inst setLocation [expr {round($x * [$block getDefUnits])}] [expr {round($y * [$block getDefUnits])}]
     $inst setPlacementStatus PLACED
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     foreach iterm $loads {
         $iterm disconnect
@@ -346,7 +346,7 @@ foreach {clock root} $clock_roots {
     set mux [$block findInst $root.u_mux]
     lassign [iterm_location [$mux findITerm X]] x y
     insert_buffer -buffer_cell $clock_drive_cell -net [$root_net($clock) getName] \
-        -location [list [expr {$x + 8.0}] [expr {$y + 3.0}]] -buffer_name ${clock}_drive -net_name ${clock}_drive
+        -location [list [expr {$x + 8.0}] [expr {$y + 3.0}]] -buffer_name ${clock}_drive -net_name ${clock}_drive_net
 }
 global_connect
 legalize

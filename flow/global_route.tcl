@@ -44,7 +44,7 @@ set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
-global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_1_congestion_repair.rpt
 
 repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
 check_placement -verbose
