@@ -409,12 +409,20 @@ module ces_trib_monitor (
     idle_samples = 0;
   end
 
+  // Outputs from before the first reset come from a random start state
+  reg reset_seen;
+  initial reset_seen = 0;
+
   always @(negedge tdm_ref) begin : sample
     real t;
     reg fall;
     reg idle;
     reg [31:0] cfg;
+    reg checking;
     t = $realtime - tdm_half;
+    checking = reset_seen;
+    if (!ces_tb.tdm_rst_n && !ces_tb.core_rst_n)
+      reset_seen = 1;
     if (!trib_clk && !trib_data && !trib_frame) begin
       idle_cycles = idle_cycles + 1;
       idle_samples = idle_samples + 1;
@@ -464,7 +472,9 @@ module ces_trib_monitor (
     if (ring_write % 16 == 0)
       pulse_watch(t);
     fall = prev_clk && !trib_clk;
-    if (trib_clk === 1'bx || trib_data === 1'bx || trib_frame === 1'bx) begin
+    if (!checking) begin
+      phase_start = -1;
+    end else if (trib_clk === 1'bx || trib_data === 1'bx || trib_frame === 1'bx) begin
       if (!held)
         fail("unknown tributary output");
       phase_start = -1;
