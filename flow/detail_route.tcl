@@ -7,7 +7,7 @@ load_stage $build_dir/5_1_grt.odb
 
 # The router stops after this many passes and reports what is left, which
 # bounds a run on a congested database
-set detail_route_iterations 24
+set detail_route_iterations 10
 
 file mkdir $report_dir
 detailed_route -droute_end_iter $detail_route_iterations \

@@ -1,0 +1,149 @@
+==================================================
+r03: clock trees, global and detailed routing
+==================================================
+
+The first pass past placement: the clock stage, global routing with repair
+and antenna repair, detailed routing, fill and the GDS, on the full design at
+``PERF_COUNTERS`` = 3 (``make gds``, eight threads). It decided the clock
+tree settings, freed the scan enable in the flow, lowered the placement
+density and the global-route adjustments, and showed that the floorplan's
+inner channel does not route.
+
+.. image:: r03-first-full-pass.png
+
+Cells are coloured by unit as in r02, and global-route overflow after 30
+passes is drawn in red over them (darker for more overflow in one gcell).
+
+Clock trees
+===========
+
+OpenROAD's tree builder at stock settings took the ``core_clk`` flops to a
+mean of 4.19 ns at ss with 0.84 ns of spread (placement parasitics, tree only,
+on the density 0.60 placement). Three causes were read off the paths:
+
+* The builder drew each root mux from its pin to the tree's centre, so the
+  1 mm wire from the south edge hung on the pin's driver. The muxes are now
+  held beside their pins, and a clkbuf_16 after each drives the trunk
+  (-0.15 ns).
+* A repeater every 150 um added levels (-0.6 ns without the setting).
+* The clock gates form a tree of their own, which the builder balances
+  against the free flops with chains of delay buffers, each loaded with a
+  dozen gates (0.55 ns a stage). Clusters of three gates within 40 um under
+  one buffer took the mean to 3.18 ns and the spread to 0.65 ns.
+
+.. list-table:: core_clk flops at ss, tree only, density 0.60 placement
+   :header-rows: 1
+
+   * - Settings
+     - Mean (ns)
+     - Spread (ns)
+   * - stock, repeater every 150 um
+     - 4.190
+     - 0.837
+   * - no repeater distance, mux held at its pin
+     - 3.547
+     - 0.929
+   * - flop clusters 30 in 120 um
+     - 3.580
+     - 0.778
+   * - gate clusters 6 in 60 um, trunk driver
+     - 3.318
+     - 0.729
+   * - gate clusters 3 in 40 um, trunk driver (kept)
+     - 3.175
+     - 0.650
+   * - gate clusters 2 in 30 um
+     - 3.260
+     - 0.728
+   * - ``-no_insertion_delay``
+     - 3.194
+     - 1.788
+
+Neither ``-balance_levels`` nor ``-delay_buffer_derate`` changed the tree.
+Moving late gates and leaf buffers to earlier branches (three rounds, 155
+moves) loaded those branches and left the latest flop later, so it was not
+kept. A trunk driver inserted before the builder made it skip the clock.
+
+The clock report on the kept settings, density 0.60, after hold repair, was
+clean: flops 2.81 to 3.46 ns, macros 2.85 to 3.34 ns, OFS-1 sinks 1.01 to
+1.02 ns early at ss and 0.37 ns at ff (plan 0.38), ``tdm_ref`` 2.17 to
+2.62 ns. With the placement density at 0.35 (below) the cells spread and
+the trees lengthen::
+
+   core_clk  slow   flop      7378     3.064     3.690     3.414      3.5     FAIL
+   core_clk  slow   macro       12     3.444     3.622     3.490      3.5     FAIL
+   core_clk  slow   offset      66     2.430     2.451     2.440      3.5       ok
+   core_clk  slow   skew         -         -     0.626         -      0.7       ok
+   tdm_ref   slow   flop      2324     1.971     2.641     2.437      4.0       ok
+   tdm_ref   slow   skew         -         -     0.670         -      0.6     FAIL
+   OFS-1  st_a port 1 clock            slow       2.434     1.000     0.980    -0.020      ok
+   OFS-1  st_b port 1 clock            slow       2.451     1.000     0.963    -0.037      ok
+   OFS-1  st_a port 1 clock            fast       0.944     0.380     0.355    -0.025      ok
+
+The state macros' latches sit within 5 ps of their macro pin, and every
+other read port is clocked no earlier than 0.45 ns before its capturing
+flops (R2-2).
+
+Scan enable
+===========
+
+The first global route reported a net of 10,606 pins: ``scan_en``, which
+reaches every scan flop and the clock gates' test enables. Under the
+functional mode's case analysis it is a constant, so repair never buffered
+it. The flow now leaves ``scan_en`` free from placement on. Repair then gave
+it a buffer tree, and the shift paths between neighbouring flops get hold
+repair. Sign-off's modes still hold it by case analysis.
+
+Congestion
+==========
+
+Global routing overflowed. Nearly all of it lies in gcells of zero capacity
+over the macros, where the SRAMs' obstructions cover met1 to met4: nets
+leave the channel between the jitter-buffer rows north and south across
+``jb1`` and ``jb3``. The nets with most overflowed gcells were the
+jitter-buffer read data, the write data of ``jb0`` and the configuration
+words.
+
+.. list-table:: Global-route overflow (total, in gcells)
+   :header-rows: 1
+
+   * - Database
+     - Adjustments met1 to met5
+     - Passes
+     - Overflow
+   * - clock stage, density 0.60
+     - 0.45 0.35 0.2 0.15 0.15
+     - 30
+     - 24,343
+   * - global placement, density 0.60
+     - 0.45 0.35 0.2 0.15 0.15
+     - 5
+     - 20,304
+   * - global placement, density 0.35
+     - 0.45 0.35 0.2 0.15 0.15
+     - 30
+     - 17,968
+   * - global placement, density 0.35
+     - 0.2 0.1 0.1 0.05 0.05
+     - 30
+     - 7,818
+   * - same, jitter-buffer gap 180 um, west band 200 um
+     - 0.2 0.1 0.1 0.05 0.05
+     - 30
+     - 7,821
+   * - clock stage, density 0.35 (this run)
+     - 0.2 0.1 0.1 0.05 0.05
+     - 30
+     - 5,135
+
+The lower density moved ``gem_ingress`` into the west band, as planned, and
+cut the overflow at five passes from 20,304 to 17,088. Lighter adjustments
+halved what was left, and a wider gap between the jitter-buffer columns
+changed nothing. What remains comes from the channel itself: every unit whose
+nets reach the playout logic there leaves it across a macro. The next
+floorplan must give that logic exits, for example by turning the
+jitter-buffer rows so that their port 1 edges face outward into the north and
+south bands.
+
+Not run here, or not yet judged: see the sign-off section of the README for
+the full run on the routed database.
