@@ -33,7 +33,17 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
 }
 repair_timing -hold -hold_margin $hold_margin
-set handle [open $report_dir/hold_buffers.txt a]
+
+# The clock stage's list, less what repair removed, and the new buffers
+set handle [open $report_dir/hold_buffers.txt]
+set listed [split [string trim [read $handle]] \n]
+close $handle
+set handle [open $report_dir/hold_buffers.txt w]
+foreach name $listed {
+    if {[$block findInst $name] ne "NULL"} {
+        puts $handle $name
+    }
+}
 foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} {
         puts $handle [$inst getName]
@@ -46,7 +56,9 @@ check_placement -verbose
 global_route -start_incremental
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_1_congestion_repair.rpt
 
-repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+if {$antenna_iterations > 0} {
+    repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+}
 check_placement -verbose
 estimate_parasitics -global_routing
 

@@ -40,4 +40,15 @@ on that view are estimates.
      - not routed
      - 45,336 instances at ``PERF_COUNTERS`` = 3, 0.409 mm2 of cells, 46.34% utilization
 
-Records: ``r01-first-synthesis.rst``, ``r02-trial-place.rst``.
+   * - r03
+     - 18d18ad
+     - global routing (detailed routing started)
+     - +0.474, +6.751, +5.216 ns (propagated clocks, placement parasitics, after the clock stage)
+     - 0
+     - +0.050 ns
+     - 5,135 gcells after 30 passes
+     - not routed
+     - 46.3% starting utilization; core_clk insertion 3.690 ns at ss (limit 3.5)
+
+Records: ``r01-first-synthesis.rst``, ``r02-trial-place.rst``,
+``r03-first-full-pass.rst``.
