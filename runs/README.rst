@@ -43,7 +43,7 @@ on that view are estimates.
    * - r03
      - 18d18ad
      - global routing (detailed routing started)
-     - +0.474, +6.751, +5.216 ns (propagated clocks, placement parasitics, after the clock stage)
+     - +0.072, +6.070, +4.972 ns (propagated clocks, global-route parasitics, after repair)
      - 0
      - +0.050 ns
      - 5,135 gcells after 30 passes

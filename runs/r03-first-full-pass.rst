@@ -145,5 +145,31 @@ floorplan must give that logic exits, for example by turning the
 jitter-buffer rows so that their port 1 edges face outward into the north and
 south bands.
 
-Not run here, or not yet judged: see the sign-off section of the README for
-the full run on the routed database.
+Timing after global routing
+===========================
+
+Repair against the global-route parasitics (``repair_design``, setup, then
+hold at both corners, 141 more hold buffers) closed the paths that the
+routed estimates had opened (core_clk WNS -4.296 ns at ss before repair).
+``scripts/report_timing.tcl`` on ``5_1_grt.odb``, propagated clocks and
+global-route parasitics::
+
+   clock        corner kind    wns_ns     tns_ns failing
+   core_clk     slow  max      0.072      0.000       0
+   hclk         slow  max      4.972      0.000       0
+   tdm_ref      slow  max      6.070      0.000       0
+   core_clk     slow  min      0.306      0.000       0
+   core_clk     fast  min      0.050      0.000       0
+   hclk         fast  min      0.131      0.000       0
+   tdm_ref      fast  min      0.053      0.000       0
+
+   u_dpll.integrator_sum[20]$_DFF_P_/D   14.75   13.67    1.08 (MET)
+
+The last line is the half-cycle state read with OFS-1, an estimate on the
+typical-only SRAM view. Antenna repair after global routing rerouted its nets
+through the overflow on each pass; after 45 minutes it had not finished, so
+this pass was routed without it and the antenna check is left to sign-off.
+Detailed routing is bounded to ten passes for this run.
+
+Not run in this record: the full sign-off on the routed database, IR drop,
+DRC and LVS of the GDS, and the project's own checks on the final netlist.

@@ -23,11 +23,11 @@ its figure and cause.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | GEM ingress throughput | 1000 words per kcycle | 1000 | bench `workload`, sign-off bench check |
-| core_clk setup at ss | 12.0 ns, 0.35 ns uncertainty | WNS +0.474 ns after the clock tree (placement parasitics) | r03 |
-| tdm_ref setup at ss | 15.258 ns, 0.45 ns | WNS +6.751 ns after the clock tree | r03 |
-| hclk setup at ss | 20.0 ns, 0.6 ns | WNS +5.216 ns after the clock tree | r03 |
-| Half-cycle state read | met with OFS-1 | +1.37 ns without OFS-1, +2.37 ns with it (estimate, typical SRAM view) | r02 |
-| Hold at ss and ff, 50 ps | met | +0.050 ns at ff, +0.343 ns at ss on core_clk after the clock tree | r03 |
+| core_clk setup at ss | 12.0 ns, 0.35 ns uncertainty | WNS +0.072 ns after global routing and repair (global-route parasitics) | r03 |
+| tdm_ref setup at ss | 15.258 ns, 0.45 ns | WNS +6.070 ns after global routing | r03 |
+| hclk setup at ss | 20.0 ns, 0.6 ns | WNS +4.972 ns after global routing | r03 |
+| Half-cycle state read | met with OFS-1 | +1.08 ns with OFS-1 after global routing; +1.37 ns without it at placement (estimates, typical SRAM view) | r03, r02 |
+| Hold at ss and ff, 50 ps | met | +0.050 ns at ff, +0.306 ns at ss on core_clk after global routing | r03 |
 | core_clk insertion | 3.5 ns at most | latest flop 3.690 ns, latest macro pin 3.622 ns at ss (3.46 and 3.34 ns on the denser placement) | r03 |
 | core_clk skew | 0.7 ns, offsets within 0.15 ns of plan | 0.626 ns; OFS-1 0.963 to 0.984 ns early at ss (plan 1.0), 0.349 to 0.360 ns at ff (plan 0.380) | r03 |
 | tdm_ref insertion and skew | 4.0 ns, 0.6 ns | 2.641 ns latest, skew 0.670 ns at ss | r03 |
