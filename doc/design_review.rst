@@ -150,7 +150,7 @@ open until its test or run has passed.
        still holds.
      - The clock script reports the latest arrival of each kind of sink at ss
        and ff, after the tree is built and at sign-off.
-     - open: the clock script belongs to the clock-tree stage
+     - partly closed: the clock script reports the latest sink of each kind at ss and ff; after the clock stage of r03 the latest flop is at 3.690 ns and the latest macro pin at 3.622 ns at ss, over the 3.5 ns cap (3.46 and 3.34 ns on the denser placement). Open: the cap itself, and the report on the routed database
    * - R2-1
      - An E1 source at +50 ppm with a constant 200 us transit, in
        differential mode. Arrival time less timestamp is always 200 us, so
@@ -184,7 +184,7 @@ open until its test or run has passed.
        clock pin and its latch gates, and for ``jb0`` to ``jb3`` and ``pts``
        between the macro clock pin and the registers capturing its read
        data, at ss and ff after the tree is built and at sign-off.
-     - open: the check belongs to the clock-tree stage
+     - partly closed: after the clock stage of r03 the latches of ``st_a`` and ``st_b`` are clocked within 5 ps of their macro pin, and the flops that capture ``jb0`` to ``jb3`` and ``pts`` read data 0.02 to 0.45 ns before it, at ss and ff (at most 0.5 ns after it is allowed). Open: the same report on the routed database
    * - R2-3
      - An E1 circuit has played words 0 to 3 of a frame when ``tdm_rst_n``
        alone is asserted. The tributary restarts at the start of a frame while
