@@ -80,9 +80,9 @@ the trees lengthen::
    OFS-1  st_b port 1 clock            slow       2.451     1.000     0.963    -0.037      ok
    OFS-1  st_a port 1 clock            fast       0.944     0.380     0.355    -0.025      ok
 
-The state macros' latches sit within 5 ps of their macro pin, and every
-other read port is clocked no earlier than 0.45 ns before its capturing
-flops (R2-2).
+The state macros' latches sit within 5 ps of their macro pin, and the flops
+that capture the other macros' read data are clocked 0.02 to 0.45 ns before
+the macro pin, so the data cannot expire before capture (R2-2).
 
 Scan enable
 ===========
