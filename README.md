@@ -11,12 +11,13 @@ one flat block in sky130hd at 83.33 MHz with seven SRAM macros.
 
 ![ces_top after global routing, cells coloured by unit, macros dark, routing overflow in red](runs/r03-first-full-pass.png)
 
-The design is **not signed off**. It has been taken through clock trees,
-global routing and detailed routing (run r03); global routing overflows where
-nets leave the channel between the jitter-buffer rows across the macros, and
-the clock tree misses its insertion cap at ss on the spread placement.
-Each miss that the sign-off command judges stands in `signoff/pending` with
-its figure and cause.
+The design is **not signed off**. It has been taken through the clock trees
+and global routing with repair (run r03), and timing closes there at both
+corners. Global routing overflows where nets leave the channel between the
+jitter-buffer rows across the macros, and the clock tree misses its insertion
+cap at ss on the spread placement. The full sign-off on a routed database has
+not run yet. Each known miss stands in `signoff/pending` with its figure and
+cause.
 
 ## Targets and results
 
