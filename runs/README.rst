@@ -42,12 +42,12 @@ on that view are estimates.
 
    * - r03
      - 18d18ad
-     - global routing (detailed routing started)
+     - global routing; detailed routing's first pass
      - +0.072, +6.070, +4.972 ns (propagated clocks, global-route parasitics, after repair)
      - 0
      - +0.050 ns
      - 5,135 gcells after 30 passes
-     - not routed
+     - 79,289 after the first detailed-routing pass
      - 46.3% starting utilization; core_clk insertion 3.690 ns at ss (limit 3.5)
 
 Records: ``r01-first-synthesis.rst``, ``r02-trial-place.rst``,

@@ -171,5 +171,32 @@ through the overflow on each pass; after 45 minutes it had not finished, so
 this pass was routed without it and the antenna check is left to sign-off.
 Detailed routing is bounded to ten passes for this run.
 
-Not run in this record: the full sign-off on the routed database, IR drop,
-DRC and LVS of the GDS, and the project's own checks on the final netlist.
+Detailed routing
+================
+
+The detailed router took the global-route database (5,135 overflowed
+gcells) through its first pass in 16 minutes on eight threads and left
+79,289 violations::
+
+   Viol/Layer         li1   mcon   met1    via   met2   via2   met3   via3   met4   via4   met5
+   Cut Spacing          0     88      0      6      0      6      0     58      0     13      0
+   Metal Spacing        0      0   7845      0   1781      0   1357      0    333      0   1134
+   Recheck             85      0   4384      0   2488      0   1105      0    560      0    144
+   Short                0      5  29922     87  11040    140  11090     93   4212    243   1055
+   Total wire length = 4627186 um.
+   Total wire length on LAYER met1 = 1710990 um.
+   Total wire length on LAYER met2 = 1636702 um.
+   Total wire length on LAYER met4 = 320619 um.
+
+Two thirds of the wire lies on met1 and met2, which the lighter adjustments
+left to the global router, and most violations are shorts there. The heavier
+adjustments that suit the router's pin access are the ones that overflow over
+the macros, so the two can only be reconciled by the floorplan: the routed
+database of this pass is not usable for sign-off, and the run was stopped
+after its second pass had started.
+
+Not run in this record: the full sign-off on a routed database, IR drop, DRC
+and LVS of the GDS, and the project's own checks on the final netlist. The
+trial sign-off on the clock-stage netlist passed size, equiv, structure,
+crossings, bench and gatesim (12 of 12 runs on the synthesized and layout
+netlists from four starts).
