@@ -121,6 +121,14 @@ words.
      - 20,304
    * - global placement, density 0.35
      - 0.45 0.35 0.2 0.15 0.15
+     - 5
+     - 17,088
+   * - same, jitter-buffer rows turned (port 1 edges outward)
+     - 0.45 0.35 0.2 0.15 0.15
+     - 5
+     - 13,201
+   * - global placement, density 0.35
+     - 0.45 0.35 0.2 0.15 0.15
      - 30
      - 17,968
    * - global placement, density 0.35
@@ -141,9 +149,11 @@ cut the overflow at five passes from 20,304 to 17,088. Lighter adjustments
 halved what was left, and a wider gap between the jitter-buffer columns
 changed nothing. What remains comes from the channel itself: every unit whose
 nets reach the playout logic there leaves it across a macro. The next
-floorplan must give that logic exits, for example by turning the
-jitter-buffer rows so that their port 1 edges face outward into the north and
-south bands.
+floorplan must give that logic exits. Turning the jitter-buffer rows so that
+their port 1 edges face outward into the north and south bands cut the
+overflow at five passes by a quarter (17,088 to 13,201) in a trial of global
+placement alone, with ``jbuf`` still in the channel beside the write ports;
+that trial was not taken further.
 
 Timing after global routing
 ===========================
