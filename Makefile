@@ -97,10 +97,11 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/detail_route
 
 # Insertion, skew and scheduled offsets of a database's clock trees
 CLOCK_ODB ?= $(BUILD)/4_cts.odb
+CLOCK_SPEF ?=
 clock-report: $(CLOCK_ODB)
 	@mkdir -p $(LOGS)
 	$(views)
-	@ODB=$(CLOCK_ODB) openroad -no_init -exit -log $(LOGS)/clock_report.log scripts/clock_report.tcl > /dev/null; \
+	@ODB=$(CLOCK_ODB) SPEF=$(CLOCK_SPEF) openroad -no_init -exit -log $(LOGS)/clock_report.log scripts/clock_report.tcl > /dev/null; \
 		sed -n '/^Clock tree report/,$$p' $(LOGS)/clock_report.log; \
 		tail -1 $(LOGS)/clock_report.log | grep -q '^CLOCK REPORT PASS$$' \
 		|| { echo "clock report failed: $(LOGS)/clock_report.log"; exit 1; }
@@ -154,7 +155,7 @@ picture: $(PICTURE_ODB)
 signoff: gds handoff
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)/$(DESIGN) || status=1; \
-	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(BUILD)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(BUILD)/6_final.odb CLOCK_SPEF=$(BUILD)/6_final || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

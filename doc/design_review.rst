@@ -3,8 +3,9 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work started,
-and a second review of the plan followed. Both worked concrete cases through
-the plan and recomputed its budgets. Every case below failed on the plan as it
+and a second review of the plan followed. The floorplan was reviewed again
+after the jitter buffers moved to the core edges (rows R3). Each review worked
+concrete cases through the plan and recomputed its budgets. Every case below failed on the plan as it
 stood, and its fix is now part of ``spec.rst`` and ``interface.rst``. A fix
 that only corrects a figure of the plan is closed, and every other row stays
 open until its test or run has passed.
@@ -215,6 +216,63 @@ open until its test or run has passed.
        unchanged by the loss, filler played as all ones, counters as the
        model's.
      - closed: bench runs ``errors`` and ``playout`` pass (gaps with filler, the filler dropped with its fragment)
+   * - R3-1
+     - The AHB pins and ``ahb_regs`` in the north-east corner reach
+       ``cfg_link`` in the centre band only through the 159 um between
+       ``jb3`` and ``st_b``. That is about 515 vertical met2 and met4 tracks
+       against 516 crossing nets (447 configuration bits, read address and
+       data, events and toggles) plus the port pins of ``st_b`` and ``jb3``
+       beside it.
+     - serious
+     - The AHB pins and ``hclk`` moved to the north edge west of ``jb2``,
+       above the west band, which is open to the centre band over its whole
+       height. The 88 pins need 81 um of the 290 um span.
+     - Global routing of the full design without overflow at the corridor;
+       the floorplan check holds the pin spans.
+     - open: run r04
+   * - R3-2
+     - The plan had ``pts`` facing the centre band. In the south row it lies
+       under ``st_a``, so its port 1 edge faces the port 0 edge of ``st_a``
+       across the 60 um gap.
+     - minor
+     - Table corrected. The gap carries the port 0 nets of ``st_a`` and the
+       port 1 nets of ``pts``, about 76 against 88 met3 tracks and met5.
+     - None needed.
+     - closed
+   * - R3-3
+     - ``pts`` is read by ``tdu``, whose units sit up to 1.6 mm away in the
+       west band. The read has half a cycle, and its capture register must be
+       clocked within 0.5 ns after the ``pts`` port 1 clock.
+     - moderate
+     - None in the plan. The read data go into one register stage, which the
+       timing-driven placer keeps beside the macro. The clock stage hangs the
+       ``pts`` clock pin on the leaf net whose flops arrive nearest those
+       registers.
+     - Sign-off setup at ss on the read path, and the clock report's
+       read-expiry rows for ``pts`` at ss and ff on the routed database.
+     - open: run r04
+   * - R3-4
+     - With the rows 943 um apart, the playout registers cannot sit near all
+       four read ports at once, and a macro whose read data are captured far
+       away may not share a leaf cluster (at most 120 um) with the capture
+       registers.
+     - moderate
+     - None in the plan. The four read buses pass one 4:1 select into the
+       32 mailbox data registers, which the timing-driven placer puts between
+       the rows. The clock stage hangs each port 1 clock pin on the nearby
+       leaf whose flops arrive nearest those registers, so the match is in
+       time, not in place.
+     - The clock report's read-expiry rows for ``jb0`` to ``jb3`` at ss and
+       ff on the routed database.
+     - open: run r04
+   * - R3-5
+     - The taps were given as one every 14 um of row, which would put
+       starting utilization at 46.9%. The tap cells stand 14 um apart
+       staggered between rows, one in every 28 um of each row.
+     - minor
+     - Wording corrected.
+     - None needed.
+     - closed
 
 The reviews also checked and found sound the integrator row schedule and its
 issue guard, the macro depths and port roles, one payload write per cycle, the

@@ -839,16 +839,26 @@ scan-mapped cell area plus taps plus macros. From the synthesized netlist at
      - Contents
    * - West band, x from 0 to 300 um
      - ``gem_ingress``, ``tdu``
-   * - Centre west
-     - ``jb0`` to ``jb3`` in two rows, with the playout registers in the
-       channel between the rows
-   * - Centre east
-     - The column of ``pts``, ``st_a`` and ``st_b``, with the engine's read
-       stage between ``st_a`` and ``st_b``
-   * - North band
-     - ``ahb_regs``, ``perf_counters``
+   * - South and north rows
+     - ``jb0`` and ``jb1`` along the south core edge, ``jb2`` and ``jb3``
+       along the north core edge, ``pts`` closing the south row
+   * - Centre band, between the rows
+     - ``jbuf`` with its playout registers, ``dpll``, ``perf_counters``,
+       ``cfg_link``
+   * - Centre east, east of the rows
+     - The pair ``st_a`` and ``st_b``, with the engine's read stage between
+       them
+   * - North-west corner, above the west band
+     - ``ahb_regs``
    * - East band, about 230 um
      - The 16 NCOs and serializers, ``trib_link``
+
+The jitter buffers sit in rows along the core edges rather than around a
+channel of their own. With the rows 120 um apart in the middle of the core,
+every unit that the playout logic talks to had to reach it through the
+channel's two ends or the 80 um gap between the columns, and global routing
+left 7,800 gcells overflowed over the macros (run r03). With the rows on the
+edges the centre band is 943 um tall and open on every side.
 
 In orientation R0 the macros have their port 1 read data and ``clk1`` on the
 top edge and their write data on the bottom edge. The port 1 address pins sit
@@ -866,30 +876,34 @@ turned by 90 degrees.
      - Orientation
      - Port 1 edge faces
    * - ``jb0``, ``jb1``
-     - Lower row of the centre west, west to east
+     - South row, west to east, from the west band
      - R0
-     - The inner channel
+     - The centre band
    * - ``jb2``, ``jb3``
-     - Upper row of the centre west, west to east
+     - North row, west to east, from the west band
      - MX
-     - The inner channel
+     - The centre band
    * - ``pts``
-     - Bottom of the centre-east column
+     - South row, east of ``jb1``
      - R0
-     - ``st_a``
+     - ``st_a``, across 60 um
    * - ``st_a``
-     - Middle of the column
+     - Centre east, west of the east band
      - R0
      - ``st_b``, across about 130 um
    * - ``st_b``
-     - Top of the column
+     - Above ``st_a``
      - MX
      - ``st_a``
 
-The port 0 edges of the jitter-buffer rows face outward, south for the lower
-row and north for the upper row.
-Macros keep at least 60 um between each other and at least 20 um from the core
-edge on their pin sides, and soft blockages close the channel mouths.
+The port 0 edges of the rows face the core edge across a 40 um routing
+strip. Write data reach it from the west band and through the 80 um gap
+between the jitter-buffer columns, those of ``pts`` through the 60 um gap
+west of it, and a soft blockage keeps cells out of the strip. Macros keep at least 60 um between each other, and soft blockages close
+the gaps between them and the mouths of the channel between ``st_a`` and
+``st_b``. The state pair stands east of the rows, 159 um from ``jb1`` and ``jb3``,
+and is centred on the core as far as ``pts`` allows, which leaves about
+430 um north of ``st_b`` for the way into the east band.
 
 .. list-table::
    :header-rows: 1
@@ -900,12 +914,14 @@ edge on their pin sides, and soft blockages close the channel mouths.
    * - West
      - ``gem_*``, ``pon_*``
    * - North
-     - AHB-Lite pins, ``hclk`` at the middle of the edge, ``hresetn``
+     - AHB-Lite pins and ``hresetn`` west of ``jb2``, above the west band,
+       with ``hclk`` at the middle of that span
    * - East
      - ``trib_*``, ``tdm_ref`` at the middle of the edge, ``tdm_rst_n``
    * - South
-     - ``irq``, ``scan_*``, ``test_mode``, ``core_rst_n``, and ``core_clk``
-       below the middle of the core-clock region
+     - ``irq``, ``scan_*``, ``test_mode`` and ``core_rst_n`` west of ``jb0``,
+       and ``core_clk`` in the gap between ``jb0`` and ``jb1``, below the
+       middle of the core-clock region
 
 
 Power grid
@@ -1011,17 +1027,18 @@ needs 2.26 / 0.46 = 4.91 mm2. At 1.4:1 the height is sqrt(4.91 / 1.4) =
 1.873 mm and the width 2.623 mm, about 2,625 x 1,875 um.
 
 The flow recomputes the core from the synthesized netlist. At
-``PERF_COUNTERS`` = 3 the scan-mapped cells take 0.474 mm2 and the taps, one
-every 14 um of row, about 0.05 mm2, so the core is 2,615.1 x 1,860.5 um
+``PERF_COUNTERS`` = 3 the scan-mapped cells take 0.474 mm2 and the taps,
+staggered 14 um apart between neighbouring rows and so one in every 28 um of
+each row, about 0.05 mm2, so the core is 2,615.1 x 1,860.5 um
 (4.865 mm2, ratio 1.406 before it is snapped to rows and sites). The floorplan
 then reads 46.3% utilization. These figures come from the trial placement
 recorded in the run table.
 
-Between the 300 um west band and the 230 um east band the centre is 2,095 um
-wide. It takes two jitter-buffer macros side by side with a 60 um channel
-(1,426 um), another 60 um channel and the 480 um state column, 1,966 um in all.
-The column is 3 x 397.5 + 60 + 130 = 1,383 um tall, which leaves about 470 um
-above it for the north band.
+Between the 300 um west band and the 230 um east band the centre is 2,085 um
+wide. The south row takes two jitter-buffer macros with an 80 um gap, a
+60 um gap and ``pts``, 683.1 x 2 + 80 + 60 + 479.8 = 1,986 um. The rows are
+416.5 um tall and stand about 42 um from the core edges, which leaves a
+centre band of 943 um. The state pair is 2 x 397.5 + 130 = 925 um tall.
 
 Clock insertion
 ---------------

@@ -77,12 +77,26 @@ foreach {key orient} {jb0 R0 jb1 R0 jb2 MX jb3 MX pts R0 st_a R0 st_b MX} {
     }
 }
 
-# Positions: jitter buffers in two rows west of the state column
+# Positions: jitter buffers in rows along the south and north core edges,
+# pts closing the south row, and the state pair east of both rows
 if {[lindex [box jb2] 1] <= [lindex [box jb0] 3] || [lindex [box jb3] 1] <= [lindex [box jb1] 3]} {
     fail "jitter buffer rows out of order"
 }
 if {[lindex [box jb1] 0] <= [lindex [box jb0] 2] || [lindex [box jb3] 0] <= [lindex [box jb2] 2]} {
     fail "jitter buffer columns out of order"
+}
+set core_box [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+foreach key {jb0 jb1 pts} {
+    set clearance [expr {[lindex [box $key] 1] - [lindex $core_box 1]}]
+    if {$clearance > $macro_row_clearance + 7.0} {
+        fail [format "%s is %.1f um above the south core edge, planned %.0f" $key $clearance $macro_row_clearance]
+    }
+}
+foreach key {jb2 jb3} {
+    set clearance [expr {[lindex $core_box 3] - [lindex [box $key] 3]}]
+    if {$clearance > $macro_row_clearance + 7.0} {
+        fail [format "%s is %.1f um below the north core edge, planned %.0f" $key $clearance $macro_row_clearance]
+    }
 }
 foreach key {pts st_a st_b} {
     if {[lindex [box $key] 0] <= [lindex [box jb1] 2]} {
@@ -90,7 +104,7 @@ foreach key {pts st_a st_b} {
     }
 }
 if {[lindex [box st_a] 1] <= [lindex [box pts] 3] || [lindex [box st_b] 1] <= [lindex [box st_a] 3]} {
-    fail "state column out of order (pts, st_a, st_b from the bottom)"
+    fail "state macros out of order (pts, st_a, st_b from the bottom)"
 }
 set port1_gap [expr {[lindex [box st_b] 1] - [lindex [box st_a] 3]}]
 puts [format "st_a to st_b port 1 gap: %.1f um" $port1_gap]
@@ -110,7 +124,6 @@ for {set i 0} {$i < 7} {incr i} {
         }
     }
 }
-set core_box [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
 foreach key $keys {
     set inst [dict get $macros $key]
     lassign [box $key] x1 y1 x2 y2
@@ -172,7 +185,7 @@ foreach blockage [$block getBlockages] {
         lappend soft [list [um [$b xMin]] [um [$b yMin]] [um [$b xMax]] [um [$b yMax]]]
     }
 }
-foreach {first second} {jb0 jb1 jb2 jb3 jb0 jb2 jb1 jb3 pts st_a st_a st_b} {
+foreach {first second} {jb0 jb1 jb2 jb3 jb1 pts pts st_a st_a st_b} {
     lassign [box $first] ax1 ay1 ax2 ay2
     lassign [box $second] bx1 by1 bx2 by2
     set channel [list [expr {min($ax2, $bx2)}] [expr {min($ay2, $by2)}] [expr {max($ax1, $bx1)}] [expr {max($ay1, $by1)}]]
@@ -193,6 +206,21 @@ foreach {first second} {jb0 jb1 jb2 jb3 jb0 jb2 jb1 jb3 pts st_a st_a st_b} {
     }
     if {!$covered} {
         fail "no soft blockage in the channel between $first and $second"
+    }
+}
+
+foreach {key edge} {jb0 bottom jb1 bottom pts bottom jb2 top jb3 top} {
+    lassign [box $key] x1 y1 x2 y2
+    set x [expr {($x1 + $x2) / 2.0}]
+    set y [expr {$edge eq "bottom" ? ([lindex $core_box 1] + $y1) / 2.0 : ([lindex $core_box 3] + $y2) / 2.0}]
+    set covered 0
+    foreach b $soft {
+        if {[lindex $b 0] < $x && $x < [lindex $b 2] && [lindex $b 1] < $y && $y < [lindex $b 3]} {
+            set covered 1
+        }
+    }
+    if {!$covered} {
+        fail "no soft blockage in the routing strip at the $edge edge of $key"
     }
 }
 
@@ -232,10 +260,26 @@ proc centre {bterm axis} {
     set b [$bterm getBBox]
     return [um [expr {$axis eq "x" ? ([$b xMin] + [$b xMax]) / 2 : ([$b yMin] + [$b yMax]) / 2}]]
 }
+set north_span [list [um [$die xMin]] [expr {[lindex [box jb2] 0] - $macro_edge_clearance}]]
+set south_span [list [um [$die xMin]] [expr {[lindex [box jb0] 0] - $macro_edge_clearance}]]
+foreach bterm [$block getBTerms] {
+    set side [side $bterm]
+    if {$side ne "top" && $side ne "bottom"} {
+        continue
+    }
+    set span [expr {$side eq "top" ? $north_span : $south_span}]
+    set where [centre $bterm x]
+    if {$where < [lindex $span 0] - 1.0 || $where > [lindex $span 1] + 1.0} {
+        if {[$bterm getName] ne "core_clk"} {
+            fail [format "port %s at x = %.1f um, outside the %s span %.1f to %.1f" \
+                [$bterm getName] $where $side {*}$span]
+        }
+    }
+}
 set clock_places [list \
-    hclk x [expr {[um [$die dx]] / 2.0}] \
+    hclk x [expr {([lindex $north_span 0] + [lindex $north_span 1]) / 2.0}] \
     tdm_ref y [expr {[um [$die dy]] / 2.0}] \
-    core_clk x [expr {([lindex $core_box 0] + [lindex [box st_a] 2]) / 2.0}]]
+    core_clk x [expr {([lindex [box jb0] 2] + [lindex [box jb1] 0]) / 2.0}]]
 foreach {name axis target} $clock_places {
     set where [centre [$block findBTerm $name] $axis]
     if {abs($where - $target) > 5.0} {

@@ -38,9 +38,25 @@ if {![info exists ::env(ODB)] || ![file exists $::env(ODB)]} {
     finish
 }
 load_stage $::env(ODB)
-estimate_parasitics -placement
 set block [ord::get_db_block]
 line "Clock tree report of $::env(ODB); arrivals are nominal, midway between the early and late derated ones"
+
+# Extracted parasitics of each corner on a routed database (SPEF names the
+# files without their _CORNER.spef ending), else placement estimates
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    foreach corner $corners {
+        set spef $::env(SPEF)_$corner.spef
+        if {![file exists $spef]} {
+            fail "no extracted parasitics $spef"
+            finish
+        }
+        read_spef -corner $corner $spef
+        line "parasitics at $corner: $spef"
+    }
+} else {
+    estimate_parasitics -placement
+    line "parasitics: placement estimates"
+}
 if {[llength $corners] < 2} {
     fail "corners $corners: a slow and a fast corner are needed"
 }

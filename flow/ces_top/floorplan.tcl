@@ -68,61 +68,67 @@ proc macro_size {inst} {
 }
 
 # A macro's top edge sits 0.8 um above a multiple of 6.9 um, which routes
-# clean past the macros' port 1 pins; x is on the site grid. Both only move
-# the macro up or right, so the spacing asked for is kept.
-proc place_sram {inst x y orientation} {
+# clean past the macros' port 1 pins; x is on the site grid. The south row
+# and the state column move up to the next such edge and the north row down,
+# so the spacing asked for is kept.
+proc place_sram {inst x y orientation {snap up}} {
     lassign [macro_size $inst] width height
     set x [expr {ceil($x / 0.46) * 0.46}]
-    set top [expr {ceil(($y + $height - 0.8) / 6.9) * 6.9 + 0.8}]
+    if {$snap eq "up"} {
+        set top [expr {ceil(($y + $height - 0.8) / 6.9) * 6.9 + 0.8}]
+    } else {
+        set top [expr {floor(($y + $height - 0.8) / 6.9) * 6.9 + 0.8}]
+    }
     set y [expr {$top - $height}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
     return [list $x $y [expr {$x + $width}] $top]
 }
 
-# Jitter buffers, two rows in the centre west. The lower row is R0 and the upper
-# row MX, so that both rows' port 1 edges (read data and port 1 clock on the
-# north edge of the macro) face the inner channel where playout reads happen.
+# Jitter buffers in two rows along the south and north core edges, so that the
+# playout logic between them has the whole centre band and its nets leave it
+# on every side. The south row is R0 and the north row MX: port 1 edges (read
+# data, port 1 clock) face the centre band, and port 0 edges (write data) face
+# the core edge across a routing strip fed from the west band and the gap
+# between the columns.
 lassign [macro_size [find_macro jb0]] jb_width jb_height
 lassign [macro_size [find_macro pts]] column_width column_macro_height
-
-# The west and east bands shrink alike when the core is too narrow for them
-set spare [expr {$core_width - 2.0 * $jb_width - $jitter_buffer_channel - $column_width - $macro_spacing - 1.0}]
-if {$west_band + $east_band > $spare} {
-    set scale [expr {$spare / ($west_band + $east_band)}]
-    set west_band [expr {$west_band * $scale}]
-    set east_band [expr {$east_band * $scale}]
-}
-puts [format "floorplan: west band %.1f um, east band %.1f um" $west_band $east_band]
+set south_row [expr {$core_bottom + $macro_row_clearance}]
+set north_row [expr {$core_top - $macro_row_clearance - $jb_height}]
 set jb_left [expr {$core_left + $west_band}]
-set jb_block_height [expr {2.0 * $jb_height + $jitter_buffer_inner_channel}]
-set jb_bottom [expr {$core_bottom + ($core_height - $jb_block_height) / 2.0}]
-set jb_upper [expr {$jb_bottom + $jb_height + $jitter_buffer_inner_channel}]
 set jb_second [expr {$jb_left + $jb_width + $jitter_buffer_channel}]
-set box(jb0) [place_sram [find_macro jb0] $jb_left $jb_bottom R0]
-set box(jb1) [place_sram [find_macro jb1] $jb_second $jb_bottom R0]
-set box(jb2) [place_sram [find_macro jb2] $jb_left $jb_upper MX]
-set box(jb3) [place_sram [find_macro jb3] $jb_second $jb_upper MX]
+set box(jb0) [place_sram [find_macro jb0] $jb_left $south_row R0]
+set box(jb1) [place_sram [find_macro jb1] $jb_second $south_row R0]
+set box(jb2) [place_sram [find_macro jb2] $jb_left $north_row MX down]
+set box(jb3) [place_sram [find_macro jb3] $jb_second $north_row MX down]
 
-# State and pending macros, a column in the centre east: pts at the bottom,
-# then st_a (R0) and st_b (MX) with their port 1 edges facing each other
-# across the engine's read stage
+# The pending-timestamp macro closes the south row, east of jb1; it is read
+# into one register stage only, so it may sit apart from the engine
+set box(pts) [place_sram [find_macro pts] [expr {[lindex $box(jb1) 2] + $macro_spacing}] $south_row R0]
+
+# State macros as a pair in the centre east, st_a (R0) under st_b (MX), with
+# their port 1 edges facing each other across the engine's read stage. The
+# pair is centred on the core and kept clear of pts.
 set column_left [expr {$core_right - $east_band - $column_width}]
-set column_height [expr {3.0 * $column_macro_height + $macro_spacing + $state_port1_gap}]
-set column_bottom [expr {$core_bottom + ($core_height - $column_height) / 2.0}]
-set gap [expr {$column_left - [lindex $box(jb3) 2]}]
-if {$gap < $macro_spacing} {
-    error "floorplan: only $gap um between the jitter buffers and the state column"
+set pair_height [expr {2.0 * $column_macro_height + $state_port1_gap}]
+set pair_bottom [expr {$core_bottom + ($core_height - $pair_height) / 2.0}]
+if {$column_left < [lindex $box(pts) 2] + $macro_spacing} {
+    set pair_bottom [expr {max($pair_bottom, [lindex $box(pts) 3] + $macro_spacing)}]
 }
-set box(pts) [place_sram [find_macro pts] $column_left $column_bottom R0]
-set box(st_a) [place_sram [find_macro st_a] $column_left \
-    [expr {[lindex $box(pts) 3] + $macro_spacing}] R0]
+if {[lindex $box(pts) 2] > $core_right - $east_band} {
+    error "floorplan: the south row runs into the east band"
+}
+set box(st_a) [place_sram [find_macro st_a] $column_left $pair_bottom R0]
 set box(st_b) [place_sram [find_macro st_b] $column_left \
     [expr {[lindex $box(st_a) 3] + $state_port1_gap}] MX]
+if {[lindex $box(st_b) 3] > $core_top - $macro_row_clearance} {
+    error "floorplan: the state pair reaches the north edge"
+}
 
-# Soft blockages keep the placer from packing the channels between macros,
-# whose mouths otherwise overflow in global routing. Narrow channels are
-# covered whole, wide ones only at their open ends.
+# Soft blockages keep the placer from packing the channels between macros
+# and the routing strips under the rows, whose mouths otherwise overflow in
+# global routing. Narrow channels are covered whole, the engine's read stage
+# between st_a and st_b only at its open ends.
 set mouth 20.0
 proc soft_blockage {x1 y1 x2 y2} {
     set block [ord::get_db_block]
@@ -131,28 +137,22 @@ proc soft_blockage {x1 y1 x2 y2} {
         [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
     $blockage setSoft
 }
-foreach {left right} {jb0 jb1 jb2 jb3} {
+foreach {left right} {jb0 jb1 jb2 jb3 jb1 pts} {
     soft_blockage [lindex $box($left) 2] [lindex $box($left) 1] [lindex $box($right) 0] [lindex $box($left) 3]
 }
-foreach {lower upper} {jb0 jb2 jb1 jb3} {
-    set x1 [lindex $box($lower) 0]
-    set x2 [lindex $box($lower) 2]
-    set y1 [lindex $box($lower) 3]
-    set y2 [lindex $box($upper) 1]
-    if {$lower eq "jb0"} {
-        soft_blockage $x1 $y1 [expr {$x1 + $mouth}] $y2
-    } else {
-        soft_blockage [expr {$x2 - $mouth}] $y1 $x2 $y2
-    }
-}
-soft_blockage [lindex $box(pts) 0] [lindex $box(pts) 3] [lindex $box(pts) 2] [lindex $box(st_a) 1]
+soft_blockage [lindex $box(jb0) 0] $core_bottom [lindex $box(pts) 2] [lindex $box(jb0) 1]
+soft_blockage [lindex $box(jb2) 0] [lindex $box(jb2) 3] [lindex $box(jb3) 2] $core_top
+soft_blockage [lindex $box(st_a) 0] [lindex $box(pts) 3] [lindex $box(pts) 2] [lindex $box(st_a) 1]
 foreach x [list [lindex $box(st_a) 0] [expr {[lindex $box(st_a) 2] - $mouth}]] {
     soft_blockage $x [lindex $box(st_a) 3] [expr {$x + $mouth}] [lindex $box(st_b) 1]
 }
 
-# Pins by edge. The clock inputs are fixed first: hclk in the middle of the
-# north edge, tdm_ref in the middle of the east edge, and core_clk on the south
-# edge below the middle of the core-clock region (west band to state column).
+# Pins by edge. The rows along the north and south edges leave those edges
+# pins the spans west of them, above and below the west band, where the AHB
+# slave has the open band to reach the core side of its crossing. The clock
+# inputs are fixed first: hclk in the middle of its span,
+# tdm_ref in the middle of the east edge, and core_clk in the gap between jb0
+# and jb1, below the middle of the core-clock region.
 proc fixed_pin {name layer x y} {
     if {$layer eq "met2"} {
         set x [expr {floor($x / 0.46) * 0.46 + 0.23}]
@@ -164,9 +164,11 @@ proc fixed_pin {name layer x y} {
     place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size \
         -force_to_die_boundary
 }
-fixed_pin hclk $vertical_pin_layer [expr {$die_width / 2.0}] $die_height
+set north_span [list 0 [expr {[lindex $box(jb2) 0] - $macro_edge_clearance}]]
+set south_span [list 0 [expr {[lindex $box(jb0) 0] - $macro_edge_clearance}]]
+fixed_pin hclk $vertical_pin_layer [expr {([lindex $north_span 0] + [lindex $north_span 1]) / 2.0}] $die_height
 fixed_pin tdm_ref $horizontal_pin_layer $die_width [expr {$die_height / 2.0}]
-fixed_pin core_clk $vertical_pin_layer [expr {($core_left + [lindex $box(st_a) 2]) / 2.0}] 0
+fixed_pin core_clk $vertical_pin_layer [expr {([lindex $box(jb0) 2] + [lindex $box(jb1) 0]) / 2.0}] 0
 
 proc ports_matching {patterns} {
     set names {}
@@ -184,7 +186,11 @@ set pin_side(left) {gem_* pon_*}
 set pin_side(top) {hsel haddr* htrans* hwrite hsize* hwdata* hready hrdata* hreadyout hresp hresetn}
 set pin_side(right) {trib_* tdm_rst_n}
 set pin_side(bottom) {irq scan_* test_mode core_rst_n}
+set pin_span(left) *
+set pin_span(top) [join $north_span -]
+set pin_span(right) *
+set pin_span(bottom) [join $south_span -]
 foreach side {left top right bottom} {
-    set_io_pin_constraint -region $side:* -pin_names [ports_matching $pin_side($side)]
+    set_io_pin_constraint -region $side:$pin_span($side) -pin_names [ports_matching $pin_side($side)]
 }
 place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer -min_distance 2

@@ -67,7 +67,7 @@ set macro_edge_clearance 20.0
 set west_band 300.0
 set east_band 230.0
 set jitter_buffer_channel 80.0
-set jitter_buffer_inner_channel 120.0
+set macro_row_clearance 40.0
 set state_port1_gap 130.0
 set horizontal_pin_layer met3
 set vertical_pin_layer met2
