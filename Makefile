@@ -13,8 +13,9 @@ SDC_FILES := constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc
 export DESIGN
 export RTL_FILES
 
-# A stage's log is shown in part only when it fails
-run_openroad = openroad -no_init -exit -log $(LOGS)/$(1).log $(2) > /dev/null || (tail -40 $(LOGS)/$(1).log; exit 1)
+# A stage's log is shown in part only when it fails. It is written as the
+# stage runs, so that a long stage can be followed.
+run_openroad = openroad -no_init -exit $(2) > $(LOGS)/$(1).log 2>&1 || (tail -40 $(LOGS)/$(1).log; exit 1)
 views = scripts/sram_views.sh $(BUILD)/views $(SRAM_MASTERS)
 
 .DELETE_ON_ERROR:

@@ -179,6 +179,147 @@ proc worst_miss {pins clock targets} {
     return $worst
 }
 
+# The group of a flop: the clock gate above it, or its own leaf net
+proc sink_group {pin} {
+    global clock_gate_pattern
+    set net [[iterm_of $pin] getNet]
+    set leaf $net
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        if {[string match $clock_gate_pattern [[$inst getMaster] getName]]} {
+            return [list gate [$inst getName]]
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            break
+        }
+        set net [$input getNet]
+    }
+    return [list leaf [$leaf getName]]
+}
+
+# Flop arrivals at the slow corner by group, for one clock
+proc group_arrivals {clock} {
+    global flop_arrival corners
+    set slow [lindex $corners 0]
+    set groups {}
+    dict for {pin arrivals} $flop_arrival {
+        if {![dict exists $arrivals $clock $slow]} {
+            continue
+        }
+        dict lappend groups [sink_group $pin] [dict get $arrivals $clock $slow]
+    }
+    return $groups
+}
+
+# The clock pin that a group's delay is changed at: the gate's clock input,
+# or the registers on the leaf net
+proc group_loads {group} {
+    global registers
+    set block [ord::get_db_block]
+    lassign $group kind name
+    if {$kind eq "gate"} {
+        return [list [[$block findInst $name] findITerm CLK]]
+    }
+    set loads {}
+    foreach iterm [[$block findNet $name] getITerms] {
+        if {[$iterm isInputSignal] && [dict exists $registers [[$iterm getInst] getName]]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# One round: late clock gates move up one buffer of the tree,
+# and every group that arrives ahead of the floor gets a buffer in front of
+# it, or a slower one than before
+proc trim_round {clock latest_goal skew_goal} {
+    global trim_buffers trim_cells trim_count
+    set block [ord::get_db_block]
+    measure_flops
+    set groups [group_arrivals $clock]
+    set latest 0.0
+    dict for {group times} $groups {
+        set latest [expr {max($latest, [tcl::mathfunc::max {*}$times])}]
+    }
+    set moved 0
+    dict for {group times} $groups {
+        lassign $group kind name
+        if {$kind ne "gate" || [tcl::mathfunc::max {*}$times] <= $latest_goal
+            || [dict exists $trim_buffers $group]} {
+            continue
+        }
+        set clock_pin [[$block findInst $name] findITerm CLK]
+        set driver [[$clock_pin getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match *clkbuf* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set upstream [[[$driver getInst] findITerm A] getNet]
+        set upstream_driver [$upstream getFirstOutput]
+        if {$upstream_driver eq "NULL"
+            || ![string match *clkbuf* [[[$upstream_driver getInst] getMaster] getName]]} {
+            continue
+        }
+        $clock_pin disconnect
+        $clock_pin connect $upstream
+        incr moved
+    }
+    if {$moved} {
+        estimate_parasitics -placement
+        measure_flops
+        set groups [group_arrivals $clock]
+        set latest 0.0
+        dict for {group times} $groups {
+            set latest [expr {max($latest, [tcl::mathfunc::max {*}$times])}]
+        }
+    }
+    set floor [expr {$latest - $skew_goal}]
+    set added 0
+    set swapped 0
+    dict for {group times} $groups {
+        set earliest [tcl::mathfunc::min {*}$times]
+        set last [tcl::mathfunc::max {*}$times]
+        set inst NULL
+        if {[dict exists $trim_buffers $group]} {
+            set inst [dict get $trim_buffers $group]
+        } elseif {[lindex $group 0] eq "leaf"} {
+            set driver [[$block findNet [lindex $group 1]] getFirstOutput]
+            if {$driver ne "NULL" && [string match clock_trim_* [[$driver getInst] getName]]} {
+                set inst [$driver getInst]
+            }
+        }
+        if {$inst ne "NULL"} {
+            set step [lsearch -exact $trim_cells [[$inst getMaster] getName]]
+            if {$earliest < $floor && $step < [llength $trim_cells] - 1} {
+                incr step
+            } elseif {$last > $latest - 0.02 && $step > 0} {
+                incr step -1
+            } else {
+                continue
+            }
+            $inst swapMaster [[ord::get_db] findMaster [lindex $trim_cells $step]]
+            incr swapped
+            continue
+        }
+        if {$earliest >= $floor} {
+            continue
+        }
+        set loads [group_loads $group]
+        set source [[lindex $loads 0] getNet]
+        lassign [iterm_location [expr {[lindex $group 0] eq "gate" ? [lindex $loads 0] : [$source getFirstOutput]}]] x y
+        set cell [lindex $trim_cells [expr {[lindex $group 0] eq "gate" ? 2 : 1}]]
+        dict set trim_buffers $group [add_buffer $cell clock_trim_[incr trim_count] $source $loads $x $y]
+        incr added
+    }
+    estimate_parasitics -placement
+    puts [format "%s trim: latest %.3f ns, floor %.3f ns, %d gates moved up, %d buffers added, %d resized" \
+        $clock $latest $floor $moved $added $swapped]
+}
+
 # Early pins get a leaf buffer of their own at their centre, and a tap
 # buffer beside the driver of the tree net that feeds it, so that the long
 # wire loads neither that net nor the rest of the tree. The delay from a tap
@@ -357,6 +498,21 @@ set registers {}
 foreach cell [all_registers -cells] {
     dict set registers [[sta::sta_to_db_inst $cell] getName] 1
 }
+
+# Skew trim. The builder balances the clock gates' branches with whole
+# clkbuf_16 delay stages (0.3 to 0.4 ns at ss), which leaves their flops
+# up to 0.8 ns apart. Late gates move up one buffer of the tree, and early
+# branches get a small buffer in front, resized each round.
+set trim_buffers {}
+set trim_count 0
+foreach {clock goals} $trim_goals {
+    for {set round 0} {$round < $trim_rounds} {incr round} {
+        trim_round $clock {*}$goals
+    }
+}
+legalize
+estimate_parasitics -placement
+
 measure_flops
 set slow [lindex $corners 0]
 foreach {clock root} $clock_roots {

@@ -6,8 +6,8 @@ source flow/$::env(DESIGN)/route.tcl
 load_stage $build_dir/5_1_grt.odb
 
 # The router stops after this many passes and reports what is left, which
-# bounds a run on a congested database
-set detail_route_iterations 10
+# bounds a run that does not converge
+set detail_route_iterations 30
 
 file mkdir $report_dir
 detailed_route -droute_end_iter $detail_route_iterations \

@@ -23,6 +23,20 @@ set clock_gate_cluster_diameter 40
 # tree's root buffer (about 1 mm from the south edge for core_clk)
 set clock_drive_cell sky130_fd_sc_hd__clkbuf_16
 
+# Skew trim after the tree, aiming at the latest flop and the flop skew at
+# ss given here for each clock. They leave room below the specification's
+# 3.5 ns and 0.7 ns for the routed wires.
+set trim_goals {core_clk {3.3 0.6}}
+set trim_rounds 4
+set trim_cells {
+    sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkbuf_2
+    sky130_fd_sc_hd__clkbuf_1
+    sky130_fd_sc_hd__clkdlybuf4s15_1
+    sky130_fd_sc_hd__clkdlybuf4s25_1
+    sky130_fd_sc_hd__clkdlybuf4s50_1
+}
+
 # Macro clock pins come off before the tree. Afterwards each plain one joins
 # a leaf net near it. Each early group gets a leaf buffer and a tap fed from
 # a branch of the tree, found in a few trials, and the tap takes the size
