@@ -55,7 +55,7 @@
     {
       "port": "hresetn",
       "active": "low",
-      "sync": true
+      "sync": false
     },
     {
       "port": "tdm_rst_n",

@@ -93,7 +93,7 @@ open until its test or run has passed.
        Its release is timed as a north input.
      - Testbench write in the first cycle after ``hresetn`` ends, then a read
        back. Recovery and removal on ``hresetn`` in sign-off timing.
-     - partly closed: bench run ``resets`` passes. Open: recovery and removal on ``hresetn`` in the sign-off timing, after the clock tree
+     - partly closed: bench run ``resets`` passes, and the sign-off timing of run r04 has removal from ``hresetn`` passing. Open: recovery from ``hresetn`` into the core-side reset synchronizer misses by 0.624 ns at ss (listed)
    * - DR-7
      - A T1 re-centre by 64 words moves 2,048 bits, which is 10.61 frames of
        193 bits. AIS of any length after an underrun also leaves the data off
@@ -151,7 +151,7 @@ open until its test or run has passed.
        still holds.
      - The clock script reports the latest arrival of each kind of sink at ss
        and ff, after the tree is built and at sign-off.
-     - partly closed: the clock script reports the latest sink of each kind at ss and ff; after the clock stage of r03 the latest flop is at 3.690 ns and the latest macro pin at 3.622 ns at ss, over the 3.5 ns cap (3.46 and 3.34 ns on the denser placement). Open: the cap itself, and the report on the routed database
+     - partly closed: the clock script reports the latest sink of each kind at ss and ff, after the clock stage and on the final database. In run r04 the latest flop is at 3.309 ns after the clock stage on the LEF's wire capacitance, and at 4.340 ns at ss on the final database with extracted parasitics (macros 4.323 ns). Open: the cap itself (listed)
    * - R2-1
      - An E1 source at +50 ppm with a constant 200 us transit, in
        differential mode. Arrival time less timestamp is always 200 us, so
@@ -185,7 +185,7 @@ open until its test or run has passed.
        clock pin and its latch gates, and for ``jb0`` to ``jb3`` and ``pts``
        between the macro clock pin and the registers capturing its read
        data, at ss and ff after the tree is built and at sign-off.
-     - partly closed: after the clock stage of r03 the latches of ``st_a`` and ``st_b`` are clocked within 5 ps of their macro pin, and the flops that capture ``jb0`` to ``jb3`` and ``pts`` read data 0.02 to 0.45 ns before it, at ss and ff (at most 0.5 ns after it is allowed). Open: the same report on the routed database
+     - closed: run r04's clock report on the routed database with extracted parasitics has the ``st_a`` and ``st_b`` latches within 12 ps of their macro pin, and the registers that capture ``jb0`` to ``jb3`` and ``pts`` read data 0.12 to 0.70 ns before it, at ss and ff
    * - R2-3
      - An E1 circuit has played words 0 to 3 of a frame when ``tdm_rst_n``
        alone is asserted. The tributary restarts at the start of a frame while
@@ -229,7 +229,7 @@ open until its test or run has passed.
        height. The 88 pins need 81 um of the 290 um span.
      - Global routing of the full design without overflow at the corridor;
        the floorplan check holds the pin spans.
-     - open: run r04
+     - closed: global routing of run r04 left no overflow, and the floorplan check passes
    * - R3-2
      - The plan had ``pts`` facing the centre band. In the south row it lies
        under ``st_a``, so its port 1 edge faces the port 0 edge of ``st_a``
@@ -250,7 +250,7 @@ open until its test or run has passed.
        registers.
      - Sign-off setup at ss on the read path, and the clock report's
        read-expiry rows for ``pts`` at ss and ff on the routed database.
-     - open: run r04
+     - partly closed: run r04's clock report on the routed database has the ``pts`` capture registers 0.41 to 0.50 ns before the macro pin at ss and 0.17 to 0.21 ns at ff. Open: setup at ss, which r04 misses across the design (listed)
    * - R3-4
      - With the rows 943 um apart, the playout registers cannot sit near all
        four read ports at once, and a macro whose read data are captured far
@@ -264,7 +264,7 @@ open until its test or run has passed.
        time, not in place.
      - The clock report's read-expiry rows for ``jb0`` to ``jb3`` at ss and
        ff on the routed database.
-     - open: run r04
+     - closed: run r04's clock report on the routed database has the capture registers of ``jb0`` to ``jb3`` 0.12 to 0.70 ns before their macro pins at ss and ff
    * - R3-5
      - The taps were given as one every 14 um of row, which would put
        starting utilization at 46.9%. The tap cells stand 14 um apart

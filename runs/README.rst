@@ -50,5 +50,15 @@ on that view are estimates.
      - 79,289 after the first detailed-routing pass
      - 46.3% starting utilization; core_clk insertion 3.690 ns at ss (limit 3.5)
 
+   * - r04
+     - 2f9e7da
+     - detailed routing, GDS, full sign-off
+     - -3.352, +6.025, +4.559 ns (extracted); +0.426, +6.603, +5.685 ns after global routing
+     - -668.6 ns
+     - -0.080 ns (extracted; 69 endpoints)
+     - 0 gcells after 30 passes
+     - 0 after nine detailed-routing passes; sign-off DRC and LVS pass
+     - 47% utilization after routing; 149 nets over the antenna rule
+
 Records: ``r01-first-synthesis.rst``, ``r02-trial-place.rst``,
-``r03-first-full-pass.rst``.
+``r03-first-full-pass.rst``, ``r04-edge-rows.rst``.

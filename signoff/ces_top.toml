@@ -39,7 +39,7 @@ reason = "scan chains are stitched after global placement"
 # The SRAM views limit address and mask transitions to 0.04 ns, beyond any
 # kit driver; the SDC holds those pins to the design's 1.5 ns instead
 [[timing.macro_pin]]
-name = ["jb*/u_sram/addr0*", "jb*/u_sram/addr1*", "jb*/u_sram/wmask0*", "st_*/u_sram/addr0*", "st_*/u_sram/addr1*", "st_*/u_sram/wmask0*", "pts/u_sram/addr0*", "pts/u_sram/addr1*", "pts/u_sram/wmask0*"]
+name = ["jb*.u_sram/addr0*", "jb*.u_sram/addr1*", "jb*.u_sram/wmask0*", "st_*.u_sram/addr0*", "st_*.u_sram/addr1*", "st_*.u_sram/wmask0*", "pts.u_sram/addr0*", "pts.u_sram/addr1*", "pts.u_sram/wmask0*"]
 reason = "the typical-only SRAM view sets 0.04 ns on address and mask pins, at the edge of its own table, which no kit cell drives"
 
 # Read-data latches of the state macros, closed by the macro's own port 1

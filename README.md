@@ -9,39 +9,44 @@ macros. Sixteen NCOs and serializers on `tdm_ref` play the tributaries out,
 and an AHB-Lite slave on `hclk` holds the configuration and counters. It is
 one flat block in sky130hd at 83.33 MHz with seven SRAM macros.
 
-![ces_top after global routing, cells coloured by unit, macros dark, routing overflow in red](runs/r03-first-full-pass.png)
+![ces_top after global routing, cells coloured by unit, macros dark](runs/r04-edge-rows.png)
 
-The design is **not signed off**. It has been taken through the clock trees
-and global routing with repair (run r03), and timing closes there at both
-corners. Global routing overflows where nets leave the channel between the
-jitter-buffer rows across the macros, and the clock tree misses its insertion
-cap at ss on the spread placement. The full sign-off on a routed database has
-not run yet. Each known miss stands in `signoff/pending` with its figure and
-cause.
+The design is **not signed off**. Run r04 took it through routing to a GDS
+with no detailed-routing violation, and the full sign-off ran on that
+database in both modes. Function, logic, crossings, placement, grid, power,
+IR drop, routing and LVS pass there. Timing does not: the flow's wire
+estimates took the technology LEF's capacitance, about half of the extracted
+figure, so repair and the clock tree were built against light wires. With
+the fitted figures now in the flow, the core_clk tree lands well past its
+3.5 ns cap, and a shallower tree is the next work. Each miss stands in
+`signoff/pending` with its figure and cause.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | GEM ingress throughput | 1000 words per kcycle | 1000 | bench `workload`, sign-off bench check |
-| core_clk setup at ss | 12.0 ns, 0.35 ns uncertainty | WNS +0.072 ns after global routing and repair (global-route parasitics) | r03 |
-| tdm_ref setup at ss | 15.258 ns, 0.45 ns | WNS +6.070 ns after global routing | r03 |
-| hclk setup at ss | 20.0 ns, 0.6 ns | WNS +4.972 ns after global routing | r03 |
-| Half-cycle state read | met with OFS-1 | +1.08 ns with OFS-1 after global routing; +1.37 ns without it at placement (estimates, typical SRAM view) | r03, r02 |
-| Hold at ss and ff, 50 ps | met | +0.050 ns at ff, +0.306 ns at ss on core_clk after global routing | r03 |
-| core_clk insertion | 3.5 ns at most | latest flop 3.690 ns, latest macro pin 3.622 ns at ss (3.46 and 3.34 ns on the denser placement) | r03 |
-| core_clk skew | 0.7 ns, offsets within 0.15 ns of plan | 0.626 ns; OFS-1 0.963 to 0.984 ns early at ss (plan 1.0), 0.349 to 0.360 ns at ff (plan 0.380) | r03 |
-| tdm_ref insertion and skew | 4.0 ns, 0.6 ns | 2.641 ns latest, skew 0.670 ns at ss | r03 |
-| Hold buffers | under 8% of cell area | see the sign-off section | r03 |
-| Outline | 1.4:1 at 46% starting utilization | die 2635.3 x 1882.2 um (1.400), 46.3% | r02, r03 |
-| Layers | met1 to met5, grid on met4 and met5 | flow settings, flow check passes | r03 |
-| Static IR drop | 3% per rail, macros at 3 mW | see the sign-off section | r03 |
-| Size | about 37,000 instances | 45,329 synthesized cells at `PERF_COUNTERS` = 3, the nearest allowed value | r01, r03 |
+| core_clk setup at ss | 12.0 ns, 0.35 ns uncertainty | WNS -3.352 ns, 779 endpoints (sign-off, extracted); +0.426 ns after global routing on the LEF's wire capacitance | r04 |
+| tdm_ref setup at ss | 15.258 ns, 0.45 ns | WNS +6.025 ns (finishing stage, extracted) | r04 |
+| hclk setup at ss | 20.0 ns, 0.6 ns | WNS +4.559 ns (finishing stage, extracted) | r04 |
+| Half-cycle state read | met with OFS-1 | +1.41 ns with OFS-1 after global routing (estimate, typical SRAM view) | r04 |
+| Hold at ss and ff, 50 ps | met | func: -0.080 ns at ff on 69 endpoints, -0.065 ns at tt on 15; shift: -1.221 ns at ss on 444 endpoints (sign-off) | r04 |
+| core_clk insertion | 3.5 ns at most | latest flop 4.340 ns, latest macro pin 4.323 ns at ss on the final database (extracted); 3.309 and 3.183 ns after the clock stage on the LEF's wire capacitance | r04 |
+| core_clk skew | 0.7 ns, offsets within 0.15 ns of plan | 0.937 ns at ss on the final database; OFS-1 within 0.120 ns of plan at ss and 0.024 ns at ff | r04 |
+| tdm_ref insertion and skew | 4.0 ns, 0.6 ns | latest 3.261 ns, skew 0.467 ns at ss on the final database | r04 |
+| Clock slew (sign-off) | 150 ps at tt | 617.6 ps, 827 of 10,380 clock pins over | r04 |
+| Hold buffers | under 8% of cell area | 203 cells, 2,031.9 um2, 0.37% (own check on the final database) | r04 |
+| Outline | 1.4:1 at 46% starting utilization | die 2635.3 x 1882.2 um (1.4001), 46.3% at the floorplan, 46.41% after scan replacement (own check) | r04 |
+| Layers | met1 to met5, grid on met4 and met5 | routed on met1 to met5, grid check passes | r04 |
+| Static IR drop | 3% per rail, macros at 3 mW | passes (sign-off ir check, macro power an estimate) | r04 |
+| Antennas | none | 149 nets after detailed routing | r04 |
+| DRC and LVS | clean | DRC passes (density not checked), LVS passes | r04 |
+| Size | about 37,000 instances | 45,329 synthesized cells at `PERF_COUNTERS` = 3, the nearest allowed value | r01, r04 |
 | Coverage | 90% of lines and branches | 98.8% lines, 98.5% branches | sign-off coverage check |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 20 of 20 in control (100%) | sign-off mutants check |
 
-Clock figures are from the project's clock report at placement parasitics
-after the clock stage. Figures that rest on the SRAMs' typical-only view are
+Clock figures are from the project's clock report on the final database with
+extracted parasitics. Figures that rest on the SRAMs' typical-only view are
 estimates. `runs/` holds the table of runs and a record of each.
 
 ## RTL freeze
