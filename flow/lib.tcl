@@ -23,9 +23,18 @@ proc read_corners {} {
 }
 
 proc set_wire_parasitics {} {
-    global min_routing_layer max_routing_layer min_clock_layer
-    set_wire_rc -signal -layer met2
-    set_wire_rc -clock -layer met4
+    global min_routing_layer max_routing_layer min_clock_layer corners layer_capacitance
+    set tech [ord::get_db_tech]
+    foreach corner $corners {
+        foreach {layer capacitance} $layer_capacitance($corner) {
+            set tech_layer [$tech findLayer $layer]
+            set width [expr {double([$tech_layer getWidth]) / [$tech getDbUnitsPerMicron]}]
+            set resistance [expr {[$tech_layer getResistance] / $width / 1000.0}]
+            set_layer_rc -corner $corner -layer $layer -capacitance $capacitance -resistance $resistance
+        }
+        set_wire_rc -corner $corner -signal -layer met2
+        set_wire_rc -corner $corner -clock -layer met4
+    }
     set_routing_layers -signal $min_routing_layer-$max_routing_layer \
         -clock $min_clock_layer-$max_routing_layer
 }

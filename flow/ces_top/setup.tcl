@@ -72,6 +72,13 @@ set state_port1_gap 130.0
 set horizontal_pin_layer met3
 set vertical_pin_layer met2
 
+# Wire capacitance (pF/um) of each layer at each corner, for the estimates
+# that placement, the clock stage and repair work on. Fitted on the routed
+# database of run r04 to its extraction with the kit's maximum and minimum
+# rules; the technology LEF gives about half as much.
+set layer_capacitance(slow) {met1 1.902e-04 met2 1.568e-04 met3 2.004e-04 met4 1.726e-04 met5 2.507e-04}
+set layer_capacitance(fast) {met1 1.595e-04 met2 1.247e-04 met3 1.716e-04 met4 1.559e-04 met5 2.219e-04}
+
 # Routing layers
 set min_routing_layer met1
 set max_routing_layer met5
