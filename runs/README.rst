@@ -60,5 +60,9 @@ on that view are estimates.
      - 0 after nine detailed-routing passes; sign-off DRC and LVS pass
      - 47% utilization after routing; 149 nets over the antenna rule
 
+``signoff.csv`` holds the main figures of the last full sign-off run, written
+by ``signoff run signoff/ces_top.toml --record`` (run r04); the sign-off
+command holds later runs to them within 2%.
+
 Records: ``r01-first-synthesis.rst``, ``r02-trial-place.rst``,
 ``r03-first-full-pass.rst``, ``r04-edge-rows.rst``.

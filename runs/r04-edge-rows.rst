@@ -248,27 +248,38 @@ late. The next run must build a shallower tree.
 Sign-off
 ========
 
-``signoff run signoff/ces_top.toml`` on the final database and GDS, both
-modes. It passed lock, design, size, structure, equiv, crossings, bench,
-gatesim, coverage, mutants, grid, placement, macros, parasitics, corners,
-power, routing, IR drop, exceptions, constrained, sdc, LVS and DRC (density
-not checked; 45 minutes of the run). It failed these, each now in the pending
-list::
+``signoff run signoff/ces_top.toml --record`` on the final database and GDS,
+both modes, 46 minutes. It passed lock, design, size, structure, equiv, rtl,
+crossings, bench, gatesim, coverage, mutants, grid, placement, macros,
+parasitics, corners, power (73.5 mW, an estimate since the macros count at
+their stated 3 mW), routing, IR drop, exceptions, constrained, sdc, LVS and
+DRC (density not checked; 43 minutes of the run)::
+
+   SIGNOFF FAIL ces_top (not signed off): 25 passed; failed: antenna, slack,
+   clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+It failed these, each now in the pending list::
 
    FAIL  slack   setup/func/ss_100C_1v60: -3.3518 ns, 779 of 21305 endpoints
                  recovery/func/ss_100C_1v60: -0.62418 ns, hresetn to u_rst_h_core.sync
                  hold/func/ff_n40C_1v95: -0.080139 ns, 69 endpoints; tt: -0.065289 ns, 15
                  hold/shift/ss_100C_1v60: -1.2206 ns, 444 endpoints (540 at tt, 669 at ff)
+   FAIL  electrical  slew/func/ss_100C_1v60: 4141 pins over; worst 8.59 ns (at most 1.5)
+                 capacitance/func/ss_100C_1v60: 670 pins over; worst 565.4 fF (at most 353.4)
+                 capacitance/func/ff_n40C_1v95: pts.u_sram/dout1[18] 65.66 fF (at most 27.56)
    FAIL  antenna 149 nets break an antenna rule
    FAIL  clocks  slew/func/tt_025C_1v80: 617.6 ps (at most 150), 827 of 10380 pins over
                  port_skew/shift/ss_100C_1v60/scan_clk: 1.2689 ns (at most 1.2)
 
-Three more failures were the configuration's, and are mended: the design
+Three more failures of the first run were the configuration's, and were
+mended before a second run, which gave the figures above: the design
 description called ``hresetn`` a synchronous reset, which it is not (the
 fabric releases it synchronously, and it resets the registers
-asynchronously); the SRAM pin names of ``[[timing.macro_pin]]`` used ``/``
-where the flat layout has ``.``, so the electrical check could not start; and
-``runs/signoff.csv`` had no row yet.
+asynchronously), so ``rtl`` failed and passes now; the SRAM pin names of
+``[[timing.macro_pin]]`` used ``/`` where the flat layout has ``.``, so the
+electrical check could not start; and ``runs/signoff.csv`` had no row yet,
+which the second run recorded. The electrical misses share the cause of the
+setup misses (see extracted timing).
 
 The hold misses in shift mode come from the trees: in shift mode ``scan_clk``
 drives all three, and the hclk tree arrives about 1.3 ns before the core_clk
@@ -291,7 +302,19 @@ What next
 * A shallower core_clk tree built against the fitted wire capacitance:
   fewer levels from the root (larger leaf groups, strong drivers on met4 and
   met5), clock gates fed from higher in the tree with their small fanouts
-  driven directly, and a skew trim whose buffers drive one pin only.
+  driven directly, and a skew trim whose buffers drive one pin only. On the
+  trial placement with the fitted capacitance, most flops sit 10 to 12 stages
+  from the clock pin: the root mux and trunk driver (0.74 ns), the 900 um
+  trunk (0.43 ns), two of the builder's delay buffers high in the tree
+  (0.65 ns), three tree levels, a clock gate and two more levels under it.
+  A trial that built trees from the root nets alone (``-clk_nets``), leaving
+  every gate to drive its flops, first stopped with ``CTS-0056`` on the
+  escaped name of the tdm_ref root net, and once the roots were renamed gave
+  a core_clk mean of 3.94 ns with 7.6 ns of spread: gates with large fanouts
+  need trees of their own. Of the 289 clock gates, 197 drive 17 to 32 flops,
+  47 drive 33 to 64, 43 drive fewer, and two drive 119 and 447; the builder
+  puts two levels of clkbuf_16 under each, where one would carry all but the
+  two largest.
 * The hclk and tdm_ref trees balanced against core_clk under ``scan_clk``, by
   delay on the scan clock's way into their root muxes.
 * Antenna repair with more margin in global routing, and a repair on the

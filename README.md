@@ -35,6 +35,7 @@ the fitted figures now in the flow, the core_clk tree lands well past its
 | core_clk skew | 0.7 ns, offsets within 0.15 ns of plan | 0.937 ns at ss on the final database; OFS-1 within 0.120 ns of plan at ss and 0.024 ns at ff | r04 |
 | tdm_ref insertion and skew | 4.0 ns, 0.6 ns | latest 3.261 ns, skew 0.467 ns at ss on the final database | r04 |
 | Clock slew (sign-off) | 150 ps at tt | 617.6 ps, 827 of 10,380 clock pins over | r04 |
+| Slew and capacitance (sign-off) | Liberty and SDC limits | 4,141 pins over the 1.5 ns slew limit at ss (worst 8.59 ns), 670 over their capacitance limit | r04 |
 | Hold buffers | under 8% of cell area | 203 cells, 2,031.9 um2, 0.37% (own check on the final database) | r04 |
 | Outline | 1.4:1 at 46% starting utilization | die 2635.3 x 1882.2 um (1.4001), 46.3% at the floorplan, 46.41% after scan replacement (own check) | r04 |
 | Layers | met1 to met5, grid on met4 and met5 | routed on met1 to met5, grid check passes | r04 |
@@ -66,7 +67,7 @@ The test command, which CI runs on every landing:
 It runs the sign-off command's function checks (lock, design, bench,
 coverage, mutants) beside the flow through global placement and scan
 stitching, then the project's floorplan check and the early sign-off on that
-database. It takes about 17 minutes.
+database. It takes about 19 minutes.
 
 `make signoff` rebuilds from a clean checkout to the GDS and the hand-off
 views, then runs the sign-off command on the final database, the clock report
