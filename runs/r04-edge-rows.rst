@@ -258,7 +258,9 @@ DRC (density not checked; 43 minutes of the run)::
    SIGNOFF FAIL ces_top (not signed off): 25 passed; failed: antenna, slack,
    clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
-It failed these, each now in the pending list::
+It failed these, each now in the pending list. A run of the four checks
+alone with that list (``--only antenna,slack,clocks,electrical``) marks each
+of them OPEN::
 
    FAIL  slack   setup/func/ss_100C_1v60: -3.3518 ns, 779 of 21305 endpoints
                  recovery/func/ss_100C_1v60: -0.62418 ns, hresetn to u_rst_h_core.sync
@@ -287,7 +289,12 @@ tree, so paths from hclk registers into core_clk registers miss hold. The
 clock slew misses come mostly from the skew trim, which drives whole leaf
 groups from small buffers and delay cells.
 
-The project's own checks on the final netlist and database all pass: scan
+``make signoff`` ran the finishing stage, the GDS, the hand-off views and the
+command. Its own calls of the clock report and the project's checks were
+stopped, since a settings change made during the run (the fitted wire
+capacitance) had make rebuild the flow from synthesis; the same scripts were
+then run by hand on the final database. The project's own checks on the
+final netlist and database all pass: scan
 shift through the 16 chains (573 to 665 flops, 10,316 in all), the four-state
 reset simulation, the hold-buffer area (203 cells, 2,031.9 um2, 0.37% of
 standard-cell area against 8%) and the outline (1.4001, 46.41% after scan
