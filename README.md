@@ -14,9 +14,10 @@ one flat block in sky130hd at 83.33 MHz with seven SRAM macros.
 The design is **not signed off**. Run r04 took it through routing to a GDS
 with no detailed-routing violation, and the full sign-off ran on that
 database in both modes. Function, logic, crossings, placement, grid, power,
-IR drop, routing and LVS pass there. Timing does not: the flow's wire
-estimates took the technology LEF's capacitance, about half of the extracted
-figure, so repair and the clock tree were built against light wires. With
+IR drop, routing, DRC and LVS pass there. Timing, slew and the antenna rule
+do not: the flow's wire estimates took the technology LEF's capacitance,
+about half of the extracted figure, so repair and the clock tree were built
+against light wires, and 149 nets break the antenna rule after routing. With
 the fitted figures now in the flow, the core_clk tree lands well past its
 3.5 ns cap, and a shallower tree is the next work. Each miss stands in
 `signoff/pending` with its figure and cause.
