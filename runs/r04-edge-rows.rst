@@ -325,6 +325,10 @@ What next
 * The hclk and tdm_ref trees balanced against core_clk under ``scan_clk``, by
   delay on the scan clock's way into their root muxes.
 * Antenna repair with more margin in global routing, and a repair on the
-  routed database that rips up the wires round each new diode.
+  routed database that rips up the wires round each new diode. A trial of
+  the latter (850 diodes, the wires of 13,221 nets within about 10 um of a
+  diode removed) got past ``DRT-1231`` and through the router's first pass
+  with 42,954 violations at four threads; it had not finished when this
+  record was written.
 * A bound for the ``hresetn`` path into the core-side synchronizer that
   counts from the pin, or the synchronizer placed at the pin.
