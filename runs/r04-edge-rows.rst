@@ -326,7 +326,7 @@ What next
   delay on the scan clock's way into their root muxes.
 * Antenna repair with more margin in global routing, and a repair on the
   routed database that rips up the wires round each new diode. A trial of
-  the latter (850 diodes, the wires of 13,221 nets within about 10 um of a
+  the latter (850 diodes, the wires of 13,221 nets within 10 to 20 um of a
   diode removed) got past ``DRT-1231`` and through the router's first pass
   with 42,954 violations at four threads; it had not finished when this
   record was written.
