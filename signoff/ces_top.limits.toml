@@ -91,3 +91,10 @@ output_ns = [0.0, 8.0]
 [[goal]]
 figure = "bench_ingress_words_per_kcycle"
 min = 1000
+
+# Outline at RTL freeze: a rectangle 1.4 times as wide as tall at 46%
+# starting utilization of the frozen RTL's scan-mapped cells, taps and
+# seven macros gives a die of 2635.3 x 1882.2 um (4,960,300 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 4965000
