@@ -88,8 +88,11 @@ for {set index 0} {$index < 16} {incr index} {
 }
 
 # Asynchronous resets, asserted at any time and released through a
-# synchronizer in each domain that uses them. The bound keeps the release
-# within one core_clk period; hold does not apply to an asynchronous input.
+# two-flop synchronizer in each domain that uses them. The synchronizer takes
+# a release at any time, since its second stage resolves a first stage that
+# goes metastable, so function needs no bound on these pins. Sign-off keeps
+# one on every asynchronous input, and one core_clk period is met with room
+# from these ports. Hold does not apply to an asynchronous input.
 set async_resets [get_ports {core_rst_n tdm_rst_n}]
 set_max_delay 12.0 -ignore_clock_latency -from $async_resets
 set_false_path -hold -from $async_resets
@@ -97,7 +100,11 @@ set_false_path -hold -from $async_resets
 # Crossings. Each carries a toggle through a two-flop synchronizer or data
 # that is held while a synchronized toggle qualifies it, so the bound of one
 # core_clk period keeps the data ahead of its qualifier, and the hold check
-# has no meaning between unrelated clocks.
+# has no meaning between unrelated clocks. hresetn into the core-side reset
+# synchronizer u_rst_h_core is one of these paths. Like the other resets it
+# needs no bound for the synchronizer's sake, and after the 9 ns north input
+# delay about 3 ns remain, which the flow meets by placing u_rst_h_core at
+# the hresetn pin.
 foreach {from to} {hclk core_clk core_clk hclk core_clk tdm_ref tdm_ref core_clk} {
     set_max_delay 12.0 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
     set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]

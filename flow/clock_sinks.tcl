@@ -39,15 +39,30 @@ proc early_sinks {macro} {
     }
     lassign $early_clock_pin clock_pin data_pins
     set latches {}
+    set queue {}
     foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"
-            || ![string match $data_pins [[$iterm getMTerm] getName]]} {
-            continue
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"
+            && [string match $data_pins [[$iterm getMTerm] getName]]} {
+            lappend queue [$iterm getNet]
         }
-        foreach load [[$iterm getNet] getITerms] {
+    }
+    # Through the read-data buffers at the macro edge and any repair buffers
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} {
+                continue
+            }
             set load_inst [$load getInst]
-            if {[[$load_inst getMaster] findMTerm GATE_N] ne "NULL" && [[$load getMTerm] getName] eq "D"} {
+            set master [$load_inst getMaster]
+            if {[$master findMTerm GATE_N] ne "NULL" && [[$load getMTerm] getName] eq "D"} {
                 lappend latches [$load_inst getName]/GATE_N
+            } elseif {[string match *__buf_* [$master getName]]} {
+                set output [[$load_inst findITerm X] getNet]
+                if {$output ne "NULL"} {
+                    lappend queue $output
+                }
             }
         }
     }

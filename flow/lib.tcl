@@ -23,13 +23,10 @@ proc read_corners {} {
 }
 
 proc set_wire_parasitics {} {
-    global min_routing_layer max_routing_layer min_clock_layer corners layer_capacitance
-    set tech [ord::get_db_tech]
+    global min_routing_layer max_routing_layer min_clock_layer corners layer_capacitance layer_resistance
     foreach corner $corners {
         foreach {layer capacitance} $layer_capacitance($corner) {
-            set tech_layer [$tech findLayer $layer]
-            set width [expr {double([$tech_layer getWidth]) / [$tech getDbUnitsPerMicron]}]
-            set resistance [expr {[$tech_layer getResistance] / $width / 1000.0}]
+            set resistance [expr {[dict get $layer_resistance($corner) $layer] / 1000.0}]
             set_layer_rc -corner $corner -layer $layer -capacitance $capacitance -resistance $resistance
         }
         set_wire_rc -corner $corner -signal -layer met2

@@ -19,7 +19,112 @@ foreach port {test_mode scan_en} {
     insert_buffer -buffer_cell $buffer_cell -net [$net getName] -buffer_name ${port}_input_buffer
 }
 
-repair_design
+# The core-side synchronizer of hresetn sits by the pin, behind its own
+# copy of the inverter and test_mode gate that the AHB side shares. Its
+# release is bounded by one core_clk period from the AHB input delay, which
+# leaves about 3 ns for the wire, and the shared gate drives the whole AHB
+# reset tree.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set reset_port [$block findBTerm hresetn]
+set reset_buffer ""
+foreach iterm [[$reset_port getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+        set reset_buffer [$iterm getInst]
+    }
+}
+set reset_tree [[$reset_buffer findITerm [lindex $port_buffer 2]] getNet]
+set sync_cells {}
+foreach inst [$block getInsts] {
+    if {[string match u_rst_h_core.* [$inst getName]] && [$inst findITerm RESET_B] ne "NULL"} {
+        lappend sync_cells $inst
+    }
+}
+if {[llength $sync_cells] != 2} {
+    error "u_rst_h_core has [llength $sync_cells] flops, not 2"
+}
+set clear_gate [[[[[lindex $sync_cells 0] findITerm RESET_B] getNet] getFirstOutput] getInst]
+set inverter ""
+foreach input [$clear_gate getITerms] {
+    if {![$input isInputSignal] || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
+        continue
+    }
+    set driver [[[$input getNet] getFirstOutput] getInst]
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] eq $reset_tree} {
+            set inverter $driver
+        }
+    }
+}
+if {$inverter eq ""} {
+    error "hresetn reaches the gate [$clear_gate getName] through no single cell"
+}
+
+proc copy_cell {original name replaced} {
+    set block [ord::get_db_block]
+    set copy [odb::dbInst_create $block [$original getMaster] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    foreach iterm [$original getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pin [$copy findITerm [[$iterm getMTerm] getName]]
+        if {[$iterm isOutputSignal]} {
+            $pin connect $output
+        } elseif {[dict exists $replaced [$net getName]]} {
+            $pin connect [dict get $replaced [$net getName]]
+        } else {
+            $pin connect $net
+        }
+    }
+    return [list $copy $output]
+}
+lassign [copy_cell $inverter hresetn_core_sync_inverter {}] inverter_copy inverted
+set inverter_output [lindex [lmap iterm [$inverter getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]}}] 0]
+lassign [copy_cell $clear_gate hresetn_core_sync_gate [dict create [$inverter_output getName] $inverted]] \
+    gate_copy clear_copy
+foreach cell $sync_cells {
+    set pin [$cell findITerm RESET_B]
+    $pin disconnect
+    $pin connect $clear_copy
+}
+
+set pin_box [$reset_port getBBox]
+set sync_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set sync_y [expr {[[$block getCoreArea] yMax] - round(20.0 * $dbu)}]
+foreach cell [list $inverter_copy $gate_copy {*}$sync_cells] {
+    $cell setLocation $sync_x $sync_y
+    $cell setPlacementStatus PLACED
+    incr sync_x [[$cell getMaster] getWidth]
+}
+puts "u_rst_h_core: [join [lmap cell $sync_cells {$cell getName}]] behind [$inverter_copy getName] and [$gate_copy getName]"
+
+# Each SRAM read-data pin drives one buffer at the macro edge: the pins'
+# capacitance limit (27.6 fF) allows only a short wire
+set read_buffers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            error "no shape for [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+        insert_buffer -buffer_cell [lindex $sram_read_buffer 0] -net [$net getName] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name [$inst getName]_read_buffer_$read_buffers
+        incr read_buffers
+    }
+}
+puts "SRAM read-data buffers: $read_buffers"
+
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 global_connect
 

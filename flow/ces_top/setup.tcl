@@ -54,6 +54,7 @@ set synth_dont_use {
 }
 set tie_cell {sky130_fd_sc_hd__conb_1 HI LO}
 set port_buffer {sky130_fd_sc_hd__buf_4 A X}
+set sram_read_buffer {sky130_fd_sc_hd__buf_4 A X}
 
 # Floorplan
 set utilization 0.46
@@ -78,6 +79,10 @@ set vertical_pin_layer met2
 # rules; the technology LEF gives about half as much.
 set layer_capacitance(slow) {met1 1.902e-04 met2 1.568e-04 met3 2.004e-04 met4 1.726e-04 met5 2.507e-04}
 set layer_capacitance(fast) {met1 1.595e-04 met2 1.247e-04 met3 1.716e-04 met4 1.559e-04 met5 2.219e-04}
+# Wire resistance (ohm/um), fitted the same way on nets of 20 um and more.
+# The rules give met1 and met2 nearly twice the LEF's 0.893 ohm/um at ss.
+set layer_resistance(slow) {met1 1.667 met2 1.667 met3 0.232 met4 0.232 met5 0.0232}
+set layer_resistance(fast) {met1 0.938 met2 0.938 met3 0.127 met4 0.127 met5 0.0138}
 
 # Routing layers
 set min_routing_layer met1
@@ -92,3 +97,7 @@ set scan_domains {core u_clk_core hclk u_clk_h tdm_ref u_clk_tdm}
 # and south bands and keeps them from packing the channels between macros.
 set place_density 0.35
 set setup_margin 0.05
+# Repair of slew and capacitance keeps this share (%) of each limit in hand
+# for the difference between estimated and extracted wires
+set repair_slew_margin 20
+set repair_cap_margin 20
