@@ -4,6 +4,7 @@ source flow/lib.tcl
 source flow/$::env(DESIGN)/setup.tcl
 source flow/$::env(DESIGN)/clock.tcl
 source flow/clock_sinks.tcl
+source flow/clock_tree.tcl
 load_stage $build_dir/3_place.odb
 unset_case_analysis [get_ports scan_en]
 
@@ -102,7 +103,7 @@ proc free_tree_nets {root_net} {
                 continue
             }
             set inst [$iterm getInst]
-            if {![string match *clkbuf* [[$inst getMaster] getName]]} {
+            if {![string match *clk*buf* [[$inst getMaster] getName]]} {
                 continue
             }
             set output [[$inst findITerm X] getNet]
@@ -177,147 +178,6 @@ proc worst_miss {pins clock targets} {
         }
     }
     return $worst
-}
-
-# The group of a flop: the clock gate above it, or its own leaf net
-proc sink_group {pin} {
-    global clock_gate_pattern
-    set net [[iterm_of $pin] getNet]
-    set leaf $net
-    for {set depth 0} {$depth < 8} {incr depth} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            break
-        }
-        set inst [$driver getInst]
-        if {[string match $clock_gate_pattern [[$inst getMaster] getName]]} {
-            return [list gate [$inst getName]]
-        }
-        set input [$inst findITerm A]
-        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-            break
-        }
-        set net [$input getNet]
-    }
-    return [list leaf [$leaf getName]]
-}
-
-# Flop arrivals at the slow corner by group, for one clock
-proc group_arrivals {clock} {
-    global flop_arrival corners
-    set slow [lindex $corners 0]
-    set groups {}
-    dict for {pin arrivals} $flop_arrival {
-        if {![dict exists $arrivals $clock $slow]} {
-            continue
-        }
-        dict lappend groups [sink_group $pin] [dict get $arrivals $clock $slow]
-    }
-    return $groups
-}
-
-# The clock pin that a group's delay is changed at: the gate's clock input,
-# or the registers on the leaf net
-proc group_loads {group} {
-    global registers
-    set block [ord::get_db_block]
-    lassign $group kind name
-    if {$kind eq "gate"} {
-        return [list [[$block findInst $name] findITerm CLK]]
-    }
-    set loads {}
-    foreach iterm [[$block findNet $name] getITerms] {
-        if {[$iterm isInputSignal] && [dict exists $registers [[$iterm getInst] getName]]} {
-            lappend loads $iterm
-        }
-    }
-    return $loads
-}
-
-# One round: late clock gates move up one buffer of the tree,
-# and every group that arrives ahead of the floor gets a buffer in front of
-# it, or a slower one than before
-proc trim_round {clock latest_goal skew_goal} {
-    global trim_buffers trim_cells trim_count
-    set block [ord::get_db_block]
-    measure_flops
-    set groups [group_arrivals $clock]
-    set latest 0.0
-    dict for {group times} $groups {
-        set latest [expr {max($latest, [tcl::mathfunc::max {*}$times])}]
-    }
-    set moved 0
-    dict for {group times} $groups {
-        lassign $group kind name
-        if {$kind ne "gate" || [tcl::mathfunc::max {*}$times] <= $latest_goal
-            || [dict exists $trim_buffers $group]} {
-            continue
-        }
-        set clock_pin [[$block findInst $name] findITerm CLK]
-        set driver [[$clock_pin getNet] getFirstOutput]
-        if {$driver eq "NULL" || ![string match *clkbuf* [[[$driver getInst] getMaster] getName]]} {
-            continue
-        }
-        set upstream [[[$driver getInst] findITerm A] getNet]
-        set upstream_driver [$upstream getFirstOutput]
-        if {$upstream_driver eq "NULL"
-            || ![string match *clkbuf* [[[$upstream_driver getInst] getMaster] getName]]} {
-            continue
-        }
-        $clock_pin disconnect
-        $clock_pin connect $upstream
-        incr moved
-    }
-    if {$moved} {
-        estimate_parasitics -placement
-        measure_flops
-        set groups [group_arrivals $clock]
-        set latest 0.0
-        dict for {group times} $groups {
-            set latest [expr {max($latest, [tcl::mathfunc::max {*}$times])}]
-        }
-    }
-    set floor [expr {$latest - $skew_goal}]
-    set added 0
-    set swapped 0
-    dict for {group times} $groups {
-        set earliest [tcl::mathfunc::min {*}$times]
-        set last [tcl::mathfunc::max {*}$times]
-        set inst NULL
-        if {[dict exists $trim_buffers $group]} {
-            set inst [dict get $trim_buffers $group]
-        } elseif {[lindex $group 0] eq "leaf"} {
-            set driver [[$block findNet [lindex $group 1]] getFirstOutput]
-            if {$driver ne "NULL" && [string match clock_trim_* [[$driver getInst] getName]]} {
-                set inst [$driver getInst]
-            }
-        }
-        if {$inst ne "NULL"} {
-            set step [lsearch -exact $trim_cells [[$inst getMaster] getName]]
-            if {$earliest < $floor && $step < [llength $trim_cells] - 1} {
-                incr step
-            } elseif {$last > $latest - 0.02 && $step > 0} {
-                incr step -1
-            } else {
-                continue
-            }
-            $inst swapMaster [[ord::get_db] findMaster [lindex $trim_cells $step]]
-            incr swapped
-            continue
-        }
-        if {$earliest >= $floor} {
-            continue
-        }
-        set loads [group_loads $group]
-        set source [[lindex $loads 0] getNet]
-        lassign [iterm_location [expr {[lindex $group 0] eq "gate" ? [lindex $loads 0] : [$source getFirstOutput]}]] x y
-        set cell [lindex $trim_cells [expr {[lindex $group 0] eq "gate" ? 2 : 1}]]
-        dict set trim_buffers $group [add_buffer $cell clock_trim_[incr trim_count] $source $loads $x $y]
-        incr added
-    }
-    estimate_parasitics -placement
-    puts [format "%s trim: latest %.3f ns, floor %.3f ns, %d gates moved up, %d buffers added, %d resized" \
-        $clock $latest $floor $moved $added $swapped]
 }
 
 # Early pins get a leaf buffer of their own at their centre, and a tap
@@ -446,13 +306,6 @@ foreach {clock root} $clock_roots {
 # builder would otherwise balance the macros on a tree of their own, well
 # ahead of the flops.
 set held {}
-foreach {clock root} $clock_roots {
-    foreach iterm [$root_net($clock) getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            dict set held [pin_of $iterm] $clock
-        }
-    }
-}
 set early_groups {}
 foreach {offset macros plan} $early_offsets {
     foreach macro $macros {
@@ -460,9 +313,18 @@ foreach {offset macros plan} $early_offsets {
         if {![llength $latches]} {
             error "$offset: no read-data latches on $macro"
         }
+        set clock ""
+        foreach {name root} $clock_roots {
+            if {[[iterm_of $macro_pin] getNet] eq $root_net($name)} {
+                set clock $name
+            }
+        }
+        if {$clock eq ""} {
+            error "$offset: $macro_pin is on no root net"
+        }
         dict set early_groups $macro [list $offset $plan [list $macro_pin {*}$latches]]
-        foreach latch $latches {
-            dict set held $latch [dict get $held $macro_pin]
+        foreach pin [list $macro_pin {*}$latches] {
+            dict set held $pin $clock
         }
     }
 }
@@ -471,16 +333,13 @@ dict for {name clock} $held {
 }
 puts "held off the trees: [dict size $held] pins"
 
-# Clock trees from the clock ports through the root muxes, with the trees
-# below the clock gates balanced against the free flops. The builder's
-# balancing loads are left out, since it cannot find their masters when two
-# corners are loaded (CTS-0118).
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-    -sink_clustering_max_diameter $clock_cluster_diameter \
-    -macro_clustering_size $clock_gate_cluster_size -macro_clustering_max_diameter $clock_gate_cluster_diameter \
-    -balance_levels -apply_ndr none \
-    -dont_use_dummy_load
+# Clock trees of fixed depth from each root mux
+set gated_leaves {}
+set free_leaves {}
+set match_insts {}
+foreach {clock root} $clock_roots {
+    build_clock_tree $clock $root_net($clock) [dict get $tree_levels $clock]
+}
 
 # A strong driver beside each root mux for the trunk
 foreach {clock root} $clock_roots {
@@ -498,17 +357,8 @@ set registers {}
 foreach cell [all_registers -cells] {
     dict set registers [[sta::sta_to_db_inst $cell] getName] 1
 }
-
-# Skew trim. The builder balances the clock gates' branches with whole
-# clkbuf_16 delay stages (0.3 to 0.4 ns at ss), which leaves their flops
-# up to 0.8 ns apart. Late gates move up one buffer of the tree, and early
-# branches get a small buffer in front, resized each round.
-set trim_buffers {}
-set trim_count 0
-foreach {clock goals} $trim_goals {
-    for {set round 0} {$round < $trim_rounds} {incr round} {
-        trim_round $clock {*}$goals
-    }
+foreach {clock root} $clock_roots {
+    choose_match_cell $clock
 }
 legalize
 estimate_parasitics -placement
@@ -525,53 +375,6 @@ foreach {clock root} $clock_roots {
     puts "$clock: [llength $tree_nets($clock)] ungated tree nets, [llength $tree_leaves($clock)] of them leaves"
 }
 
-# Macro clock pins join the ungated leaf net nearby whose flops arrive
-# nearest the pin's target: a read port aims at the registers that take its
-# data, any other port at the mean flop insertion
-set early_pins {}
-dict for {macro group} $early_groups {
-    foreach name [lindex $group 2] {
-        dict set early_pins $name 1
-    }
-}
-dict for {name clock} $held {
-    if {[dict exists $early_pins $name]} {
-        continue
-    }
-    set macro [lindex [split [lindex [split $name /] 0] .] 0]
-    set targets {}
-    foreach corner $corners {
-        dict set targets $corner $flop_mean($clock,$corner)
-    }
-    if {$macro in $read_macros && [string match */[lindex $early_clock_pin 0] $name]} {
-        foreach corner $corners {
-            dict set targets $corner [mean [lmap pin [capture_pins $macro] \
-                {dict get $flop_arrival $pin $clock $corner}]]
-        }
-    }
-    lassign [iterm_location [iterm_of $name]] x y
-    set candidates {}
-    foreach net $tree_leaves($clock) {
-        lassign [iterm_location [$net getFirstOutput]] driver_x driver_y
-        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-        set miss 0.0
-        foreach corner $corners {
-            set times {}
-            foreach iterm [$net getITerms] {
-                if {[$iterm isInputSignal] && [dict exists $flop_arrival [pin_of $iterm]]} {
-                    lappend times [dict get $flop_arrival [pin_of $iterm] $clock $corner]
-                }
-            }
-            set miss [expr {max($miss, abs([mean $times] - [dict get $targets $corner]))}]
-        }
-        lappend candidates [list $net $distance $miss]
-    }
-    set nearby [lrange [lsort -real -index 1 $candidates] 0 7]
-    lassign [lindex [lsort -real -index 2 $nearby] 0] net distance miss
-    [iterm_of $name] connect $net
-    puts [format "%s: on %s, %.0f um away, its flops %.3f ns from target at worst" $name [$net getName] $distance $miss]
-}
-
 # Early groups from a branch of the free tree, the root net included
 dict for {macro group} $early_groups {
     lassign $group offset plan names
@@ -583,6 +386,8 @@ dict for {macro group} $early_groups {
     }
     early_branch $names $clock $tree_nets($clock) $targets ${macro}_early_clock
 }
+balance_scan_legs
+mark_clock_nets [lmap {clock root} $clock_roots {set root_net($clock)}]
 global_connect
 legalize
 estimate_parasitics -placement
@@ -595,7 +400,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage_timing 4_cts_tree
 
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 
 # Hold repair at ff; the instances it adds are listed for the hold-buffer

@@ -10,6 +10,36 @@ read_sdc $sdc_file
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
+# Every net of the clock trees, through buffers and clock gates, is a
+# clock net, so that the router keeps it on the clock layers
+set block [ord::get_db_block]
+set visited {}
+foreach {clock root} $clock_roots {
+    set queue [list [[[$block findInst $root.u_mux] findITerm X] getNet]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $visited [$net getName]]} {
+            continue
+        }
+        dict set visited [$net getName] 1
+        $net setSigType CLOCK
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {![$iterm isInputSignal] || (![string match *clk*buf* [$master getName]]
+                && ![string match $clock_gate_pattern [$master getName]])} {
+                continue
+            }
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+}
+puts "clock nets: [dict size $visited]"
+
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -25,9 +55,8 @@ global_route -congestion_iterations 30 -critical_nets_percentage 0 -allow_conges
 # Repair with routed parasitics; hold buffers added here join the list
 estimate_parasitics -global_routing
 report_stage_timing 5_1_grt_before_repair
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin
-set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] 1

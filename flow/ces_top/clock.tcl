@@ -4,41 +4,45 @@
 set clock_roots {core_clk u_clk_core hclk u_clk_h tdm_ref u_clk_tdm}
 set clock_gate_pattern *dlclkp*
 
-# Tree builder. The clock gates form a tree of their own, which is balanced
-# against the free flops; small clusters of gates keep its buffers from
-# carrying a dozen long branches each (0.55 ns a stage at ss, where a light
-# clkbuf_16 takes 0.27).
-set clock_buffers {
-    sky130_fd_sc_hd__clkbuf_4
-    sky130_fd_sc_hd__clkbuf_8
-    sky130_fd_sc_hd__clkbuf_16
+# Trees of fixed depth, built by flow/clock_tree.tcl. Three levels of
+# clkbuf_16 below the root buffer reach the clock gates, and the free flops
+# sit under a matching cell at the gates' level. Leaf buffers take up to 32
+# flops, sized by their count.
+set tree_levels {core_clk 4 hclk 4 tdm_ref 4}
+set tree_cell sky130_fd_sc_hd__clkbuf_16
+set leaf_size 32
+set leaf_cells {
+    10 sky130_fd_sc_hd__clkbuf_4
+    16 sky130_fd_sc_hd__clkbuf_8
+    32 sky130_fd_sc_hd__clkbuf_16
 }
-set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
-set clock_cluster_size 30
-set clock_cluster_diameter 120
-set clock_gate_cluster_size 3
-set clock_gate_cluster_diameter 40
+# A gate whose leaves lie further apart than this (um) drives them through
+# a clkbuf_16
+set gate_reach 150.0
+set match_cells {
+    sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkdlybuf4s15_2
+    sky130_fd_sc_hd__clkdlybuf4s18_2
+    sky130_fd_sc_hd__clkdlybuf4s25_2
+}
+
 
 # The root mux drives a clkbuf_16 beside it, which drives the trunk to the
-# tree's root buffer (about 1 mm from the south edge for core_clk)
+# top of the tree. Without it the mux alone takes 0.3 ns longer at ss.
 set clock_drive_cell sky130_fd_sc_hd__clkbuf_16
 
-# Skew trim after the tree, aiming at the latest flop and the flop skew at
-# ss given here for each clock. They leave room below the specification's
-# 3.5 ns and 0.7 ns for the routed wires.
-set trim_goals {core_clk {3.3 0.6}}
-set trim_rounds 4
-set trim_cells {
-    sky130_fd_sc_hd__clkbuf_4
+# Delay cells on the scan_clk legs of the earlier trees, largest first
+set scan_leg_cells {
+    sky130_fd_sc_hd__clkdlybuf4s50_2
+    sky130_fd_sc_hd__clkdlybuf4s25_2
+    sky130_fd_sc_hd__clkdlybuf4s15_2
     sky130_fd_sc_hd__clkbuf_2
-    sky130_fd_sc_hd__clkbuf_1
-    sky130_fd_sc_hd__clkdlybuf4s15_1
-    sky130_fd_sc_hd__clkdlybuf4s25_1
-    sky130_fd_sc_hd__clkdlybuf4s50_1
 }
+set scan_leg_tolerance 0.05
 
-# Macro clock pins come off before the tree. Afterwards each plain one joins
-# a leaf net near it. Each early group gets a leaf buffer and a tap fed from
+# The early macro clock pins and their read latches come off before the
+# tree, and every other macro clock pin gets a leaf of its own. Each early
+# group gets a leaf buffer and a tap fed from
 # a branch of the tree, found in a few trials, and the tap takes the size
 # that best trims the offset.
 set early_trials 8
@@ -69,5 +73,7 @@ set clock_kinds {core_clk {flop macro offset} tdm_ref flop hclk flop}
 set read_macros {jb0 jb1 jb2 jb3 pts st_a st_b}
 set expiry_allowance 0.5
 
-# Hold repair at ff, on top of the SDC's 50 ps uncertainty
-set hold_margin 0.05
+# Hold repair at ff, on top of the SDC's 50 ps uncertainty. Extraction put
+# the 50 worst hold endpoints of run r04 up to 40 ps below the global-route
+# estimate, so the margin covers that too.
+set hold_margin 0.09

@@ -1,0 +1,358 @@
+# Clock tree of fixed depth: a quad tree of clkbuf_16 from the root down to
+# the clock gates, one leaf buffer under a gate for each group of up to
+# 32 flops, and the same two stages (matching cell, leaf buffer) above the
+# free flops
+
+# Items are {iterm x y height}
+proc item_of {iterm {height 1}} {
+    return [list $iterm {*}[iterm_location $iterm] $height]
+}
+
+proc item_centroid {items} {
+    set x 0.0
+    set y 0.0
+    foreach item $items {
+        set x [expr {$x + [lindex $item 1]}]
+        set y [expr {$y + [lindex $item 2]}]
+    }
+    set count [llength $items]
+    return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+# Halves at the median along the longer side of the items' box
+proc split_items {items} {
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set index [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -real -index $index $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+
+# Groups of at most limit items, by repeated halving
+proc group_items {items limit} {
+    if {[llength $items] <= $limit} {
+        return [list $items]
+    }
+    set groups {}
+    foreach half [split_items $items] {
+        lappend groups {*}[group_items $half $limit]
+    }
+    return $groups
+}
+
+proc leaf_cell {count} {
+    global leaf_cells
+    foreach {most cell} $leaf_cells {
+        if {$count <= $most} {
+            return $cell
+        }
+    }
+    return [lindex $leaf_cells end]
+}
+
+# Leaf buffers between a net and its flops, one for each group
+proc add_leaves {net items name} {
+    global leaf_size
+    set leaves {}
+    set index 0
+    foreach group [group_items $items $leaf_size] {
+        lassign [item_centroid $group] x y
+        lappend leaves [add_buffer [leaf_cell [llength $group]] ${name}_[incr index] $net \
+            [lmap item $group {lindex $item 0}] $x $y]
+    }
+    return $leaves
+}
+
+# A node of the quad tree at this depth drives the sinks of its own height
+# and four children built from the rest. Bottom-up: every buffer starts on
+# the root net and its parent then takes its input.
+proc tree_node {root_net items depth levels name} {
+    global tree_cell
+    set here [expr {$levels - $depth + 1}]
+    set own {}
+    set rest {}
+    foreach item $items {
+        if {[lindex $item 3] >= $here || $depth == $levels} {
+            lappend own $item
+        } else {
+            lappend rest $item
+        }
+    }
+    set loads [lmap item $own {lindex $item 0}]
+    set points $own
+    if {[llength $rest]} {
+        set quarters {}
+        foreach half [split_items $rest] {
+            if {[llength $half] > 1} {
+                lappend quarters {*}[split_items $half]
+            } elseif {[llength $half]} {
+                lappend quarters $half
+            }
+        }
+        set index 0
+        foreach quarter $quarters {
+            if {![llength $quarter]} {
+                continue
+            }
+            set child [tree_node $root_net $quarter [expr {$depth + 1}] $levels ${name}_[incr index]]
+            set input [$child findITerm A]
+            lappend loads $input
+            lappend points [item_of $input]
+        }
+    }
+    lassign [item_centroid $points] x y
+    return [add_buffer $tree_cell $name $root_net $loads $x $y]
+}
+
+# The whole tree of one root net, which then drives the top node alone
+proc build_clock_tree {clock root_net levels} {
+    global clock_gate_pattern leaf_size match_cells tree_cell gate_reach
+    set gate_items {}
+    set free_items {}
+    set macro_items {}
+    foreach iterm [$root_net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[string match $clock_gate_pattern [$master getName]]} {
+            lappend gate_items [item_of $iterm]
+        } elseif {[$master isBlock]} {
+            lappend macro_items [item_of $iterm]
+        } elseif {[[$iterm getMTerm] getName] in {CLK GATE_N}} {
+            lappend free_items [item_of $iterm]
+        } else {
+            error "$clock: [pin_of $iterm] on the root net is no clock pin"
+        }
+    }
+
+    # Gates move to the centre of their flops, with a leaf buffer for each
+    # group. A gate with more than four groups, or with groups far apart,
+    # drives a quad tree of its own and sits higher by that tree's depth.
+    set sinks {}
+    set lifted 0
+    foreach item $gate_items {
+        set gate [[lindex $item 0] getInst]
+        set output [[$gate findITerm GCLK] getNet]
+        set loads {}
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [item_of $iterm]
+            }
+        }
+        lassign [item_centroid $loads] x y
+        lassign [clear_of_macros $x $y] x y
+        $gate setLocation [expr {round($x * [[ord::get_db_block] getDefUnits])}] \
+            [expr {round($y * [[ord::get_db_block] getDefUnits])}]
+        set leaves [add_leaves $output $loads [$gate getName]_leaf]
+        dict lappend ::gated_leaves $clock {*}$leaves
+        set depth 0
+        if {[llength $leaves] > 4} {
+            for {set reach 1} {$reach < [llength $leaves]} {set reach [expr {$reach * 4}]} {
+                incr depth
+            }
+        } elseif {[llength $leaves] > 1} {
+            # Leaves far apart take one buffer under the gate, which carries
+            # the long wires in place of the gate
+            set far 0.0
+            foreach leaf $leaves {
+                lassign [iterm_location [$leaf findITerm A]] leaf_x leaf_y
+                set far [expr {max($far, abs($leaf_x - $x) + abs($leaf_y - $y))}]
+            }
+            if {$far > $gate_reach} {
+                set depth 1
+            }
+        }
+        if {$depth} {
+            incr lifted
+            set fanout [tree_node $output [lmap leaf $leaves {item_of [$leaf findITerm A]}] 1 $depth \
+                [$gate getName]_fanout]
+        }
+        lappend sinks [list [lindex $item 0] $x $y [expr {$depth + 1}]]
+    }
+
+    # Free flops and macro clock pins: a leaf buffer for each group and a
+    # matching cell above it
+    set groups [group_items $free_items $leaf_size]
+    foreach item $macro_items {
+        lappend groups [list $item]
+    }
+    set index 0
+    foreach group $groups {
+        lassign [item_centroid $group] x y
+        incr index
+        set leaf [add_buffer [leaf_cell [llength $group]] ${clock}_free_leaf_$index $root_net \
+            [lmap item $group {lindex $item 0}] $x $y]
+        set match [add_buffer [lindex $match_cells 0] ${clock}_free_match_$index $root_net \
+            [list [$leaf findITerm A]] $x $y]
+        lappend sinks [item_of [$match findITerm A]]
+        dict lappend ::free_leaves $clock $leaf
+        dict lappend ::match_insts $clock $match
+    }
+    puts [format "%s: %d gates (%d lifted), %d free flops and %d macro pins in %d groups, %d levels above" \
+        $clock [llength $gate_items] $lifted [llength $free_items] [llength $macro_items] $index $levels]
+    return [tree_node $root_net $sinks 1 $levels ${clock}_tree]
+}
+
+# Mean arrival at ss of the flops under some leaf buffers
+proc leaf_mean {leaves clock} {
+    global flop_arrival corners
+    set slow [lindex $corners 0]
+    set times {}
+    foreach leaf $leaves {
+        foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+            set pin [pin_of $iterm]
+            if {[$iterm isInputSignal] && [dict exists $flop_arrival $pin $clock $slow]} {
+                lappend times [dict get $flop_arrival $pin $clock $slow]
+            }
+        }
+    }
+    return [mean $times]
+}
+
+# The matching cell whose delay brings the free flops nearest the gated ones
+proc choose_match_cell {clock} {
+    global match_cells gated_leaves free_leaves match_insts
+    if {![dict exists $match_insts $clock] || ![dict exists $gated_leaves $clock]} {
+        return
+    }
+    set best ""
+    foreach cell $match_cells {
+        foreach inst [dict get $match_insts $clock] {
+            $inst swapMaster [[ord::get_db] findMaster $cell]
+        }
+        estimate_parasitics -placement
+        measure_flops
+        set gap [expr {[leaf_mean [dict get $free_leaves $clock] $clock] \
+            - [leaf_mean [dict get $gated_leaves $clock] $clock]}]
+        puts [format "%s: free flops %+.3f ns from gated ones with %s" $clock $gap $cell]
+        if {$best eq "" || abs($gap) < abs($best_gap)} {
+            set best $cell
+            set best_gap $gap
+        }
+    }
+    foreach inst [dict get $match_insts $clock] {
+        $inst swapMaster [[ord::get_db] findMaster $best]
+    }
+    estimate_parasitics -placement
+    puts "$clock: matching cell $best"
+}
+
+# Under scan_clk every tree hangs from the scan input of its root mux. Each
+# leg gets a clkbuf_16 at the scan_clk pin, and the legs into the earlier
+# trees get delay cells at their mux, so that all trees reach their flops
+# together at ss. Functional mode never sees these cells.
+proc scan_leg_arrival {root} {
+    global corners
+    return [dict get [rise_arrivals [sta_pin $root.u_mux/A1]] scan_leg_probe [lindex $corners 0]]
+}
+
+# A buffer out of its net, its loads back on its input
+proc remove_cell {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+proc balance_scan_legs {} {
+    global clock_roots corners flop_mean scan_leg_cells scan_leg_tolerance tree_cell
+    set slow [lindex $corners 0]
+    set block [ord::get_db_block]
+    set port [$block findBTerm scan_clk]
+    set box [$port getBBox]
+    set port_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set port_y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    lassign [clear_of_macros $port_x $port_y] port_x port_y
+    foreach {clock root} $clock_roots {
+        set mux [$block findInst $root.u_mux]
+        add_buffer $tree_cell ${clock}_scan_drive [[$mux findITerm A1] getNet] [list [$mux findITerm A1]] \
+            $port_x $port_y
+    }
+    create_clock -name scan_leg_probe -period 40.0 [get_ports scan_clk]
+    set_propagated_clock [get_clocks scan_leg_probe]
+    estimate_parasitics -placement
+    measure_flops
+    set totals {}
+    foreach {clock root} $clock_roots {
+        set own [dict get [rise_arrivals [sta_pin $root.u_mux/A0]] $clock $slow]
+        dict set totals $clock [expr {[scan_leg_arrival $root] + $flop_mean($clock,$slow) - $own}]
+    }
+    set target [tcl::mathfunc::max {*}[dict values $totals]]
+    foreach {clock root} $clock_roots {
+        set mux [$block findInst $root.u_mux]
+        lassign [iterm_location [$mux findITerm A1]] x y
+        set index 0
+        while {[set need [expr {$target - [dict get $totals $clock]}]] > $scan_leg_tolerance} {
+            set before [scan_leg_arrival $root]
+            set inst [add_buffer [lindex $scan_leg_cells 0] ${clock}_scan_leg_[incr index] \
+                [[$mux findITerm A1] getNet] [list [$mux findITerm A1]] [expr {$x - 6.0}] $y]
+
+            # The cell that comes nearest the need
+            set best ""
+            foreach master $scan_leg_cells {
+                $inst swapMaster [[ord::get_db] findMaster $master]
+                estimate_parasitics -placement
+                set added [expr {[scan_leg_arrival $root] - $before}]
+                if {$best eq "" || abs($need - $added) < abs($need - $best_added)} {
+                    set best $master
+                    set best_added $added
+                }
+            }
+            if {abs($need - $best_added) >= $need} {
+                remove_cell $inst
+                estimate_parasitics -placement
+                incr index -1
+                break
+            }
+            $inst swapMaster [[ord::get_db] findMaster $best]
+            estimate_parasitics -placement
+            dict set totals $clock [expr {[dict get $totals $clock] + $best_added}]
+            if {$index >= 8} {
+                error "$clock: scan leg still [format %.3f $need] ns short after $index cells"
+            }
+        }
+        puts [format "%s: under scan_clk %.3f ns at ss with %d delay cells, target %.3f ns" \
+            $clock [dict get $totals $clock] $index $target]
+    }
+    delete_clock [get_clocks scan_leg_probe]
+}
+
+# Every net of the trees is a clock net for the router's layer range
+proc mark_clock_nets {root_nets} {
+    set queue $root_nets
+    set count 0
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[$net getSigType] eq "CLOCK" && $count} {
+            continue
+        }
+        $net setSigType CLOCK
+        incr count
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {![string match *clk*buf* [[$inst getMaster] getName]]
+                && ![string match $::clock_gate_pattern [[$inst getMaster] getName]]} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    puts "clock nets: $count"
+}
