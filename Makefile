@@ -25,8 +25,11 @@ views = scripts/sram_views.sh $(BUILD)/views $(SRAM_MASTERS)
 
 all: gds
 
+include flow/eco.mk
 include flow/finish.mk
 include scripts/checks.mk
+include scripts/correlation.mk
+include tb/long.mk
 
 # Stage inputs are judged by content: each stamp changes only with its hash
 $(STAMPS)/synth: FORCE
@@ -46,7 +49,7 @@ $(STAMPS)/place: $(BUILD)/3_2_scan.odb FORCE
 	@scripts/stamp.sh $@ $< flow/lib.tcl flow/place.tcl $(SETUP) $(SDC_FILES)
 
 $(STAMPS)/cts: $(BUILD)/3_place.odb FORCE
-	@scripts/stamp.sh $@ $< flow/lib.tcl flow/cts.tcl flow/clock_sinks.tcl flow/$(DESIGN)/clock.tcl \
+	@scripts/stamp.sh $@ $< flow/lib.tcl flow/cts.tcl flow/clock_sinks.tcl flow/clock_tree.tcl flow/$(DESIGN)/clock.tcl \
 		$(SETUP) $(SDC_FILES)
 
 $(STAMPS)/global_route: $(BUILD)/4_cts.odb FORCE
@@ -153,11 +156,12 @@ picture: $(PICTURE_ODB)
 
 # Sign-off from a clean checkout: the flow to GDS and the hand-off views, the
 # command, the clock report on the final database and the project's own checks
-signoff: gds handoff
+signoff: gds
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)/$(DESIGN) || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(BUILD)/6_final.odb CLOCK_SPEF=$(BUILD)/6_final || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 clean:

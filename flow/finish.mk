@@ -2,7 +2,7 @@
 
 # A trial may start from an earlier database in a folder of its own (BUILD),
 # with placement estimates where there are no wires to extract yet
-FINISH_INPUT ?= $(BUILD)/5_2_route.odb
+FINISH_INPUT ?= $(BUILD)/5_3_eco.odb
 FINISH_PARASITICS ?= extracted
 HANDOFF := $(BUILD)/handoff
 KIT := $(PDK_ROOT)/sky130A/libs.ref
@@ -42,33 +42,5 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds
 		> $(LOGS)/6_final_gds.log 2>&1 || (tail -20 $(LOGS)/6_final_gds.log; exit 1)
 	@tail -1 $(LOGS)/6_final_gds.log
 
-# Hand-off views: each Liberty model from a session of its own corner
-HANDOFF_FILES := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v \
-	$(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef) \
-	$(addprefix $(HANDOFF)/,$(notdir $(SDC_FILES)))
-
-handoff: $(HANDOFF_FILES)
-
-$(HANDOFF)/$(DESIGN).lef: $(STAMPS)/views
-	$(views)
-	VIEW=abstract FINISH_DIR=$(BUILD) $(call run_openroad,6_abstract,flow/views.tcl)
-
-$(HANDOFF)/$(DESIGN)_%.lib: $(STAMPS)/views
-	$(views)
-	VIEW=$* FINISH_DIR=$(BUILD) $(call run_openroad,6_model_$*,flow/views.tcl)
-
-$(HANDOFF)/$(DESIGN).gds: $(BUILD)/6_final.gds
-	@mkdir -p $(HANDOFF)
-	cp $< $@
-
-$(HANDOFF)/$(DESIGN).v: $(BUILD)/6_final.odb
-	@mkdir -p $(HANDOFF)
-	cp $(BUILD)/6_final.v $@
-
-$(HANDOFF)/$(DESIGN)_%.spef: $(BUILD)/6_final.odb
-	@mkdir -p $(HANDOFF)
-	cp $(BUILD)/6_final_$*.spef $@
-
-$(HANDOFF)/%.sdc: constraints/%.sdc
-	@mkdir -p $(HANDOFF)
-	cp $< $@
+# Hand-off views
+include flow/handoff.mk

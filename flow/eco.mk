@@ -1,0 +1,27 @@
+# ECO on the routed database
+
+.PHONY: eco
+
+ECO_ROUTE_SESSIONS := 4
+
+$(STAMPS)/eco: $(BUILD)/5_2_route.odb FORCE
+	@scripts/stamp.sh $@ $< flow/lib.tcl flow/eco.tcl flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/route.tcl flow/$(DESIGN)/eco.tcl \
+		$(SETUP) $(SDC_FILES)
+
+eco: $(BUILD)/5_3_eco.odb
+
+# Parasitics of the routed database, the repair, then the route sessions. A
+# route session that stops on DRT-1231 lists the nets that it named, and the
+# next one removes their wires before it routes.
+$(BUILD)/5_3_eco.odb: $(STAMPS)/eco
+	$(views)
+	ECO_STEP=extract $(call run_openroad,5_3_eco_extract,flow/eco.tcl)
+	ECO_STEP=repair $(call run_openroad,5_3_eco_repair,flow/eco.tcl)
+	ECO_STEP=shift $(call run_openroad,5_3_eco_shift,flow/eco.tcl)
+	@for session in $$(seq $(ECO_ROUTE_SESSIONS)); do \
+		log=$(LOGS)/5_3_eco_route_$$session.log; \
+		ECO_STEP=route openroad -no_init -exit flow/eco.tcl > $$log 2>&1 && exit 0; \
+		grep -q 'stopped with DRT-1231' $$log || { tail -40 $$log; exit 1; }; \
+		grep 'stopped with DRT-1231' $$log | tail -1; \
+	done; \
+	echo "eco: the router still stops on DRT-1231 after $(ECO_ROUTE_SESSIONS) sessions"; exit 1

@@ -1,0 +1,347 @@
+# Timing and antenna ECO on the routed database
+
+source flow/lib.tcl
+source flow/$::env(DESIGN)/setup.tcl
+source flow/$::env(DESIGN)/clock.tcl
+source flow/$::env(DESIGN)/route.tcl
+source flow/$::env(DESIGN)/eco.tcl
+
+# Sessions: extract, repair and route
+set step $::env(ECO_STEP)
+set ::clock_tree_built 1
+if {$step eq "shift"} {
+    set sdc_file [file rootname [file rootname $sdc_file]].shift.sdc
+}
+if {$step in {route shift}} {
+    load_stage $build_dir/5_3_eco_repair.odb
+} else {
+    load_stage $build_dir/5_2_route.odb
+}
+if {$step ne "shift"} {
+    unset_case_analysis [get_ports scan_en]
+}
+set_propagated_clock [all_clocks]
+# repair_design otherwise buffers long wires with probe_p_8, for which the
+# router finds no access pattern (DRT-0085)
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
+set block [ord::get_db_block]
+file mkdir $report_dir
+
+# Extraction as in the finishing stage
+proc write_parasitics {name} {
+    global build_dir corners
+    set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+    set extraction_rules(slow) $rules_dir/rules.openrcx.sky130A.max.calibre
+    set extraction_rules(fast) $rules_dir/rules.openrcx.sky130A.min.calibre
+    foreach corner $corners {
+        extract_parasitics -ext_model_file $extraction_rules($corner)
+        write_spef $build_dir/${name}_$corner.spef
+    }
+}
+
+proc read_parasitics {name} {
+    global build_dir corners
+    foreach corner $corners {
+        read_spef -corner $corner $build_dir/${name}_$corner.spef
+    }
+}
+
+# Extraction rewrites the routed wires, and the detailed router then stops
+# on non-orthogonal segments (DRT-1010). The routed database is therefore
+# extracted in a session of its own.
+if {$step eq "extract"} {
+    write_parasitics 5_3_eco_before
+    exit
+}
+
+# Summary
+proc failing_endpoints {corner path_delay} {
+    llength [find_timing_paths -corner $corner -path_delay $path_delay -slack_max 0 \
+        -group_path_count 100000 -endpoint_path_count 1]
+}
+
+# Slack is left out until the new wires are extracted
+proc summary_line {step drc antenna {timed 1}} {
+    global summary
+    if {$timed} {
+        set line [format "%-22s %8s %8s %9.3f %8d %9.3f %8d" $step $drc $antenna \
+            [worst_slack -corner slow -max] [failing_endpoints slow max] \
+            [worst_slack -corner fast -min] [failing_endpoints fast min]]
+    } else {
+        set line [format "%-22s %8s %8s %9s %8s %9s %8s" $step $drc $antenna - - - -]
+    }
+    puts $summary $line
+    flush $summary
+    puts "eco: $line"
+}
+
+# Placement and connection snapshots
+proc instance_state {} {
+    set state {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set state [$inst getName] \
+            [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $state
+}
+
+proc net_state {} {
+    set state {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        dict set state [$net getName] [lsort $pins]
+    }
+    return $state
+}
+
+proc changed_instances {instances_before} {
+    set changed {}
+    dict for {name state} [instance_state] {
+        if {![dict exists $instances_before $name] || [dict get $instances_before $name] ne $state} {
+            dict set changed $name 1
+        }
+    }
+    return $changed
+}
+
+# Unchanged cells are locked, so that the legalizer moves only new and
+# resized ones and no routed pin moves
+proc lock_unchanged {instances_before} {
+    set changed [changed_instances $instances_before]
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    return $locked
+}
+
+proc unlock {locked} {
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Wires of nets whose pins changed, moved or were resized
+proc destroy_changed_wires {instances_before nets_before} {
+    set changed [changed_instances $instances_before]
+    set destroyed 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set pins {}
+        set moved 0
+        foreach iterm [$net getITerms] {
+            set name [[$iterm getInst] getName]
+            lappend pins $name/[[$iterm getMTerm] getName]
+            if {[dict exists $changed $name]} {
+                set moved 1
+            }
+        }
+        set net_name [$net getName]
+        if {$moved || ![dict exists $nets_before $net_name]
+            || [dict get $nets_before $net_name] ne [lsort $pins]} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+    return $destroyed
+}
+
+# The router can stop on a pin without an access point (DRT-1231), on a net
+# that the ECO never touched, and a second route in the same session keeps
+# the stopped pass's shorts. The named nets are listed instead, and the next
+# route session removes their wires before it routes.
+set access_list $build_dir/5_3_eco_access_nets.txt
+proc route_eco {name} {
+    global block report_dir access_list
+    set capture $report_dir/5_3_eco_route.log
+    set start [clock seconds]
+    set route [list detailed_route -droute_end_iter 30 \
+        -output_drc $report_dir/5_3_eco_drc.rpt -save_guide_updates -verbose 1]
+    set failed [catch {tee -file $capture $route} message]
+    set minutes [expr {([clock seconds] - $start) / 60.0}]
+    if {!$failed} {
+        set violations [drt::detailed_route_num_drvs]
+        puts [format "eco: %s route, %d violations, %.1f min" $name $violations $minutes]
+        return $violations
+    }
+    if {![string match *DRT-1231* $message]} {
+        error "$name route stopped: $message"
+    }
+    set handle [open $capture]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
+    close $handle
+    set handle [open $access_list a]
+    foreach {match pin} $pins {
+        set separator [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$separator - 1}]]]
+        set iterm [$inst findITerm [string range $pin [expr {$separator + 1}] end]]
+        puts $handle [[$iterm getNet] getName]
+    }
+    close $handle
+    error [format "%s route stopped with DRT-1231 after %.1f min on %s" \
+        $name $minutes [join [lmap {match pin} $pins {set pin}] ", "]]
+}
+
+# Hold-buffer list. A rerun can give a new buffer the name of one that an
+# earlier run listed, and each name is written once.
+proc list_hold_buffers {before_hold} {
+    global report_dir block
+    set handle [open $report_dir/hold_buffers.txt]
+    set listed [split [string trim [read $handle]] \n]
+    close $handle
+    set hold_buffers {}
+    foreach name $listed {
+        if {[$block findInst $name] ne "NULL"} {
+            dict set hold_buffers $name 1
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {![dict exists $before_hold [$inst getName]]} {
+            dict set hold_buffers [$inst getName] 1
+        }
+    }
+    set handle [open $report_dir/hold_buffers.txt w]
+    puts $handle [join [dict keys $hold_buffers] \n]
+    close $handle
+}
+
+# Shift mode: hold repair with scan_clk on every tree, on the parasitics
+# extracted before the repair (new nets are timed without wire)
+if {$step eq "shift"} {
+    read_parasitics 5_3_eco_before
+    global_route -start_incremental
+    set instances_before [instance_state]
+    set nets_before [net_state]
+    repair_timing -hold -hold_margin $hold_margin
+    puts [format "eco: shift mode, hold %.3f ns at ff, %.3f ns at ss" \
+        [worst_slack -corner fast -min] [worst_slack -corner slow -min]]
+    list_hold_buffers $instances_before
+    set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
+    set locked [lock_unchanged $instances_before]
+    detailed_placement
+    unlock $locked
+    check_placement -verbose
+    puts "eco: wires removed from [destroy_changed_wires $instances_before $nets_before] nets"
+    global_route -end_incremental -allow_congestion \
+        -congestion_report_file $report_dir/5_3_eco_congestion_shift.rpt
+    save_stage 5_3_eco_repair
+    exit
+}
+
+if {$step eq "repair"} {
+    # Timing on extracted parasitics
+    read_parasitics 5_3_eco_before
+    report_stage_timing 5_3_eco_before
+    file delete $access_list
+    set summary [open $report_dir/5_3_eco.rpt w]
+    puts $summary [format "%-22s %8s %8s %9s %8s %9s %8s" step drc antenna \
+        setup_ns failing hold_ns failing]
+    summary_line before - [check_antennas -report_file $report_dir/5_3_eco_antenna_before.rpt]
+    close $summary
+
+    # Repair round
+    remove_fillers
+    global_route -start_incremental
+    set instances_before [instance_state]
+    set nets_before [net_state]
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[dict exists $eco_swaps $master]} {
+            puts "eco: [$inst getName] from $master to [dict get $eco_swaps $master]"
+            $inst swapMaster [[ord::get_db] findMaster [dict get $eco_swaps $master]]
+        }
+    }
+
+    # The test_mode nets are constant in this mode, and repair_design leaves
+    # a constant net alone, so the case is lifted while it runs
+    unset_case_analysis [get_ports test_mode]
+    repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
+    set_case_analysis 0 [get_ports test_mode]
+    if {$eco_setup_iterations > 0} {
+        repair_timing -setup -setup_margin $setup_margin -max_iterations $eco_setup_iterations
+    }
+    set before_hold [instance_state]
+    repair_timing -hold -hold_margin $hold_margin
+    puts [format "eco: after repair, estimated setup %.3f ns at ss, hold %.3f ns at ff" \
+        [worst_slack -corner slow -max] [worst_slack -corner fast -min]]
+
+    list_hold_buffers $before_hold
+
+    # Legalization and reroute guides
+    set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
+    set locked [lock_unchanged $instances_before]
+    detailed_placement
+    unlock $locked
+    check_placement -verbose
+    puts "eco: wires removed from [destroy_changed_wires $instances_before $nets_before] nets"
+    global_route -end_incremental -allow_congestion \
+        -congestion_report_file $report_dir/5_3_eco_congestion.rpt
+    save_stage 5_3_eco_repair
+    exit
+}
+
+# Nets named by DRT-1231 before
+set summary [open $report_dir/5_3_eco.rpt a]
+if {[file exists $access_list]} {
+    set handle [open $access_list]
+    foreach name [lsort -unique [split [string trim [read $handle]] \n]] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "eco: wires of $name removed ahead of routing (DRT-1231 before)"
+    }
+    close $handle
+}
+
+# Route of the repair
+set violations [route_eco repair]
+set antenna_nets [check_antennas -report_file $report_dir/5_3_eco_antenna_0.rpt]
+summary_line repair $violations $antenna_nets 0
+
+# Antenna rounds. repair_antennas removes the wires of each net that gets a
+# diode itself.
+for {set round 1} {$round <= $eco_antenna_rounds && $antenna_nets > 0} {incr round} {
+    set instances_before [instance_state]
+    set nets_before [net_state]
+    set locked [lock_unchanged $instances_before]
+    repair_antennas $diode_cell -ratio_margin $eco_antenna_margin
+    unlock $locked
+    check_placement -verbose
+    puts "eco: antenna round $round, wires removed from\
+        [destroy_changed_wires $instances_before $nets_before] more nets"
+    set violations [route_eco antenna_$round]
+    set antenna_nets [check_antennas -report_file $report_dir/5_3_eco_antenna_$round.rpt]
+    summary_line antenna_$round $violations $antenna_nets 0
+}
+
+# Final checks
+set antenna_nets [check_antennas -report_file $report_dir/5_3_eco_antenna.rpt]
+report_design_area
+if {$violations > 0} {
+    summary_line final $violations $antenna_nets 0
+    save_stage 5_3_eco_failed
+    error "detailed routing left $violations violations, see $report_dir/5_3_eco_drc.rpt"
+}
+save_stage 5_3_eco
+
+# Timing on the new wires, extracted after the save
+write_parasitics 5_3_eco
+read_parasitics 5_3_eco
+report_stage_timing 5_3_eco
+summary_line final $violations $antenna_nets
+close $summary
+if {$antenna_nets > 0} {
+    puts "eco: $antenna_nets nets still break an antenna rule, see $report_dir/5_3_eco_antenna.rpt"
+}
