@@ -2080,6 +2080,153 @@ module ces_tb;
     finish_run();
   endtask
 
+  // ------------------------------------------------------------------
+  // spacing and queue_burst: samples of one circuit queued behind playout
+  // bursts, outside CI
+  // ------------------------------------------------------------------
+
+  // Circuit 0 is adaptive at line rate, and 1 to 15 are E1 and differential,
+  // all at R = 8 and released together. Each playout burst queues the
+  // line-rate samples of circuit 0 behind it, and the engine then takes them
+  // as fast as its issue guard allows. The feeder holds an adaptive
+  // circuit's fragments back near its own word reads, so an E1 circuit 0
+  // sends nothing during most bursts. A T1 circuit 0 keeps sending through
+  // them, one sample every 8 cycles, while the decimating burst drains.
+  task automatic test_spacing(input bit line_t1);
+    real start_t;
+    reg [31:0] data;
+    bring_up();
+    reg_write(A_GAIN_ADAPT, {16'h0400, 16'h8000});
+    reg_write(A_GAIN_DIFF, {16'h0010, 16'h0100});
+    reg_write(A_LOCK_THRESH, 32'd16);
+    for (int c = 0; c < circuits; c++) begin
+      tr_t1[c] = (c == 0) && line_t1;
+      set_circuit(c, 1, tr_t1[c], c > 0, 0, tr_port[c]);
+      tr_mode[c] = (c > 0) ? T_PACED : T_LINE;
+      tr_avoid[c] = (c == 0);
+    end
+    wait_cfg_idle();
+    for (int c = 0; c < circuits; c++)
+      prefill(c, centre(c) / frame_len(c));
+    drain_source();
+
+    release_tdm();
+    start_t = $realtime;
+    for (int c = 1; c < circuits; c++)
+      tr_next_due[c] = start_t + 125000.0;
+    feeder_on = 1;
+    repeat (8) begin
+      wait_ns(125000.0);
+      sweep_reads();
+      core_check(A_FILL + 4 * 0);
+    end
+    feeder_on = 0;
+    decimations_due[0] = 8;
+    for (int c = 1; c < circuits; c++)
+      decimations_due[c] = 1;
+    read_hwm();
+    $display("%s: decimations %0d on circuit 0 and %0d on circuit 15, queue high-water mark %0d",
+             test_name, model.decimations[0], model.decimations[15], hwm_seen);
+    reg_read(A_IRQ_STATUS, data);
+    if (data[18])
+      fail("pending-queue drop during the playout bursts");
+    finish_run();
+  endtask
+
+  // ------------------------------------------------------------------
+  // differential: decimations at R = 32 or 64 (+ratio=), outside CI
+  // ------------------------------------------------------------------
+
+  // Every circuit is differential at one ratio, with the far end offset in
+  // its timestamps by -5% to +5%, and circuit 15 by +80%, which saturates
+  // its samples before the third decimation at either ratio.
+  task automatic test_differential();
+    integer ratio;
+    integer rsel;
+    integer target;
+    integer least;
+    real start_t;
+    reg [31:0] data;
+    reg [29:0] sfc;
+    ratio = 32;
+    void'($value$plusargs("ratio=%d", ratio));
+    rsel = (ratio == 64) ? 3 : (ratio == 32) ? 2 : (ratio == 16) ? 1 : 0;
+    if ((8 << rsel) != ratio)
+      fail($sformatf("ratio %0d is not 8, 16, 32 or 64", ratio));
+    target = 3;
+    bring_up();
+
+    // ToD load before any circuit is enabled
+    sfc = pon_sfc;
+    reg_write(A_TOD_SFC, {2'b00, sfc + 30'd2});
+    reg_write(A_TOD_NS, 32'h5FF0_0000);
+    reg_write(A_TOD_CTRL, 32'd1);
+    begin
+      integer polls;
+      polls = 0;
+      do begin
+        reg_read(A_STATUS, data);
+        polls = polls + 1;
+        wait_ns(20000.0);
+      end while (data[2] && polls < 100);
+      if (data[2])
+        fail("ToD load before enable was not applied");
+    end
+    core_check(A_TOD_NOW);
+
+    reg_write(A_GAIN_DIFF, {16'h0800, 16'h4000});
+    reg_write(A_LOCK_THRESH, 32'd100);
+    reg_write(A_IRQ_ENABLE, 32'h001F_FFFF);
+    for (int c = 0; c < circuits; c++) begin
+      tr_t1[c] = c[0];
+      set_circuit(c, 1, tr_t1[c], 1, rsel, tr_port[c]);
+      tr_avoid[c] = 0;
+      case (c % 4)
+        1: tr_ts_step[c] = 131250.0;
+        2: tr_ts_step[c] = 118750.0;
+        3: tr_ts_step[c] = 122500.0;
+        default: tr_ts_step[c] = 125000.0;
+      endcase
+    end
+    tr_ts_step[15] = 225000.0;
+    wait_cfg_idle();
+    for (int c = 0; c < circuits; c++)
+      prefill(c, centre(c) / frame_len(c));
+    drain_source();
+
+    release_tdm();
+    start_t = $realtime;
+    for (int c = 0; c < circuits; c++) begin
+      tr_mode[c] = T_PACED;
+      tr_next_due[c] = start_t + 125000.0;
+    end
+    feeder_on = 1;
+    do begin
+      wait_ns(1.0e6);
+      sweep_reads();
+      core_check(A_SAT);
+      core_check(A_FILL + 4 * 0);
+      core_check(A_FILL + 4 * 15);
+      least = 1 << 30;
+      for (int c = 0; c < circuits; c++)
+        if (model.decimations[c] < least)
+          least = model.decimations[c];
+      $display("differential: R = %0d, %0.1f ms played, at least %0d decimations per circuit",
+               ratio, ($realtime - start_t) / 1.0e6, least);
+    end while (least < target && $realtime < start_t + (target + 1) * ratio * 125000.0);
+    feeder_on = 0;
+    for (int c = 0; c < circuits; c++)
+      decimations_due[c] = target;
+    $display("differential: R = %0d, %0d saturations", ratio, model.saturations_seen);
+    if (model.saturations_seen == 0)
+      fail("circuit 15 never saturated");
+    for (int c = 0; c < circuits; c++)
+      $display("differential: circuit %0d %s, %0d decimations, frequency word %h", c, tr_t1[c] ? "T1" : "E1",
+               model.decimations[c], model.l_freq[c]);
+    $display("FIGURE differential_ms %0d", $rtoi(($realtime - start_t) / 1.0e6));
+    finish_run();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -2088,6 +2235,9 @@ module ces_tb;
       "dpll": test_dpll();
       "resets": test_resets();
       "ahb": test_ahb();
+      "spacing": test_spacing(0);
+      "queue_burst": test_spacing(1);
+      "differential": test_differential();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $display("BENCH FAIL");
@@ -2103,7 +2253,10 @@ module ces_tb;
 
   // watchdog on simulated time
   initial begin
+    string name;
     run_limit_ns = 2.0e6;
+    if ($value$plusargs("test=%s", name) && name == "differential")
+      run_limit_ns = 40.0e6;
     #(run_limit_ns);
     fail("watchdog: the run did not finish");
     $display("BENCH FAIL");
