@@ -43,7 +43,7 @@ open until its test or run has passed.
        before enable, at R = 32 and 64, against the model. A 10 ms step in
        circuit 15's timestamps checks the saturation, its count and the
        queue entry.
-     - partly closed: bench run ``playout`` passes (ToD load before enable, timestamps near 0x6000_0000, and on circuit 15 differences near 2^30 that wrap modulo 2^25 and saturate at both ends, with each saturation counted and the saturated samples checked through the frequency word). Open: one decimation at R = 32 or 64 in differential mode needs 32 or 64 played frames (4 or 8 ms), which at the bench's 100 to 125 us of simulated time per second takes 32 to 80 s against 40 s for the whole bench, so those R values run in adaptive mode only (run ``dpll``)
+     - closed: bench run ``playout`` passes (ToD load before enable, timestamps near 0x6000_0000, and on circuit 15 differences near 2^30 that wrap modulo 2^25 and saturate at both ends, with each saturation counted and the saturated samples checked through the frequency word). The long runs ``differential`` at R = 32 and at R = 64 (``make long-differential``, outside CI) pass against the model (frequency words within its read-time tolerance) with three decimations on each of the 16 differential circuits, after a ToD load before enable and with timestamps near 0x6000_0000. Circuit 15 saturates in both (12 and 109 saturations counted). They play 12.1 ms and 24.1 ms of frames in about 1.5 and 3 minutes
    * - DR-3
      - Every circuit at R = 8 with shortest fragments. The comb and PI rows
        need port slots after E4. Either a sample then takes 8 cycles and the
@@ -56,7 +56,7 @@ open until its test or run has passed.
      - Line-rate run of at least 50,000 cycles with no queue drop, printing
        the queue high-water mark. Wrapper assertions for one request per port
        per cycle and no read meeting a write on one address.
-     - partly closed: bench run ``workload`` passes with no pending-queue drop over a 50,000-cycle window and prints the high-water mark (3). The wrapper assertions are live in every run. Open: the bench cannot see that two samples of one circuit issued exactly five cycles apart
+     - partly closed: bench run ``workload`` passes with no pending-queue drop over a 50,000-cycle window and prints the high-water mark (3). The wrapper assertions are live in every run. The five-cycle case is closed by run ``spacing`` (``make engine-spacing``, outside CI). A check bound into the engine sees 9 pairs of integrator jobs of one circuit issued exactly five cycles apart, and each of their 18 row reads returns the value that the earlier job wrote. Open: run ``queue_burst`` (``make queue-burst``) fails. Fifteen differential E1 circuits started together decimate in the same playout burst while a T1 circuit sends shortest fragments at line rate. Decimating samples issue only every 11 cycles, because a comb job keeps the shared comb and PI datapath that long, so the 16-entry queue fills and two samples of the T1 circuit are dropped (IRQ_STATUS[18] set, frequency word 2 below the model). The same run has 1,178 five-cycle pairs, all read correctly
    * - DR-4
      - The nominal T1 word was given as 101,187,585. 1.544 / 65.536 x 2^32 is
        exactly 193 x 2^19 = 101,187,584. The old word ran the T1 clock fast by
@@ -93,7 +93,7 @@ open until its test or run has passed.
        Its release is timed as a north input.
      - Testbench write in the first cycle after ``hresetn`` ends, then a read
        back. Recovery and removal on ``hresetn`` in sign-off timing.
-     - partly closed: bench run ``resets`` passes, and the sign-off timing of run r04 has removal from ``hresetn`` passing. Open: recovery from ``hresetn`` into the core-side reset synchronizer misses by 0.624 ns at ss (listed)
+     - closed: bench run ``resets`` passes, and the sign-off timing of run r05 has recovery and removal from ``hresetn`` passing at every corner, into the core-side reset synchronizer ``u_rst_h_core`` too
    * - DR-7
      - A T1 re-centre by 64 words moves 2,048 bits, which is 10.61 frames of
        193 bits. AIS of any length after an underrun also leaves the data off
@@ -151,7 +151,7 @@ open until its test or run has passed.
        still holds.
      - The clock script reports the latest arrival of each kind of sink at ss
        and ff, after the tree is built and at sign-off.
-     - partly closed: the clock script reports the latest sink of each kind at ss and ff, after the clock stage and on the final database. In run r04 the latest flop is at 3.309 ns after the clock stage on the LEF's wire capacitance, and at 4.340 ns at ss on the final database with extracted parasitics (macros 4.323 ns). Open: the cap itself (listed)
+     - partly closed: the clock script reports the latest sink of each kind at ss and ff, after the clock stage and on the final database. In run r04 the latest flop is at 4.340 ns at ss on the final database with extracted parasitics (macros 4.323 ns), and in run r05, with trees of fixed depth on the fitted wires, at 4.407 ns (macros 3.774 ns, mean flop 3.732 ns). Open: the cap itself (listed), which eight stages of about 0.45 ns at ss do not meet
    * - R2-1
      - An E1 source at +50 ppm with a constant 200 us transit, in
        differential mode. Arrival time less timestamp is always 200 us, so
@@ -250,7 +250,7 @@ open until its test or run has passed.
        registers.
      - Sign-off setup at ss on the read path, and the clock report's
        read-expiry rows for ``pts`` at ss and ff on the routed database.
-     - partly closed: run r04's clock report on the routed database has the ``pts`` capture registers 0.41 to 0.50 ns before the macro pin at ss and 0.17 to 0.21 ns at ff. Open: setup at ss, which r04 misses across the design (listed)
+     - closed: run r05's sign-off setup passes at ss across the design, and its clock report on the routed database has the ``pts`` capture registers 0.13 ns before to 0.01 ns after the macro pin at ss and 0.06 ns before to 0.00 ns after at ff (the ``pts`` clock pin now has a leaf of its own)
    * - R3-4
      - With the rows 943 um apart, the playout registers cannot sit near all
        four read ports at once, and a macro whose read data are captured far

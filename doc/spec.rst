@@ -629,24 +629,83 @@ clocked through ``ces_icg``, a sky130_fd_sc_hd__sdlclkp_4 whose test enable is
 Clock trees
 -----------
 
-Each root mux is held beside its clock pin and drives a clkbuf_16 next to it,
-which carries the trunk to the tree's root buffer. The trees are built by
-OpenROAD's tree builder from the clock pins through the root muxes. The
-clock gates and their flops form trees of their own, which the builder
-balances against the free flops. Clusters of at most three gates within
-40 um under one buffer keep that balancing from loading a few buffers with a
-dozen long branches each, and leaf clusters of at most 30 flops within
-120 um keep the number of levels low. The tree has no non-default rules.
+Each tree has the same fixed structure, built by the flow's own script rather
+than by OpenROAD's tree builder. The root mux is held beside its clock pin and
+drives a clkbuf_16 next to it, which carries the trunk to the top of the tree
+near the centroid of the clock's sinks. Below the top buffer, three levels of
+clkbuf_16 split the sinks into quarters at their medians, alternating across
+the longer side, so that the bottom level has up to 64 buffers each feeding a
+handful of clock gates. The clock gates sit at the same level in every branch.
+Each gate is moved to the centre of its flops, and drives one leaf buffer for
+every group of up to 32 of them. The free flops form groups of up to 32 in the
+same way, and each group's leaf buffer hangs under a matching cell at the
+gates' level. The matching cell is chosen at build time from clkbuf_4 and
+three clock delay cells, as the one that brings the mean of the free flops
+nearest the mean of the gated flops at ss. A gate with more than four groups
+drives a quad tree of its own and sits higher in the main tree by that tree's
+depth (``u_cfg_link.u_cfg_gate`` with 447 flops). So does a gate with a leaf
+buffer more than 150 um from the centre of its flops, through one clkbuf_16
+under it. Leaf buffers are
+clkbuf_16 above 16 flops, clkbuf_8 above 10 and clkbuf_4 below, so that no
+leaf is driven by a delay cell or a clkbuf_1 or clkbuf_2.
 
-The SRAM clock pins and the read-data latches of ``st_a`` and ``st_b`` are
-taken off the root net before the tree is built, because the builder would
-otherwise put the macros on a tree of their own, well ahead of the flops.
-Afterwards each plain macro clock pin joins a nearby leaf net whose flops
-arrive nearest its target: the registers that capture the macro's read data
-for a port 1 clock, and the mean flop insertion for a port 0 clock. Each
-early group (OFS-1) gets a leaf buffer at its pins and a tap buffer beside a
-driver higher in the free tree, chosen from a few trials to come nearest the
-planned offset at both corners.
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 20 20
+
+   * - Stage
+     - Cell and load
+     - Gated flop at ss
+     - Free flop at ss
+   * - Root mux
+     - mux2_4 at the pin, into the drive buffer
+     - 0.32 ns
+     - 0.32 ns
+   * - Drive and trunk
+     - clkbuf_16, 0.9 mm from the ``core_clk`` pin to the top buffer
+     - 0.42 ns
+     - 0.42 ns
+   * - Levels 1 to 4
+     - clkbuf_16, quarters of the sinks
+     - 1.97 to 2.18 ns
+     - 1.97 to 2.18 ns
+   * - Gate or matching cell
+     - sdlclkp_4, or the matching cell
+     - 0.32 to 0.45 ns
+     - 0.39 ns
+   * - Leaf
+     - clkbuf_16 to clkbuf_4, up to 32 flops
+     - 0.30 to 0.58 ns
+     - 0.30 to 0.58 ns
+   * - Total
+     -
+     - 3.34 to 4.15 ns, mean 3.60 ns
+     - 3.5 to 3.9 ns
+
+The figures are from the clock stage of run r05, with placement estimates of
+the wires on the fitted capacitance and resistance. The latest flops hang
+under ``u_cfg_link.u_cfg_gate``, whose 447 flops are spread over 0.5 mm, and
+the earliest under the 10-flop ring gates of ``u_tdu``. The trunk and the upper levels are
+routed on met3 to met5 with the default width and spacing. A wider rule was
+not tried.
+
+The ``core_clk`` pin stays on the south edge in the gap between ``jb0`` and
+``jb1``, 0.9 mm below the centroid of the sinks. That is the shortest trunk
+any edge allows, since the die is 1.88 mm tall and 2.64 mm wide, and the
+north edge, equally near, carries the AHB pins and the port 0 edges of ``jb2``
+and ``jb3``.
+
+The early group of OFS-1 (a state macro's port 1 clock and its read-data
+latches) is taken off the root net before the tree is built. It gets a leaf
+buffer at its pins and a tap buffer beside a driver higher in the tree, chosen
+from a few trials to come nearest the planned offset at both corners. Every
+other SRAM clock pin forms a group of its own under a matching cell.
+
+In shift mode ``scan_clk`` reaches each tree through the scan input of its
+root mux. Each of the three legs has a clkbuf_16 at the ``scan_clk`` pin, and
+the legs into the trees with less insertion get delay cells at their mux, so
+that the three trees reach their flops together at ss. Functional mode never
+sees these cells.
 
 
 Resets
@@ -1044,12 +1103,12 @@ Clock insertion
 ---------------
 
 The cap of 3.5 ns at ss binds the latest sink of any kind (flop, SRAM clock
-pin or offset register). A root mux, five clkbuf_16 levels and a clock gate
-come to about 2.9 ns at ss, so the tree must use fewer levels than that. We
-plan a mean flop insertion of 2.8 ns with a spread of 0.5 ns, which puts the
-latest flop at 3.3 ns and leaves 0.2 ns of margin. OFS-1 puts the port 1
-pins of the state macros near 1.8 ns. OFS-2 would put the sum registers at up
-to 3.2 ns, inside the 3.3 ns plan.
+pin or offset register). At ss every clkbuf_16 stage of the tree takes 0.3 to
+0.6 ns with its wire, the root mux 0.3 ns and the clock gate 0.5 ns, so the
+eight stages between the pin and a gated flop come to about 3.5 ns before any
+skew. The budget table under Clock trees gives the stages as built. We plan
+the latest sink at 3.3 ns, which this structure does not reach (see the run
+records).
 
 Half-cycle read path
 --------------------

@@ -60,9 +60,20 @@ on that view are estimates.
      - 0 after nine detailed-routing passes; sign-off DRC and LVS pass
      - 47% utilization after routing; 149 nets over the antenna rule
 
+   * - r05
+     - a5ab58e
+     - ECO on the routed database, GDS, full sign-off
+     - setup met at ss (worst flop endpoint +0.41 ns extracted before the ECO); +4.146 and +5.586 ns for hclk and tdm_ref (finishing stage, extracted)
+     - 0
+     - met at every corner in both modes (sign-off)
+     - 0 gcells after 30 passes
+     - 0 after detailed routing and after each ECO route; DRC and LVS pass
+     - 47.7% utilization after the ECO; 1,586 hold buffers (2.83%); 1 net over the antenna rule
+
 ``signoff.csv`` holds the main figures of the last full sign-off run, written
-by ``signoff run signoff/ces_top.toml --record`` (run r04); the sign-off
-command holds later runs to them within 2%.
+by ``signoff run signoff/ces_top.toml --record`` (run r05, after the ECO
+stage); the sign-off command holds later runs to them within 2%.
 
 Records: ``r01-first-synthesis.rst``, ``r02-trial-place.rst``,
-``r03-first-full-pass.rst``, ``r04-edge-rows.rst``.
+``r03-first-full-pass.rst``, ``r04-edge-rows.rst``,
+``r05-designed-trees.rst``.

@@ -9,17 +9,18 @@ macros. Sixteen NCOs and serializers on `tdm_ref` play the tributaries out,
 and an AHB-Lite slave on `hclk` holds the configuration and counters. It is
 one flat block in sky130hd at 83.33 MHz with seven SRAM macros.
 
-![ces_top after global routing, cells coloured by unit, macros dark](runs/r04-edge-rows.png)
+![ces_top after routing, cells coloured by unit, macros dark](runs/r05-designed-trees.png)
 
-The design is **not signed off**. Run r04 took it through routing to a GDS
-with no detailed-routing violation, and the full sign-off ran on that
-database in both modes. Function, logic, crossings, placement, grid, power,
-IR drop, routing, DRC and LVS pass there. Timing, slew and the antenna rule
-do not: the flow's wire estimates took the technology LEF's capacitance,
-about half of the extracted figure, so repair and the clock tree were built
-against light wires, and 149 nets break the antenna rule after routing. With
-the fitted figures now in the flow, the core_clk tree lands well past its
-3.5 ns cap, and a shallower tree is the next work. Each miss stands in
+The design is **not signed off**. Run r05 built the routed database and the
+GDS again with a wire model fitted to extraction, clock trees of the flow's
+own design and an ECO stage on the routed database. On that final database
+setup, hold, recovery and removal pass in both modes at every corner, and so
+do the routing, grid, IR drop, capacitance and port-skew checks, function,
+logic, crossings and the project's own checks. The clock trees miss their
+targets (core_clk latest flop 4.407 ns against 3.5 ns, skew 0.981 ns against
+0.7 ns, clock-pin slew at tt, OFS-1 off its plan at ss), 86 pins miss the
+slew limit, one net breaks the antenna rule, and a testbench run that bursts
+decimations against line-rate traffic drops two samples. Each miss stands in
 `signoff/pending` with its figure and cause.
 
 ## Targets and results
@@ -27,23 +28,23 @@ the fitted figures now in the flow, the core_clk tree lands well past its
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | GEM ingress throughput | 1000 words per kcycle | 1000 | bench `workload`, sign-off bench check |
-| core_clk setup at ss | 12.0 ns, 0.35 ns uncertainty | WNS -3.352 ns, 779 endpoints (sign-off, extracted); +0.426 ns after global routing on the LEF's wire capacitance | r04 |
-| tdm_ref setup at ss | 15.258 ns, 0.45 ns | WNS +6.025 ns (finishing stage, extracted) | r04 |
-| hclk setup at ss | 20.0 ns, 0.6 ns | WNS +4.559 ns (finishing stage, extracted) | r04 |
-| Half-cycle state read | met with OFS-1 | +1.41 ns with OFS-1 after global routing (estimate, typical SRAM view) | r04 |
-| Hold at ss and ff, 50 ps | met | func: -0.080 ns at ff on 69 endpoints, -0.065 ns at tt on 15; shift: -1.221 ns at ss on 444 endpoints (sign-off) | r04 |
-| core_clk insertion | 3.5 ns at most | latest flop 4.340 ns, latest macro pin 4.323 ns at ss on the final database (extracted); 3.309 and 3.183 ns after the clock stage on the LEF's wire capacitance | r04 |
-| core_clk skew | 0.7 ns, offsets within 0.15 ns of plan | 0.937 ns at ss on the final database; OFS-1 within 0.120 ns of plan at ss and 0.024 ns at ff | r04 |
-| tdm_ref insertion and skew | 4.0 ns, 0.6 ns | latest 3.261 ns, skew 0.467 ns at ss on the final database | r04 |
-| Clock slew (sign-off) | 150 ps at tt | 617.6 ps, 827 of 10,380 clock pins over | r04 |
-| Slew and capacitance (sign-off) | Liberty and SDC limits | 4,141 pins over the 1.5 ns slew limit at ss (worst 8.59 ns), 670 over their capacitance limit | r04 |
-| Hold buffers | under 8% of cell area | 203 cells, 2,031.9 um2, 0.37% (own check on the final database) | r04 |
-| Outline | 1.4:1 at 46% starting utilization | die 2635.3 x 1882.2 um (1.4001), 46.3% at the floorplan, 46.41% after scan replacement (own check) | r04 |
-| Layers | met1 to met5, grid on met4 and met5 | routed on met1 to met5, grid check passes | r04 |
-| Static IR drop | 3% per rail, macros at 3 mW | passes (sign-off ir check, macro power an estimate) | r04 |
-| Antennas | none | 149 nets after detailed routing | r04 |
-| DRC and LVS | clean | DRC passes (density not checked), LVS passes | r04 |
-| Size | about 37,000 instances | 45,329 synthesized cells at `PERF_COUNTERS` = 3, the nearest allowed value | r01, r04 |
+| Setup at ss, func and shift | core_clk 12.0 ns, tdm_ref 15.258 ns, hclk 20.0 ns | met (sign-off slack check, extracted); hclk +4.146 ns, tdm_ref +5.586 ns at the finishing stage | r05 |
+| Half-cycle state read | met with OFS-1 | met within sign-off setup (estimate, typical SRAM view) | r05 |
+| Hold at ss, tt and ff, 50 ps | met in both modes | met (sign-off) | r05 |
+| Recovery and removal | met | met, `hresetn` into `u_rst_h_core` included (sign-off) | r05 |
+| core_clk insertion | 3.5 ns at most | latest flop 4.407 ns, latest SRAM pin 3.774 ns, mean 3.732 ns at ss (extracted) | r05 |
+| core_clk skew | 0.7 ns, offsets within 0.15 ns of plan | 0.981 ns at ss; OFS-1 1.252 to 1.297 ns at ss against 1.0 ns, within 0.131 ns at ff | r05 |
+| tdm_ref insertion and skew | 4.0 ns, 0.6 ns | latest 3.268 ns, skew 0.328 ns at ss | r05 |
+| Clock slew (sign-off) | 150 ps at tt | 518.4 ps at tt, 5,058 of 10,380 clock pins over | r05 |
+| Slew and capacitance (sign-off) | Liberty and SDC limits | capacitance met; 86 pins over the 1.5 ns slew limit at ss (worst 7.035 ns on a tied SRAM pin), 37 at tt, 16 at ff | r05 |
+| Hold buffers | under 8% of cell area | 1,586 cells, 15,875.2 um2, 2.83% (own check on the final database) | r05 |
+| Outline | 1.4:1 at 46% starting utilization, die at most 4,965,000 um2 | die 2635.3 x 1882.2 um (1.4001, 4,960,300 um2), 46.64% after scan replacement, 47.72% final (own check) | r05 |
+| Layers | met1 to met5, grid on met4 and met5 | routed on met1 to met5, grid check passes | r05 |
+| Static IR drop | 3% per rail, macros at 3 mW | passes (sign-off ir check, macro power an estimate) | r05 |
+| Antennas | none | 1 net (ratio 407.83 against 400) | r05 |
+| DRC and LVS | clean | DRC passes (density not checked), LVS passes | r05 |
+| Power | reported | 73.25 mW (estimate, typical SRAM view) | r05 |
+| Size | about 37,000 instances | 45,329 synthesized cells at `PERF_COUNTERS` = 3, the nearest allowed value | r01, r05 |
 | Coverage | 90% of lines and branches | 98.8% lines, 98.5% branches | sign-off coverage check |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 20 of 20 in control (100%) | sign-off mutants check |
 
@@ -68,17 +69,26 @@ The test command, which CI runs on every landing:
 It runs the sign-off command's function checks (lock, design, bench,
 coverage, mutants) beside the flow through global placement and scan
 stitching, then the project's floorplan check and the early sign-off on that
-database. It takes about 19 minutes.
+database. It takes about 16 minutes.
 
-`make signoff` rebuilds from a clean checkout to the GDS and the hand-off
-views, then runs the sign-off command on the final database, the clock report
-and the project's own checks (`make own-checks`: scan shift through every
-chain on the final netlist, the four-state reset simulation in Icarus, the
-hold-buffer area and the outline). It takes hours and runs outside CI. Stage
-targets: `synth`, `floorplan`, `global_place`, `scan`, `place`, `cts`,
-`global_route`, `detail_route`, `finish`, `gds`, `handoff`, and `picture`,
-`clock-report`, `check-floorplan`. A stage reruns only when the content of its
+`make signoff` rebuilds from a clean checkout to the GDS, then runs the
+sign-off command on the final database, the clock report, the project's own
+checks (`make own-checks`: scan shift through every chain on the final
+netlist, the four-state reset simulation in Icarus, the hold-buffer area and
+the outline) and the hand-off views with their check (`make handoff`). It
+takes hours and runs outside CI. Stage targets: `synth`, `floorplan`,
+`global_place`, `scan`, `place`, `cts`, `global_route`, `detail_route`,
+`eco` (repair on extracted parasitics, shift-mode hold, antenna diodes and
+incremental routes on the routed database), `finish`, `gds`, `handoff`, and
+`picture`, `clock-report`, `check-floorplan`, `correlation` (global-route
+estimate against extraction). A stage reruns only when the content of its
 inputs changes. Build results go to `build/`.
+
+Testbench runs too long for CI have targets of their own:
+`make long-differential` (one decimation at R = 32 and 64 in differential
+mode, 12 and 24 ms of frames), `make engine-spacing` (integrator jobs of one
+circuit exactly five cycles apart) and `make queue-burst`, which fails and is
+listed in `signoff/pending`.
 
 Tools the project needs, all on the build machine: the `signoff` command (the
 project's sign-off; only SIGNOFF PASS is signed off), Yosys with `read_slang`,
@@ -94,7 +104,7 @@ macros.
 | `model/`, `tb/` | reference model and self-checking testbench |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | the Tcl flow: shared procedures, stage scripts, `flow/ces_top/` settings |
-| `scripts/` | floorplan and flow checks, clock report, own sign-off checks, GDS stream, timing summary, layout picture |
+| `scripts/` | floorplan and flow checks, clock report, own sign-off checks, hand-off checks and tables, wire correlation, GDS stream, timing summary, layout picture |
 | `signoff/` | sign-off configuration and the specification's limits |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes, offset table |
 | `runs/` | run table and records |
