@@ -1,7 +1,7 @@
 # Clock tree of fixed depth: a quad tree of clkbuf_16 from the root down to
-# the clock gates, one leaf buffer under a gate for each group of up to
-# 32 flops, and the same two stages (matching cell, leaf buffer) above the
-# free flops
+# the clock gates, a branch buffer under each gate, and a leaf buffer under
+# the branch for each compact group of flops. The free flops get the same
+# three stages (matching cell, branch, leaf).
 
 # Items are {iterm x y height}
 proc item_of {iterm {height 1}} {
@@ -31,14 +31,21 @@ proc split_items {items} {
     return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
 }
 
-# Groups of at most limit items, by repeated halving
-proc group_items {items limit} {
-    if {[llength $items] <= $limit} {
+proc item_span {items} {
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Groups of at most limit items, each within the span, by repeated halving
+proc group_items {items limit span} {
+    if {[llength $items] <= $limit && ([llength $items] < 2 || [item_span $items] <= $span)} {
         return [list $items]
     }
     set groups {}
     foreach half [split_items $items] {
-        lappend groups {*}[group_items $half $limit]
+        lappend groups {*}[group_items $half $limit $span]
     }
     return $groups
 }
@@ -55,10 +62,10 @@ proc leaf_cell {count} {
 
 # Leaf buffers between a net and its flops, one for each group
 proc add_leaves {net items name} {
-    global leaf_size
+    global leaf_size leaf_span
     set leaves {}
     set index 0
-    foreach group [group_items $items $leaf_size] {
+    foreach group [group_items $items $leaf_size $leaf_span] {
         lassign [item_centroid $group] x y
         lappend leaves [add_buffer [leaf_cell [llength $group]] ${name}_[incr index] $net \
             [lmap item $group {lindex $item 0}] $x $y]
@@ -109,7 +116,7 @@ proc tree_node {root_net items depth levels name} {
 
 # The whole tree of one root net, which then drives the top node alone
 proc build_clock_tree {clock root_net levels} {
-    global clock_gate_pattern leaf_size match_cells tree_cell gate_reach
+    global clock_gate_pattern leaf_size leaf_span match_cells tree_cell branch_leaves branch_span gate_span
     set gate_items {}
     set free_items {}
     set macro_items {}
@@ -130,8 +137,10 @@ proc build_clock_tree {clock root_net levels} {
     }
 
     # Gates move to the centre of their flops, with a leaf buffer for each
-    # group. A gate with more than four groups, or with groups far apart,
-    # drives a quad tree of its own and sits higher by that tree's depth.
+    # group and one branch buffer above the leaves, so that a gate drives a
+    # single input. A gate with more leaves than a branch takes, or with
+    # leaves spread wider than the gate span, drives a quad tree of branch
+    # buffers and sits higher by its extra depth.
     set sinks {}
     set lifted 0
     foreach item $gate_items {
@@ -149,50 +158,51 @@ proc build_clock_tree {clock root_net levels} {
             [expr {round($y * [[ord::get_db_block] getDefUnits])}]
         set leaves [add_leaves $output $loads [$gate getName]_leaf]
         dict lappend ::gated_leaves $clock {*}$leaves
-        set depth 0
-        if {[llength $leaves] > 4} {
-            for {set reach 1} {$reach < [llength $leaves]} {set reach [expr {$reach * 4}]} {
-                incr depth
-            }
-        } elseif {[llength $leaves] > 1} {
-            # Leaves far apart take one buffer under the gate, which carries
-            # the long wires in place of the gate
-            set far 0.0
-            foreach leaf $leaves {
-                lassign [iterm_location [$leaf findITerm A]] leaf_x leaf_y
-                set far [expr {max($far, abs($leaf_x - $x) + abs($leaf_y - $y))}]
-            }
-            if {$far > $gate_reach} {
-                set depth 1
-            }
+        set leaf_items [lmap leaf $leaves {item_of [$leaf findITerm A]}]
+        set depth 1
+        for {set reach $branch_leaves} {$reach < [llength $leaves]} {set reach [expr {$reach * 4}]} {
+            incr depth
         }
-        if {$depth} {
+        if {$depth == 1 && [llength $leaves] > 1 && [item_span $leaf_items] > $gate_span} {
+            set depth 2
+        }
+        if {$depth > 1} {
             incr lifted
-            set fanout [tree_node $output [lmap leaf $leaves {item_of [$leaf findITerm A]}] 1 $depth \
-                [$gate getName]_fanout]
         }
-        lappend sinks [list [lindex $item 0] $x $y [expr {$depth + 1}]]
+        tree_node $output $leaf_items 1 $depth [$gate getName]_branch
+        lappend sinks [list [lindex $item 0] $x $y $depth]
     }
 
-    # Free flops and macro clock pins: a leaf buffer for each group and a
-    # matching cell above it
-    set groups [group_items $free_items $leaf_size]
-    foreach item $macro_items {
-        lappend groups [list $item]
-    }
+    # Free flops and macro clock pins: leaf buffers, a branch buffer over
+    # nearby leaves, and a matching cell above it at the gates' level
+    set groups [group_items $free_items $leaf_size $leaf_span]
+    set leaf_items {}
     set index 0
     foreach group $groups {
         lassign [item_centroid $group] x y
-        incr index
-        set leaf [add_buffer [leaf_cell [llength $group]] ${clock}_free_leaf_$index $root_net \
+        set leaf [add_buffer [leaf_cell [llength $group]] ${clock}_free_leaf_[incr index] $root_net \
             [lmap item $group {lindex $item 0}] $x $y]
-        set match [add_buffer [lindex $match_cells 0] ${clock}_free_match_$index $root_net \
-            [list [$leaf findITerm A]] $x $y]
-        lappend sinks [item_of [$match findITerm A]]
+        lappend leaf_items [item_of [$leaf findITerm A]]
         dict lappend ::free_leaves $clock $leaf
+    }
+    set branches [group_items $leaf_items $branch_leaves $branch_span]
+    foreach item $macro_items {
+        lassign $item iterm x y
+        set leaf [add_buffer [leaf_cell 1] ${clock}_free_leaf_[incr index] $root_net [list $iterm] $x $y]
+        lappend branches [list [item_of [$leaf findITerm A]]]
+    }
+    set index 0
+    foreach branch $branches {
+        lassign [item_centroid $branch] x y
+        incr index
+        set buffer [add_buffer $tree_cell ${clock}_free_branch_$index $root_net \
+            [lmap item $branch {lindex $item 0}] $x $y]
+        set match [add_buffer [lindex $match_cells 0] ${clock}_free_match_$index $root_net \
+            [list [$buffer findITerm A]] $x $y]
+        lappend sinks [item_of [$match findITerm A]]
         dict lappend ::match_insts $clock $match
     }
-    puts [format "%s: %d gates (%d lifted), %d free flops and %d macro pins in %d groups, %d levels above" \
+    puts [format "%s: %d gates (%d lifted), %d free flops and %d macro pins under %d branches, %d levels above" \
         $clock [llength $gate_items] $lifted [llength $free_items] [llength $macro_items] $index $levels]
     return [tree_node $root_net $sinks 1 $levels ${clock}_tree]
 }
@@ -329,15 +339,15 @@ proc balance_scan_legs {} {
 # Every net of the trees is a clock net for the router's layer range
 proc mark_clock_nets {root_nets} {
     set queue $root_nets
-    set count 0
+    set visited {}
     while {[llength $queue]} {
         set net [lindex $queue 0]
         set queue [lrange $queue 1 end]
-        if {[$net getSigType] eq "CLOCK" && $count} {
+        if {[dict exists $visited [$net getName]]} {
             continue
         }
+        dict set visited [$net getName] 1
         $net setSigType CLOCK
-        incr count
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} {
                 continue
@@ -354,5 +364,5 @@ proc mark_clock_nets {root_nets} {
             }
         }
     }
-    puts "clock nets: $count"
+    puts "clock nets: [dict size $visited]"
 }

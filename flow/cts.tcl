@@ -11,7 +11,7 @@ unset_case_analysis [get_ports scan_en]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set tie_master [lindex $tie_cell 0]
-set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe_* */sky130_fd_sc_hd__lpflow_*}]
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
 
 proc iterm_of {name} {
     set slash [string last / $name]
@@ -185,10 +185,11 @@ proc worst_miss {pins clock targets} {
 # wire loads neither that net nor the rest of the tree. The delay from a tap
 # to the pins grows with its distance from them. It is measured on the
 # nearest and the farthest candidate net, and then on the three that a line
-# through those points ranks best, until they have all been tried. The tap's
-# size then trims what is left.
+# through those points ranks best, until they have all been tried. The
+# tap's size and a trim cell ahead of the leaf then take up what is left,
+# and the ECO stage sizes both again on extracted wires.
 proc early_branch {names clock candidates targets name} {
-    global corners early_tap_cells early_trials early_leaf_cell
+    global corners early_tap_cells early_trials early_leaf_cell early_trim_cells
     set dbu [[ord::get_db_block] getDefUnits]
     set iterms [lmap pin $names {iterm_of $pin}]
     set locations [lmap iterm $iterms {iterm_location $iterm}]
@@ -202,7 +203,8 @@ proc early_branch {names clock candidates targets name} {
     set by_distance [lsort -real -index 1 [lmap net $candidates {list $net $distance([$net getName])}]]
     set choice [lindex $by_distance 0 0]
     set leaf [add_buffer $early_leaf_cell $name $choice $iterms $x $y]
-    set tap [add_buffer $early_leaf_cell ${name}_tap $choice [list [$leaf findITerm A]] \
+    set trim [add_buffer [lindex $early_trim_cells 0] ${name}_trim $choice [list [$leaf findITerm A]] $x $y]
+    set tap [add_buffer $early_leaf_cell ${name}_tap $choice [list [$trim findITerm A]] \
         {*}[iterm_location [$choice getFirstOutput]]]
     set samples [lmap pin [lrange $names 0 2] {sta_pin $pin}]
     set queue [list $choice [lindex $by_distance end 0]]
@@ -254,19 +256,29 @@ proc early_branch {names clock candidates targets name} {
     lassign $best choice miss
     feed_tap $tap $choice
 
-    set tap_cell [[$tap getMaster] getName]
-    foreach cell $early_tap_cells {
-        $tap swapMaster [[ord::get_db] findMaster $cell]
+    set tap_cell [best_size $tap $early_tap_cells $samples $clock $targets miss]
+    set trim_cell [best_size $trim $early_trim_cells $samples $clock $targets miss]
+    estimate_parasitics -placement
+    puts [format "%s: %d pins from %s through %s and %s after %d trials, %.3f ns from target at worst" $name \
+        [llength $names] [$choice getName] $tap_cell $trim_cell [dict size $tried] $miss]
+}
+
+# The size of an early-branch cell that brings its pins nearest target.
+# The miss of the current choice is updated in the caller.
+proc best_size {inst cells samples clock targets miss_name} {
+    upvar $miss_name miss
+    set best [[$inst getMaster] getName]
+    foreach cell $cells {
+        $inst swapMaster [[ord::get_db] findMaster $cell]
         estimate_parasitics -placement
         set trial [expr {abs([worst_miss $samples $clock $targets])}]
         if {$trial < $miss} {
             set miss $trial
-            set tap_cell $cell
+            set best $cell
         }
     }
-    $tap swapMaster [[ord::get_db] findMaster $tap_cell]
-    puts [format "%s: %d pins from %s through %s after %d trials, %.3f ns from target at worst" $name \
-        [llength $names] [$choice getName] $tap_cell [dict size $tried] $miss]
+    $inst swapMaster [[ord::get_db] findMaster $best]
+    return $best
 }
 
 proc feed_tap {tap net} {

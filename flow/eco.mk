@@ -5,7 +5,7 @@
 ECO_ROUTE_SESSIONS := 4
 
 $(STAMPS)/eco: $(BUILD)/5_2_route.odb FORCE
-	@scripts/stamp.sh $@ $< flow/lib.tcl flow/eco.tcl flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/route.tcl flow/$(DESIGN)/eco.tcl \
+	@scripts/stamp.sh $@ $< flow/lib.tcl flow/eco.tcl flow/clock_sinks.tcl flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/route.tcl flow/$(DESIGN)/eco.tcl \
 		$(SETUP) $(SDC_FILES)
 
 eco: $(BUILD)/5_3_eco.odb

@@ -5,6 +5,7 @@ source flow/$::env(DESIGN)/setup.tcl
 source flow/$::env(DESIGN)/clock.tcl
 source flow/$::env(DESIGN)/route.tcl
 source flow/$::env(DESIGN)/eco.tcl
+source flow/clock_sinks.tcl
 
 # Sessions: extract, repair and route
 set step $::env(ECO_STEP)
@@ -239,6 +240,112 @@ if {$step eq "shift"} {
     exit
 }
 
+# Scheduled offsets on extracted wires. The clock stage sized each early
+# tap and trim cell on placement estimates, which in run r05 put the early
+# pins 0.26 ns later than extraction did. Both now take the sizes that bring
+# their pins nearest plan at every corner, without a slew at the trim cell's
+# input over the limit below.
+proc offset_pins {} {
+    global early_offsets
+    set pins {}
+    foreach {offset macros plan} $early_offsets {
+        foreach macro $macros {
+            lassign [early_sinks $macro] macro_pin latches
+            dict set pins $macro [list $plan [list $macro_pin {*}$latches]]
+        }
+    }
+    return $pins
+}
+
+proc flop_means {clock skipped} {
+    global corners
+    foreach pin [all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[dict exists $skipped [pin_of $iterm]] || [[$inst getMaster] isBlock] || [string match *dlx* $master]} {
+            continue
+        }
+        set arrivals [rise_arrivals $pin]
+        foreach corner $corners {
+            if {[dict exists $arrivals $clock $corner]} {
+                lappend times($corner) [dict get $arrivals $clock $corner]
+            }
+        }
+    }
+    set means {}
+    foreach corner $corners {
+        dict set means $corner [mean $times($corner)]
+    }
+    return $means
+}
+
+proc offset_error {pins clock means plan} {
+    global corners
+    set slow [lindex $corners 0]
+    set worst 0.0
+    foreach pin $pins {
+        set arrivals [rise_arrivals [sta_pin $pin]]
+        foreach corner $corners {
+            set corner_plan [expr {$plan * [dict get $means $corner] / [dict get $means $slow]}]
+            set error [expr {[dict get $means $corner] - [dict get $arrivals $clock $corner] - $corner_plan}]
+            if {abs($error) > abs($worst)} {
+                set worst $error
+            }
+        }
+    }
+    return $worst
+}
+
+proc pin_of {iterm} {
+    return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+proc trim_offsets {} {
+    global clock_roots eco_offset_tap_cells early_trim_cells eco_offset_slew_limit
+    set clock [lindex $clock_roots 0]
+    set groups [offset_pins]
+    set skipped {}
+    dict for {macro group} $groups {
+        foreach pin [lindex $group 1] {
+            dict set skipped $pin 1
+        }
+    }
+    set means [flop_means $clock $skipped]
+    set block [ord::get_db_block]
+    dict for {macro group} $groups {
+        lassign $group plan pins
+        set tap [$block findInst ${macro}_early_clock_tap]
+        set trim [$block findInst ${macro}_early_clock_trim]
+        if {$tap eq "NULL" || $trim eq "NULL"} {
+            error "no early tap or trim cell on $macro"
+        }
+        set trim_input [sta_pin ${macro}_early_clock_trim/A]
+        set original [list [[$tap getMaster] getName] [[$trim getMaster] getName]]
+        set best $original
+        set best_error [offset_error $pins $clock $means $plan]
+        set start_error $best_error
+        foreach tap_cell $eco_offset_tap_cells {
+            $tap swapMaster [[ord::get_db] findMaster $tap_cell]
+            foreach trim_cell $early_trim_cells {
+                $trim swapMaster [[ord::get_db] findMaster $trim_cell]
+                set error [offset_error $pins $clock $means $plan]
+                set slew [get_property $trim_input slew_max]
+                puts [format "eco: %s with %s and %s, offset error %+.3f ns, trim input slew %.3f ns" \
+                    $macro $tap_cell $trim_cell $error $slew]
+                if {$slew <= $eco_offset_slew_limit && abs($error) < abs($best_error)} {
+                    set best [list $tap_cell $trim_cell]
+                    set best_error $error
+                }
+            }
+        }
+        $tap swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+        $trim swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+        puts [format "eco: %s early tap and trim from %s to %s, offset error %+.3f to %+.3f ns" \
+            $macro [join $original /] [join $best /] $start_error $best_error]
+    }
+}
+
 if {$step eq "repair"} {
     # Timing on extracted parasitics
     read_parasitics 5_3_eco_before
@@ -262,6 +369,7 @@ if {$step eq "repair"} {
             $inst swapMaster [[ord::get_db] findMaster [dict get $eco_swaps $master]]
         }
     }
+    trim_offsets
 
     # The test_mode nets are constant in this mode, and repair_design leaves
     # a constant net alone, so the case is lifted while it runs

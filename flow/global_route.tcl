@@ -5,6 +5,7 @@ source flow/$::env(DESIGN)/setup.tcl
 source flow/$::env(DESIGN)/clock.tcl
 source flow/$::env(DESIGN)/route.tcl
 load_stage $build_dir/4_cts.odb
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
 set ::clock_tree_built 1
 read_sdc $sdc_file
 unset_case_analysis [get_ports scan_en]

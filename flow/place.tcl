@@ -124,6 +124,14 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM read-data buffers: $read_buffers"
 
+# One tie cell beside each tied pin. Run r05 shared one across the die, and
+# its long net broke the slew limit on the SRAM pins that it reached.
+lassign $tie_cell tie_master tie_high tie_low
+repair_tie_fanout -separation 5.0 $tie_master/$tie_high
+repair_tie_fanout -separation 5.0 $tie_master/$tie_low
+
+# Probe cells have shapes on met4 and met5, where the power grid runs
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 global_connect

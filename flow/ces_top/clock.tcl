@@ -4,22 +4,30 @@
 set clock_roots {core_clk u_clk_core hclk u_clk_h tdm_ref u_clk_tdm}
 set clock_gate_pattern *dlclkp*
 
-# Trees of fixed depth, built by flow/clock_tree.tcl. Three levels of
+# Trees of fixed depth, built by flow/clock_tree.tcl. Quad levels of
 # clkbuf_16 below the root buffer reach the clock gates, and the free flops
-# sit under a matching cell at the gates' level. Leaf buffers take up to 32
-# flops, sized by their count.
-set tree_levels {core_clk 4 hclk 4 tdm_ref 4}
+# sit under a matching cell at the gates' level. Each gate or matching cell
+# drives one branch buffer, and the branch drives up to eight leaves. Leaf
+# buffers take up to 16 flops within 200 um (width plus height), sized by
+# their count. On run r05's extracted leaves at tt, a clkbuf_16 with 16
+# flops over 200 um gave about 85 ps of clock-pin slew, and 32 flops over
+# 650 um up to 390 ps. Leaf nets are routed on the signal layers.
+set tree_levels {core_clk 3 hclk 3 tdm_ref 3}
 set tree_cell sky130_fd_sc_hd__clkbuf_16
-set leaf_size 32
+set leaf_size 16
+set leaf_span 200.0
 set leaf_cells {
-    10 sky130_fd_sc_hd__clkbuf_4
-    16 sky130_fd_sc_hd__clkbuf_8
-    32 sky130_fd_sc_hd__clkbuf_16
+    5 sky130_fd_sc_hd__clkbuf_4
+    10 sky130_fd_sc_hd__clkbuf_8
+    16 sky130_fd_sc_hd__clkbuf_16
 }
-# A gate whose leaves lie further apart than this (um) drives them through
-# a clkbuf_16
-set gate_reach 150.0
+set branch_leaves 8
+set branch_span 500.0
+# Lifting a gate loads the level above it with a long wire, so only the
+# widest spread gates are lifted for their span
+set gate_span 1000.0
 set match_cells {
+    sky130_fd_sc_hd__clkbuf_8
     sky130_fd_sc_hd__clkbuf_4
     sky130_fd_sc_hd__clkdlybuf4s15_2
     sky130_fd_sc_hd__clkdlybuf4s18_2
@@ -42,11 +50,20 @@ set scan_leg_tolerance 0.05
 
 # The early macro clock pins and their read latches come off before the
 # tree, and every other macro clock pin gets a leaf of its own. Each early
-# group gets a leaf buffer and a tap fed from
-# a branch of the tree, found in a few trials, and the tap takes the size
-# that best trims the offset.
+# group gets a leaf buffer, a trim cell and a tap fed from a branch of the
+# tree, found in a few trials. The tap and the trim cell take the sizes
+# that best meet the offset.
 set early_trials 8
 set early_leaf_cell sky130_fd_sc_hd__clkbuf_8
+# Trim cells ahead of each early leaf, the first as a start
+set early_trim_cells {
+    sky130_fd_sc_hd__clkbuf_2
+    sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__clkdlybuf4s15_2
+    sky130_fd_sc_hd__clkdlybuf4s18_2
+    sky130_fd_sc_hd__clkdlybuf4s25_2
+}
 set early_tap_cells {
     sky130_fd_sc_hd__clkbuf_4
     sky130_fd_sc_hd__clkbuf_8
