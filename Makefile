@@ -155,10 +155,11 @@ picture: $(PICTURE_ODB)
 	python3 scripts/layout_picture.py $(BUILD)/layout_dump.txt $(PICTURE)
 
 # Sign-off from a clean checkout: the flow to GDS and the hand-off views, the
-# command, the clock report on the final database and the project's own checks
+# command, the clock report on the final database and the project's own
+# checks. The command's figures go to runs/signoff.csv.
 signoff: gds
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)/$(DESIGN) || status=1; \
+	signoff run signoff/$(DESIGN).toml --record --out $(SIGNOFF_OUT)/$(DESIGN) || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(BUILD)/6_final.odb CLOCK_SPEF=$(BUILD)/6_final || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \

@@ -632,62 +632,77 @@ Clock trees
 Each tree has the same fixed structure, built by the flow's own script rather
 than by OpenROAD's tree builder. The root mux is held beside its clock pin and
 drives a clkbuf_16 next to it, which carries the trunk to the top of the tree
-near the centroid of the clock's sinks. Below the top buffer, three levels of
-clkbuf_16 split the sinks into quarters at their medians, alternating across
-the longer side, so that the bottom level has up to 64 buffers each feeding a
-handful of clock gates. The clock gates sit at the same level in every branch.
-Each gate is moved to the centre of its flops, and drives one leaf buffer for
-every group of up to 32 of them. The free flops form groups of up to 32 in the
-same way, and each group's leaf buffer hangs under a matching cell at the
-gates' level. The matching cell is chosen at build time from clkbuf_4 and
-three clock delay cells, as the one that brings the mean of the free flops
-nearest the mean of the gated flops at ss. A gate with more than four groups
-drives a quad tree of its own and sits higher in the main tree by that tree's
-depth (``u_cfg_link.u_cfg_gate`` with 447 flops). So does a gate with a leaf
-buffer more than 150 um from the centre of its flops, through one clkbuf_16
-under it. Leaf buffers are
-clkbuf_16 above 16 flops, clkbuf_8 above 10 and clkbuf_4 below, so that no
-leaf is driven by a delay cell or a clkbuf_1 or clkbuf_2.
+near the centroid of the clock's sinks. Below the top buffer, two more levels
+of clkbuf_16 split the sinks into quarters at their medians, alternating
+across the longer side, so that the bottom level has up to 16 buffers, each
+feeding the clock gates and matching cells of its part of the die. The clock
+gates sit at the same level in every branch.
+
+Each gate is moved to the centre of its flops and drives a single branch
+buffer (clkbuf_16), which drives up to eight leaf buffers. A leaf takes up to
+16 flops that lie within 200 um of each other (width plus height of their
+box), so that its net stays short. Leaf nets are routed on the signal layers
+like any net that ends at register pins, and in run r05 leaves of up to 32
+flops spread over 650 um gave up to 390 ps of clock-pin slew at tt. Leaf
+buffers are clkbuf_16 above 10 flops, clkbuf_8 above 5 and clkbuf_4 below,
+so that no leaf is driven by a delay cell or a clkbuf_1 or clkbuf_2.
+
+The free flops form leaf groups in the same way. Nearby leaves share a branch
+buffer (up to eight within 500 um), and each branch hangs under a matching
+cell at the gates' level. The matching cell is chosen at build time from
+clkbuf_8, clkbuf_4 and three clock delay cells, as the one that brings the
+mean of the free flops nearest the mean of the gated flops at ss. A gate with
+more than eight leaves, or with leaves spread over more than 1 mm, drives a
+quad tree of branch buffers and sits higher in the main tree by that tree's
+extra depth (``u_cfg_link.u_cfg_gate`` with 447 flops, among others). A gate
+is lifted only that far, because each lifted gate hangs a long wire on the
+level above it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 36 20 20
+   :widths: 24 46 15 15
 
    * - Stage
      - Cell and load
-     - Gated flop at ss
-     - Free flop at ss
+     - Median flop at ss
+     - Latest flop at ss
    * - Root mux
      - mux2_4 at the pin, into the drive buffer
-     - 0.32 ns
-     - 0.32 ns
+     - 0.31 ns
+     - 0.31 ns
    * - Drive and trunk
      - clkbuf_16, 0.9 mm from the ``core_clk`` pin to the top buffer
-     - 0.42 ns
-     - 0.42 ns
-   * - Levels 1 to 4
-     - clkbuf_16, quarters of the sinks
-     - 1.97 to 2.18 ns
-     - 1.97 to 2.18 ns
+     - 0.41 ns
+     - 0.41 ns
+   * - Levels 1 to 3
+     - clkbuf_16, quarters of the sinks, 0.27 to 0.47 pF each
+     - 2.38 ns
+     - 1.65 ns (gate lifted one level)
    * - Gate or matching cell
-     - sdlclkp_4, or the matching cell
-     - 0.32 to 0.45 ns
-     - 0.39 ns
+     - sdlclkp_4 or clkbuf_8, into one branch buffer
+     - 0.49 ns
+     - 0.71 ns
+   * - Branch
+     - clkbuf_16, up to eight leaves
+     - 0.25 ns
+     - 1.29 ns (two branch levels)
    * - Leaf
-     - clkbuf_16 to clkbuf_4, up to 32 flops
-     - 0.30 to 0.58 ns
-     - 0.30 to 0.58 ns
+     - clkbuf_16 to clkbuf_4, up to 16 flops within 200 um
+     - 0.30 ns
+     - 0.37 ns
    * - Total
      -
-     - 3.34 to 4.15 ns, mean 3.60 ns
-     - 3.5 to 3.9 ns
+     - 4.15 ns
+     - 4.76 ns
 
-The figures are from the clock stage of run r05, with placement estimates of
-the wires on the fitted capacitance and resistance. The latest flops hang
-under ``u_cfg_link.u_cfg_gate``, whose 447 flops are spread over 0.5 mm, and
-the earliest under the 10-flop ring gates of ``u_tdu``. The trunk and the upper levels are
-routed on met3 to met5 with the default width and spacing. A wider rule was
-not tried.
+The figures are from the final database of run r06 with extracted
+parasitics. The levels above the gates carry most of the delay, because each
+node drives its four children and the gates and matching cells of its part of
+the die over long wires (the top buffer 0.47 pF, a bottom node up to 19
+sinks). The latest flops hang under ``u_dpll.u_context_gate``, which is lifted
+one level for its spread and whose two branch levels drive 0.33 and 0.14 pF.
+The trunk and the upper levels are routed on met3 to met5 with the default
+width and spacing. A wider rule was not tried.
 
 The ``core_clk`` pin stays on the south edge in the gap between ``jb0`` and
 ``jb1``, 0.9 mm below the centroid of the sinks. That is the shortest trunk
@@ -697,9 +712,14 @@ and ``jb3``.
 
 The early group of OFS-1 (a state macro's port 1 clock and its read-data
 latches) is taken off the root net before the tree is built. It gets a leaf
-buffer at its pins and a tap buffer beside a driver higher in the tree, chosen
-from a few trials to come nearest the planned offset at both corners. Every
-other SRAM clock pin forms a group of its own under a matching cell.
+buffer at its pins, a trim cell in front of the leaf, and a tap buffer beside
+a driver higher in the tree, chosen from a few trials to come nearest the
+planned offset at both corners. The tap carries the long wire, so the trim
+cell's size moves the offset without changing that wire's slew. The ECO
+stage sizes the tap and the trim cell again on the extracted parasitics of
+the routed database, since the placement estimate of the tap's long wire was
+0.26 ns off in run r05. Every other SRAM clock pin gets a leaf of its own
+under a branch and a matching cell.
 
 In shift mode ``scan_clk`` reaches each tree through the scan input of its
 root mux. Each of the three legs has a clkbuf_16 at the ``scan_clk`` pin, and
@@ -1103,12 +1123,12 @@ Clock insertion
 ---------------
 
 The cap of 3.5 ns at ss binds the latest sink of any kind (flop, SRAM clock
-pin or offset register). At ss every clkbuf_16 stage of the tree takes 0.3 to
-0.6 ns with its wire, the root mux 0.3 ns and the clock gate 0.5 ns, so the
-eight stages between the pin and a gated flop come to about 3.5 ns before any
-skew. The budget table under Clock trees gives the stages as built. We plan
-the latest sink at 3.3 ns, which this structure does not reach (see the run
-records).
+pin or offset register). At ss a lightly loaded clkbuf_16 stage takes 0.25 to
+0.3 ns, one that drives a quarter of the die 0.7 to 0.8 ns, the root mux
+0.3 ns and the clock gate 0.5 ns, so the eight stages between the pin and a
+gated flop come to 3.5 to 4.2 ns before any skew. The budget table under
+Clock trees gives the stages as built. We plan the latest sink at 3.3 ns,
+which none of the structures tried reaches (see the run records).
 
 Half-cycle read path
 --------------------

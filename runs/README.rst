@@ -70,10 +70,20 @@ on that view are estimates.
      - 0 after detailed routing and after each ECO route; DRC and LVS pass
      - 47.7% utilization after the ECO; 1,586 hold buffers (2.83%); 1 net over the antenna rule
 
+   * - r06
+     - 0eb1c0b
+     - ``make signoff`` from a clean checkout (placement onward rebuilt), ECO, GDS, full sign-off, hand-off views
+     - setup met at ss (sign-off); +3.771 and +5.648 ns for hclk and tdm_ref (finishing stage, extracted)
+     - 0
+     - met at every corner in both modes (sign-off, +0.057 ns at worst)
+     - 0 gcells after 30 passes
+     - 0 after detailed routing and after each ECO route; DRC and LVS pass
+     - 48.05% utilization after the ECO; 1,476 hold buffers (2.56%); 1 net over the antenna rule
+
 ``signoff.csv`` holds the main figures of the last full sign-off run, written
-by ``signoff run signoff/ces_top.toml --record`` (run r05, after the ECO
+by ``signoff run signoff/ces_top.toml --record`` (run r06, after the ECO
 stage); the sign-off command holds later runs to them within 2%.
 
 Records: ``r01-first-synthesis.rst``, ``r02-trial-place.rst``,
 ``r03-first-full-pass.rst``, ``r04-edge-rows.rst``,
-``r05-designed-trees.rst``.
+``r05-designed-trees.rst``, ``r06-branch-trees.rst``.

@@ -9,42 +9,47 @@ macros. Sixteen NCOs and serializers on `tdm_ref` play the tributaries out,
 and an AHB-Lite slave on `hclk` holds the configuration and counters. It is
 one flat block in sky130hd at 83.33 MHz with seven SRAM macros.
 
-![ces_top after routing, cells coloured by unit, macros dark](runs/r05-designed-trees.png)
+![ces_top after routing, cells coloured by unit, macros dark](runs/r06-branch-trees.png)
 
-The design is **not signed off**. Run r05 built the routed database and the
-GDS again with a wire model fitted to extraction, clock trees of the flow's
-own design and an ECO stage on the routed database. On that final database
-setup, hold, recovery and removal pass in both modes at every corner, and so
-do the routing, grid, IR drop, capacitance and port-skew checks, function,
-logic, crossings and the project's own checks. The clock trees miss their
-targets (core_clk latest flop 4.407 ns against 3.5 ns, skew 0.981 ns against
-0.7 ns, clock-pin slew at tt, OFS-1 off its plan at ss), 86 pins miss the
-slew limit, one net breaks the antenna rule, and a testbench run that bursts
-decimations against line-rate traffic drops two samples. Each miss stands in
-`signoff/pending` with its figure and cause.
+The design is **not signed off**. Run r06 (`make signoff` on a clean
+checkout of commit 0eb1c0b) rebuilt the layout from placement with clock
+trees that put a branch buffer under every clock gate and drive at most 16
+nearby flops from each leaf, a tie cell for each tied pin, and an ECO stage
+that trims the scheduled offset on extracted wires. On its final database
+setup, hold, recovery and removal pass in both modes at every corner, as do
+slew, capacitance and fanout, the routing, grid, IR drop, DRC and LVS,
+function, logic and crossings, the OFS-1 offset at ss and ff, and the
+project's own checks. Still open, each in `signoff/pending` with its figure
+and cause: the core_clk insertion (latest flop 4.532 ns against 3.5 ns) and
+skew (1.050 ns against 0.7 ns), 112 clock pins over the 150 ps slew limit at
+tt, one net over the antenna rule, the clocking of the `pts` read-data
+capture flops (0.548 ns after the macro clock against the project's 0.5 ns
+allowance), and a testbench run that bursts decimations against line-rate
+traffic and drops two samples. Release 1.0 waits on these rows.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | GEM ingress throughput | 1000 words per kcycle | 1000 | bench `workload`, sign-off bench check |
-| Setup at ss, func and shift | core_clk 12.0 ns, tdm_ref 15.258 ns, hclk 20.0 ns | met (sign-off slack check, extracted); hclk +4.146 ns, tdm_ref +5.586 ns at the finishing stage | r05 |
-| Half-cycle state read | met with OFS-1 | met within sign-off setup (estimate, typical SRAM view) | r05 |
-| Hold at ss, tt and ff, 50 ps | met in both modes | met (sign-off) | r05 |
-| Recovery and removal | met | met, `hresetn` into `u_rst_h_core` included (sign-off) | r05 |
-| core_clk insertion | 3.5 ns at most | latest flop 4.407 ns, latest SRAM pin 3.774 ns, mean 3.732 ns at ss (extracted) | r05 |
-| core_clk skew | 0.7 ns, offsets within 0.15 ns of plan | 0.981 ns at ss; OFS-1 1.252 to 1.297 ns at ss against 1.0 ns, within 0.131 ns at ff | r05 |
-| tdm_ref insertion and skew | 4.0 ns, 0.6 ns | latest 3.268 ns, skew 0.328 ns at ss | r05 |
-| Clock slew (sign-off) | 150 ps at tt | 518.4 ps at tt, 5,058 of 10,380 clock pins over | r05 |
-| Slew and capacitance (sign-off) | Liberty and SDC limits | capacitance met; 86 pins over the 1.5 ns slew limit at ss (worst 7.035 ns on a tied SRAM pin), 37 at tt, 16 at ff | r05 |
-| Hold buffers | under 8% of cell area | 1,586 cells, 15,875.2 um2, 2.83% (own check on the final database) | r05 |
-| Outline | 1.4:1 at 46% starting utilization, die at most 4,965,000 um2 | die 2635.3 x 1882.2 um (1.4001, 4,960,300 um2), 46.64% after scan replacement, 47.72% final (own check) | r05 |
-| Layers | met1 to met5, grid on met4 and met5 | routed on met1 to met5, grid check passes | r05 |
-| Static IR drop | 3% per rail, macros at 3 mW | passes (sign-off ir check, macro power an estimate) | r05 |
-| Antennas | none | 1 net (ratio 407.83 against 400) | r05 |
-| DRC and LVS | clean | DRC passes (density not checked), LVS passes | r05 |
-| Power | reported | 73.25 mW (estimate, typical SRAM view) | r05 |
-| Size | about 37,000 instances | 45,329 synthesized cells at `PERF_COUNTERS` = 3, the nearest allowed value | r01, r05 |
+| Setup at ss, func and shift | core_clk 12.0 ns, tdm_ref 15.258 ns, hclk 20.0 ns | met (sign-off slack check, extracted); hclk +3.771 ns, tdm_ref +5.648 ns at the finishing stage | r06 |
+| Half-cycle state read | met with OFS-1 | met within sign-off setup (estimate, typical SRAM view) | r06 |
+| Hold at ss, tt and ff, 50 ps | met in both modes | met (sign-off), +0.057 ns at worst | r06 |
+| Recovery and removal | met | met, `hresetn` into `u_rst_h_core` included (sign-off) | r06 |
+| core_clk insertion | 3.5 ns at most | latest flop 4.532 ns, latest SRAM pin 4.125 ns, offset pins 2.964 ns, mean 3.988 ns at ss (extracted) | r06 |
+| core_clk skew | 0.7 ns | 1.050 ns at ss, 0.373 ns at ff | r06 |
+| Scheduled offsets | within 0.15 ns of plan | OFS-1 1.024 to 1.088 ns at ss against 1.0 ns, 0.385 to 0.405 ns at ff against 0.361 ns | r06 |
+| tdm_ref insertion and skew | 4.0 ns, 0.6 ns | latest 3.306 ns, skew 0.361 ns at ss | r06 |
+| Clock slew (sign-off) | 150 ps at tt | 222.35 ps at tt, 112 of 10,380 clock pins over | r06 |
+| Slew and capacitance (sign-off) | Liberty and SDC limits | met at every corner | r06 |
+| Hold buffers | under 8% of cell area | 1,476 cells, 14,774.2 um2, 2.56% (own check on the final database) | r06 |
+| Outline | 1.4:1 at 46% starting utilization, die at most 4,965,000 um2 | die 2635.3 x 1882.2 um (1.4001, 4,960,300 um2), 46.64% after scan replacement, 48.05% final (own check) | r06 |
+| Layers | met1 to met5, grid on met4 and met5 | routed on met1 to met5, grid check passes | r06 |
+| Static IR drop | 3% per rail, macros at 3 mW | passes (sign-off ir check, macro power an estimate) | r06 |
+| Antennas | none | 1 net (ratio 559.89 against 400) | r06 |
+| DRC and LVS | clean | DRC passes (density not checked), LVS passes | r06 |
+| Power | reported | 73.25 mW (estimate, typical SRAM view) | r06 |
+| Size | about 37,000 instances | 45,329 synthesized cells at `PERF_COUNTERS` = 3, the nearest allowed value | r01, r06 |
 | Coverage | 90% of lines and branches | 98.8% lines, 98.5% branches | sign-off coverage check |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 20 of 20 in control (100%) | sign-off mutants check |
 
