@@ -302,7 +302,7 @@ proc pin_of {iterm} {
 }
 
 proc trim_offsets {} {
-    global clock_roots eco_offset_tap_cells early_trim_cells eco_offset_slew_limit
+    global clock_roots eco_offset_tap_cells eco_offset_trim_cells eco_offset_slew_limit
     set clock [lindex $clock_roots 0]
     set groups [offset_pins]
     set skipped {}
@@ -327,7 +327,7 @@ proc trim_offsets {} {
         set start_error $best_error
         foreach tap_cell $eco_offset_tap_cells {
             $tap swapMaster [[ord::get_db] findMaster $tap_cell]
-            foreach trim_cell $early_trim_cells {
+            foreach trim_cell $eco_offset_trim_cells {
                 $trim swapMaster [[ord::get_db] findMaster $trim_cell]
                 set error [offset_error $pins $clock $means $plan]
                 set slew [get_property $trim_input slew_max]
@@ -343,6 +343,35 @@ proc trim_offsets {} {
         $trim swapMaster [[ord::get_db] findMaster [lindex $best 1]]
         puts [format "eco: %s early tap and trim from %s to %s, offset error %+.3f to %+.3f ns" \
             $macro [join $original /] [join $best /] $start_error $best_error]
+    }
+}
+
+# Clock leaves on extracted wires. The leaf driving any clock pin whose
+# slew at ss is over the limit below takes the next size up. At tt, where
+# sign-off holds clock pins to 150 ps, run r06's slews were 0.57 to 0.65 of
+# those at ss.
+proc upsize_clock_leaves {} {
+    global eco_leaf_cells eco_clock_pin_slew
+    set leaves {}
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property $pin slew_max] <= $eco_clock_pin_slew} {
+            continue
+        }
+        set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+        if {$driver ne "NULL"} {
+            dict set leaves [[$driver getInst] getName] [$driver getInst]
+        }
+    }
+    dict for {name inst} $leaves {
+        set master [[$inst getMaster] getName]
+        set index [lsearch -exact $eco_leaf_cells $master]
+        if {$index < 0 || $index == [llength $eco_leaf_cells] - 1} {
+            puts "eco: clock leaf $name ($master) has no larger size"
+            continue
+        }
+        set larger [lindex $eco_leaf_cells [expr {$index + 1}]]
+        $inst swapMaster [[ord::get_db] findMaster $larger]
+        puts "eco: clock leaf $name from $master to $larger"
     }
 }
 
@@ -369,6 +398,7 @@ if {$step eq "repair"} {
             $inst swapMaster [[ord::get_db] findMaster [dict get $eco_swaps $master]]
         }
     }
+    upsize_clock_leaves
     trim_offsets
 
     # The test_mode nets are constant in this mode, and repair_design leaves

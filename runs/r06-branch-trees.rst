@@ -297,8 +297,15 @@ shift constraints give ``scan_clk`` an insertion of 4.949 ns at ss and
 What was not done
 =================
 
-- The clock-pin slew, the early leaves and the clkbuf_4 leaves: the fix is
-  written above and was not run.
+- The clock-pin slew, the early leaves and the clkbuf_4 leaves. After this
+  run the ECO stage was given a step that upsizes every clock leaf whose
+  pins see more than 0.22 ns at ss on the extracted wires (at tt r06's
+  slews were 0.57 to 0.65 of those at ss, and 0.22 ns covered every pin
+  over 150 ps), and one slower trim cell (clkdlybuf4s50_2) for the offsets.
+  Its repair session alone was tried on r06's routed database: 120 leaves
+  were upsized, the early leaves to clkbuf_16, and the re-trimmed offsets
+  came to +0.075 ns (``st_a``) and +0.027 ns (``st_b``) from plan at the
+  worst corner. Neither the routes nor sign-off of that change were run.
 - The antenna net: the remedy for a net that already has a diode was not
   built.
 - The insertion cap and the skew: a tree with lighter upper levels was not

@@ -21,12 +21,24 @@ set eco_swaps {
     sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__buf_8
 }
 
-# Early tap sizes for the scheduled offsets (the trim cells are the clock
-# stage's), and the slew (ns at ss) that the tap may leave at the trim
-# cell's input
+# Early tap and trim cell sizes for the scheduled offsets, and the slew (ns
+# at ss) that the tap may leave at the trim cell's input. The trim cells are
+# the clock stage's and one slower delay cell, because an upsized early leaf
+# brings the offset pins earlier.
 set eco_offset_tap_cells {
     sky130_fd_sc_hd__clkbuf_8
     sky130_fd_sc_hd__buf_12
     sky130_fd_sc_hd__clkbuf_16
 }
+set eco_offset_trim_cells [concat $early_trim_cells sky130_fd_sc_hd__clkdlybuf4s50_2]
 set eco_offset_slew_limit 1.0
+
+# Clock leaf sizes, smallest first, and the clock-pin slew (ns at ss) above
+# which a leaf is upsized. Sign-off holds clock pins to 150 ps at tt, and
+# 0.22 ns at ss covered every pin of run r06 that was over it.
+set eco_leaf_cells {
+    sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__clkbuf_16
+}
+set eco_clock_pin_slew 0.22

@@ -25,7 +25,10 @@ skew (1.050 ns against 0.7 ns), 112 clock pins over the 150 ps slew limit at
 tt, one net over the antenna rule, the clocking of the `pts` read-data
 capture flops (0.548 ns after the macro clock against the project's 0.5 ns
 allowance), and a testbench run that bursts decimations against line-rate
-traffic and drops two samples. Release 1.0 waits on these rows.
+traffic and drops two samples. Release 1.0 waits on these rows. Since r06
+the ECO stage also upsizes the clock leaves whose pins are slow on the
+extracted wires. Only its repair session has been tried, on r06's routed
+database.
 
 ## Targets and results
 
