@@ -19,7 +19,7 @@ that trims the scheduled offset on extracted wires. On its final database
 setup, hold, recovery and removal pass in both modes at every corner, as do
 slew, capacitance and fanout, the routing, grid, IR drop, DRC and LVS,
 function, logic and crossings, the OFS-1 offset at ss and ff, and the
-project's own checks. Still open, each in `signoff/pending` with its figure
+project's scan shift, reset, hold-area and outline checks. Still open, each in `signoff/pending` with its figure
 and cause: the core_clk insertion (latest flop 4.532 ns against 3.5 ns) and
 skew (1.050 ns against 0.7 ns), 112 clock pins over the 150 ps slew limit at
 tt, one net over the antenna rule, the clocking of the `pts` read-data
