@@ -448,19 +448,106 @@ set violations [route_eco repair]
 set antenna_nets [check_antennas -report_file $report_dir/5_3_eco_antenna_0.rpt]
 summary_line repair $violations $antenna_nets 0
 
+# Pins of an antenna report that break a rule, as {net pin} pairs
+proc violating_pins {report} {
+    set found {}
+    set handle [open $report]
+    set net {}
+    set pin {}
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^Net: (\S+)} $line -> name]} {
+            set net $name
+            set pin {}
+        } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> name]} {
+            set pin $name
+        } elseif {[string match *VIOLATED* $line]} {
+            if {$net eq {} || $pin eq {}} {
+                close $handle
+                error "antenna report $report: a violation outside a net and pin"
+            }
+            dict set found [list $net $pin] 1
+        }
+    }
+    close $handle
+    return [dict keys $found]
+}
+
+proc find_object {kind name} {
+    set block [ord::get_db_block]
+    set object [$block find$kind $name]
+    if {$object eq "NULL"} {
+        set object [$block find$kind [string map {\\ {}} $name]]
+    }
+    if {$object eq "NULL"} {
+        error "antenna report names [string tolower $kind] $name, which the block lacks"
+    }
+    return $object
+}
+
+# repair_antennas skips a net that already has a diode (GRT-0243), although
+# that diode may sit where it does not protect the pin that breaks the rule:
+# one clock branch net of runs r05 and r06 kept a ratio of 408 and 560 on
+# met3 at a leaf input while its diode joined the net on met4. Such a pin
+# gets a diode of its own beside its cell, joined to the net at the pin, and
+# the net's wires are removed. Returns the nets.
+proc diodes_at_pins {report round} {
+    global block diode_cell
+    set master [[ord::get_db] findMaster $diode_cell]
+    set nets {}
+    set index 0
+    foreach pair [violating_pins $report] {
+        lassign $pair net_name pin_name
+        set net [find_object Net $net_name]
+        set has_diode 0
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] getName] eq $diode_cell} {
+                set has_diode 1
+            }
+        }
+        if {!$has_diode} {
+            continue
+        }
+        set separator [string last / $pin_name]
+        set inst [find_object Inst [string range $pin_name 0 [expr {$separator - 1}]]]
+        set diode [odb::dbInst_create $block $master eco_antenna_${round}_[incr index]]
+        $diode setLocation {*}[$inst getLocation]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm DIODE] connect $net
+        puts "eco: diode [$diode getName] beside $pin_name on [$net getName]"
+        dict set nets [$net getName] $net
+    }
+    return [dict values $nets]
+}
+
 # Antenna rounds. repair_antennas removes the wires of each net that gets a
-# diode itself.
+# diode itself, and those of a net with new diodes at its pins are removed
+# here.
+set antenna_report $report_dir/5_3_eco_antenna_0.rpt
 for {set round 1} {$round <= $eco_antenna_rounds && $antenna_nets > 0} {incr round} {
     set instances_before [instance_state]
     set nets_before [net_state]
+    set released [diodes_at_pins $antenna_report $round]
+    if {[llength $released]} {
+        set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
+        set locked [lock_unchanged $instances_before]
+        detailed_placement
+        unlock $locked
+        set instances_before [instance_state]
+    }
     set locked [lock_unchanged $instances_before]
     repair_antennas $diode_cell -ratio_margin $eco_antenna_margin
     unlock $locked
+    foreach net $released {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
     check_placement -verbose
     puts "eco: antenna round $round, wires removed from\
         [destroy_changed_wires $instances_before $nets_before] more nets"
     set violations [route_eco antenna_$round]
-    set antenna_nets [check_antennas -report_file $report_dir/5_3_eco_antenna_$round.rpt]
+    set antenna_report $report_dir/5_3_eco_antenna_$round.rpt
+    set antenna_nets [check_antennas -report_file $antenna_report]
     summary_line antenna_$round $violations $antenna_nets 0
 }
 
