@@ -375,6 +375,71 @@ proc upsize_clock_leaves {} {
     }
 }
 
+# Read-data capture. A macro drops its read data shortly after its next
+# port 1 clock, so the registers that take the data may be clocked at most
+# the expiry allowance after the macro pin (flow/<design>/clock.tcl). In run
+# r06 those of pts were 0.526 to 0.548 ns after it at ss on the final
+# database. Where the latest capture is later than the allowance less a
+# margin at ss, on the extracted wires, the port 1 clock leaf of the macro
+# takes the first of the slower leaf cells that brings it inside. The early
+# macros keep their leaves, which OFS-1 sets.
+# Latest capture after the macro pin at ss with one leaf cell
+proc read_capture_lag {leaf cell pin captures clock corner} {
+    $leaf swapMaster [[ord::get_db] findMaster $cell]
+    set macro_time [dict get [rise_arrivals [sta_pin $pin]] $clock $corner]
+    return [tcl::mathfunc::max {*}[lmap capture $captures {
+        expr {[dict get [rise_arrivals $capture] $clock $corner] - $macro_time}}]]
+}
+
+proc align_read_macros {} {
+    global read_macros expiry_allowance early_clock_pin early_offsets corners clock_roots \
+        eco_read_leaf_cells eco_read_margin
+    set clock [lindex $clock_roots 0]
+    set slow [lindex $corners 0]
+    set early {}
+    foreach {offset macros plan} $early_offsets {
+        foreach macro $macros {
+            dict set early $macro 1
+        }
+    }
+    set target [expr {$expiry_allowance - $eco_read_margin}]
+    set block [ord::get_db_block]
+    foreach macro $read_macros {
+        if {[dict exists $early $macro]} {
+            continue
+        }
+        set pin $macro.u_sram/[lindex $early_clock_pin 0]
+        set net [[sta::sta_to_db_pin [sta_pin $pin]] getNet]
+        set leaf [[$net getFirstOutput] getInst]
+        set sinks [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+        if {$sinks != 1 || [lsearch -exact $eco_read_leaf_cells [[$leaf getMaster] getName]] < 0} {
+            error "$pin is driven by [$leaf getName] ([[$leaf getMaster] getName], $sinks sinks), not by a leaf of its own"
+        }
+        set captures [lmap name [capture_pins $macro] {sta_pin $name}]
+        set original [[$leaf getMaster] getName]
+        set start [read_capture_lag $leaf $original $pin $captures $clock $slow]
+        set chosen $original
+        set chosen_latest $start
+        if {$start > $target} {
+            foreach cell [lrange $eco_read_leaf_cells [expr {[lsearch -exact $eco_read_leaf_cells $original] + 1}] end] {
+                set latest [read_capture_lag $leaf $cell $pin $captures $clock $slow]
+                puts [format "eco: %s port 1 clock leaf %s, latest capture %+.3f ns after the pin at ss" \
+                    $macro $cell $latest]
+                if {$latest < $chosen_latest} {
+                    set chosen $cell
+                    set chosen_latest $latest
+                }
+                if {$latest <= $target} {
+                    break
+                }
+            }
+        }
+        $leaf swapMaster [[ord::get_db] findMaster $chosen]
+        puts [format "eco: %s port 1 clock leaf %s from %s to %s, latest capture %+.3f to %+.3f ns after the pin at ss" \
+            $macro [$leaf getName] $original $chosen $start $chosen_latest]
+    }
+}
+
 if {$step eq "repair"} {
     # Timing on extracted parasitics
     read_parasitics 5_3_eco_before
@@ -400,6 +465,7 @@ if {$step eq "repair"} {
     }
     upsize_clock_leaves
     trim_offsets
+    align_read_macros
 
     # The test_mode nets are constant in this mode, and repair_design leaves
     # a constant net alone, so the case is lifted while it runs

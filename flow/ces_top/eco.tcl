@@ -42,3 +42,15 @@ set eco_leaf_cells {
     sky130_fd_sc_hd__clkbuf_16
 }
 set eco_clock_pin_slew 0.22
+
+# Port 1 clock leaves of the read macros, fastest first, and the margin (ns at ss) kept under the expiry allowance for
+# the routes and repairs that follow
+set eco_read_leaf_cells {
+    sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkbuf_2
+    sky130_fd_sc_hd__clkdlybuf4s15_2
+    sky130_fd_sc_hd__clkdlybuf4s18_2
+    sky130_fd_sc_hd__clkdlybuf4s25_2
+}
+set eco_read_margin 0.1
