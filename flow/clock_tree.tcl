@@ -1,7 +1,23 @@
-# Clock tree of fixed depth: a quad tree of clkbuf_16 from the root down to
-# the clock gates, a branch buffer under each gate, and a leaf buffer under
-# the branch for each compact group of flops. The free flops get the same
-# three stages (matching cell, branch, leaf).
+# Clock tree of fixed depth: a quad tree of strong inverters or buffers from
+# the root down to the clock gates, a branch buffer under each gate, and a
+# leaf buffer under the branch for each compact group of flops. The free
+# flops get the same three stages (matching cell, branch, leaf).
+
+# An inverting cell of the upper tree, by its name
+proc inverting {cell} {
+    return [string match *__clkinv* $cell]
+}
+
+# Depth below the top node at which a sink of some height is driven. Under
+# inverters every sink must pass an even number of them, so an odd depth
+# moves one level up, or down where it is the top.
+proc sink_depth {height levels cell} {
+    set depth [expr {max(1, $levels - $height + 1)}]
+    if {[inverting $cell] && $depth % 2} {
+        set depth [expr {$depth > 1 ? $depth - 1 : 2}]
+    }
+    return $depth
+}
 
 # Items are {iterm x y height}
 proc item_of {iterm {height 1}} {
@@ -76,9 +92,9 @@ proc add_leaves {net items name} {
 # A node of the quad tree at this depth drives the sinks of its own height
 # and four children built from the rest. Bottom-up: every buffer starts on
 # the root net and its parent then takes its input.
-proc tree_node {root_net items depth levels name} {
-    global tree_cell
+proc tree_node {root_net items depth levels name cells} {
     set here [expr {$levels - $depth + 1}]
+    set cell [lindex $cells [expr {min($depth, [llength $cells]) - 1}]]
     set own {}
     set rest {}
     foreach item $items {
@@ -104,19 +120,23 @@ proc tree_node {root_net items depth levels name} {
             if {![llength $quarter]} {
                 continue
             }
-            set child [tree_node $root_net $quarter [expr {$depth + 1}] $levels ${name}_[incr index]]
+            set child [tree_node $root_net $quarter [expr {$depth + 1}] $levels ${name}_[incr index] $cells]
             set input [$child findITerm A]
             lappend loads $input
             lappend points [item_of $input]
         }
     }
     lassign [item_centroid $points] x y
-    return [add_buffer $tree_cell $name $root_net $loads $x $y]
+    return [add_buffer $cell $name $root_net $loads $x $y]
 }
 
 # The whole tree of one root net, which then drives the top node alone
 proc build_clock_tree {clock root_net levels} {
-    global clock_gate_pattern leaf_size leaf_span match_cells tree_cell branch_leaves branch_span gate_span
+    global clock_gate_pattern leaf_size leaf_span match_cells tree_cells branch_cell branch_lower_cell branch_leaves branch_span gate_span
+    set tree_cell [dict get $tree_cells $clock]
+    if {[inverting $tree_cell] && $levels % 2} {
+        error "$clock: a tree of $levels levels of $tree_cell would invert the clock"
+    }
     set gate_items {}
     set free_items {}
     set macro_items {}
@@ -169,8 +189,14 @@ proc build_clock_tree {clock root_net levels} {
         if {$depth > 1} {
             incr lifted
         }
-        tree_node $output $leaf_items 1 $depth [$gate getName]_branch
-        lappend sinks [list [lindex $item 0] $x $y $depth]
+        # A deeper branch tree takes the lower cell below its first level.
+        # Where that is an inverter, an even depth starts with it too, so
+        # that the flops see the gate's clock uninverted.
+        set cells [expr {$depth % 2 || ![inverting $branch_lower_cell]
+            ? [list $branch_cell $branch_lower_cell] : [list $branch_lower_cell]}]
+        tree_node $output $leaf_items 1 $depth [$gate getName]_branch $cells
+        set height [expr {$levels - [sink_depth $depth $levels $tree_cell] + 1}]
+        lappend sinks [list [lindex $item 0] $x $y $height]
     }
 
     # Free flops and macro clock pins: leaf buffers, a branch buffer over
@@ -195,7 +221,7 @@ proc build_clock_tree {clock root_net levels} {
     foreach branch $branches {
         lassign [item_centroid $branch] x y
         incr index
-        set buffer [add_buffer $tree_cell ${clock}_free_branch_$index $root_net \
+        set buffer [add_buffer $branch_cell ${clock}_free_branch_$index $root_net \
             [lmap item $branch {lindex $item 0}] $x $y]
         set match [add_buffer [lindex $match_cells 0] ${clock}_free_match_$index $root_net \
             [list [$buffer findITerm A]] $x $y]
@@ -204,7 +230,7 @@ proc build_clock_tree {clock root_net levels} {
     }
     puts [format "%s: %d gates (%d lifted), %d free flops and %d macro pins under %d branches, %d levels above" \
         $clock [llength $gate_items] $lifted [llength $free_items] [llength $macro_items] $index $levels]
-    return [tree_node $root_net $sinks 1 $levels ${clock}_tree]
+    return [tree_node $root_net $sinks 1 $levels ${clock}_tree $tree_cell]
 }
 
 # Mean arrival at ss of the flops under some leaf buffers
@@ -274,7 +300,7 @@ proc remove_cell {inst} {
 }
 
 proc balance_scan_legs {} {
-    global clock_roots corners flop_mean scan_leg_cells scan_leg_tolerance tree_cell
+    global clock_roots corners flop_mean scan_leg_cells scan_leg_tolerance branch_cell
     set slow [lindex $corners 0]
     set block [ord::get_db_block]
     set port [$block findBTerm scan_clk]
@@ -284,7 +310,7 @@ proc balance_scan_legs {} {
     lassign [clear_of_macros $port_x $port_y] port_x port_y
     foreach {clock root} $clock_roots {
         set mux [$block findInst $root.u_mux]
-        add_buffer $tree_cell ${clock}_scan_drive [[$mux findITerm A1] getNet] [list [$mux findITerm A1]] \
+        add_buffer $branch_cell ${clock}_scan_drive [[$mux findITerm A1] getNet] [list [$mux findITerm A1]] \
             $port_x $port_y
     }
     create_clock -name scan_leg_probe -period 40.0 [get_ports scan_clk]
@@ -354,6 +380,7 @@ proc mark_clock_nets {root_nets} {
             }
             set inst [$iterm getInst]
             if {![string match *clk*buf* [[$inst getMaster] getName]]
+                && ![inverting [[$inst getMaster] getName]]
                 && ![string match $::clock_gate_pattern [[$inst getMaster] getName]]} {
                 continue
             }
@@ -365,4 +392,45 @@ proc mark_clock_nets {root_nets} {
         }
     }
     puts "clock nets: [dict size $visited]"
+}
+
+# Every sink of a tree passes an even number of inverters, counted through
+# the tree's buffers, inverters and clock gates
+proc check_tree_parity {clock root_net} {
+    global clock_gate_pattern
+    set queue [list $root_net 0]
+    set visited {}
+    set sinks 0
+    while {[llength $queue]} {
+        set queue [lassign $queue net parity]
+        if {[dict exists $visited [$net getName]]} {
+            continue
+        }
+        dict set visited [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match *clk*buf* $master] || [inverting $master]
+                || [string match $clock_gate_pattern $master]} {
+                if {[string match $clock_gate_pattern $master] && [[$iterm getMTerm] getName] ne "CLK"} {
+                    continue
+                }
+                set next [expr {[inverting $master] ? 1 - $parity : $parity}]
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend queue [$output getNet] $next
+                    }
+                }
+            } else {
+                if {$parity} {
+                    error "$clock: [pin_of $iterm] passes an odd number of inverters"
+                }
+                incr sinks
+            }
+        }
+    }
+    puts "$clock: $sinks sinks, each behind an even number of inverters"
 }

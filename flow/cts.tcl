@@ -85,30 +85,42 @@ proc add_buffer {cell name net loads x y} {
         $iterm connect $output
     }
     [$inst findITerm A] connect $net
-    [$inst findITerm X] connect $output
+    [output_iterm $inst] connect $output
     return $inst
 }
 
-# Clock nets of the tree that no clock gate stops, as {net driver_x driver_y}:
-# the root mux output and every net below it through clock buffers
+# The output pin of a buffer (X) or an inverter (Y)
+proc output_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "[$inst getName] has no output pin"
+}
+
+# Clock nets of the tree that no clock gate stops and that carry the clock
+# uninverted: the root mux output and every net below it through clock
+# buffers and pairs of inverters
 proc free_tree_nets {root_net} {
     set nets {}
-    set queue [list $root_net]
+    set queue [list $root_net 0]
     while {[llength $queue]} {
-        set net [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        lappend nets $net
+        set queue [lassign $queue net parity]
+        if {!$parity} {
+            lappend nets $net
+        }
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} {
                 continue
             }
-            set inst [$iterm getInst]
-            if {![string match *clk*buf* [[$inst getMaster] getName]]} {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {![string match *clk*buf* $master] && ![inverting $master]} {
                 continue
             }
-            set output [[$inst findITerm X] getNet]
+            set output [[output_iterm [$iterm getInst]] getNet]
             if {$output ne "NULL"} {
-                lappend queue $output
+                lappend queue $output [expr {[inverting $master] ? 1 - $parity : $parity}]
             }
         }
     }
@@ -400,6 +412,22 @@ dict for {macro group} $early_groups {
 }
 balance_scan_legs
 mark_clock_nets [lmap {clock root} $clock_roots {set root_net($clock)}]
+foreach {clock root} $clock_roots {
+    check_tree_parity $clock $root_net($clock)
+}
+# CTS_TREE_ONLY=1 stops here and saves the trees before repair, to judge
+# a tree's structure at placement estimates
+if {[info exists ::env(CTS_TREE_ONLY)]} {
+    measure_flops
+    foreach {clock root} $clock_roots {
+        foreach corner $corners {
+            puts [format "%s %s: mean flop insertion %.3f ns, spread %.3f ns" $clock $corner \
+                $flop_mean($clock,$corner) [flop_spread $clock $corner]]
+        }
+    }
+    save_stage 4_cts_tree
+    exit
+}
 global_connect
 legalize
 estimate_parasitics -placement

@@ -28,6 +28,7 @@ foreach {clock root} $clock_roots {
         foreach iterm [$net getITerms] {
             set master [[$iterm getInst] getMaster]
             if {![$iterm isInputSignal] || (![string match *clk*buf* [$master getName]]
+                && ![string match *__clkinv* [$master getName]]
                 && ![string match $clock_gate_pattern [$master getName]])} {
                 continue
             }

@@ -12,8 +12,26 @@ set clock_gate_pattern *dlclkp*
 # their count. On run r05's extracted leaves at tt, a clkbuf_16 with 16
 # flops over 200 um gave about 85 ps of clock-pin slew, and 32 flops over
 # 650 um up to 390 ps. Leaf nets are routed on the signal layers.
+#
+# The upper tree may be built of inverters (clkinv_16) instead: at ss one
+# takes about half the delay of a clkbuf_16 with the same load. Its depth
+# must then be even, gates are lifted by two levels at a time, and a lifted
+# gate's deeper branch levels take the lower branch cell. A trial at the
+# clock stage on run r06's placement (4 levels of clkinv_16 for core_clk,
+# clkinv_16 as lower branch cell) gave a mean flop insertion at ss of 3.40
+# ns and a latest SRAM clock pin of 3.40 ns before repair, against 3.85 and
+# 3.91 ns for run r06's clock stage after it (clock report, placement
+# estimates). The latest flop came only to 4.13 ns (4.32), under the lifted
+# configuration gate, and the flop skew rose to 1.04 ns (0.91), so the
+# trees below stay on buffers until the lifted gates are balanced.
 set tree_levels {core_clk 3 hclk 3 tdm_ref 3}
-set tree_cell sky130_fd_sc_hd__clkbuf_16
+set tree_cells {
+    core_clk sky130_fd_sc_hd__clkbuf_16
+    hclk sky130_fd_sc_hd__clkbuf_16
+    tdm_ref sky130_fd_sc_hd__clkbuf_16
+}
+set branch_cell sky130_fd_sc_hd__clkbuf_16
+set branch_lower_cell sky130_fd_sc_hd__clkbuf_16
 set leaf_size 16
 set leaf_span 200.0
 set leaf_cells {
