@@ -10,9 +10,10 @@ set eco_design_margin 15
 # far from closure
 set eco_setup_iterations 200
 # A margin of 10% left one clock net of run r05 at a ratio of 408 against
-# 400 after three rounds
+# 400 after three rounds. Rounds stop once no net is over the rule; in run
+# r07 the third round's routes left one new net over it on met5
 set eco_antenna_margin 20
-set eco_antenna_rounds 3
+set eco_antenna_rounds 5
 
 # Cells with shapes on the upper layers, which the power grid does not
 # reach, are swapped for plain buffers
