@@ -188,6 +188,7 @@ proc build_clock_tree {clock root_net levels} {
         }
         if {$depth > 1} {
             incr lifted
+            dict lappend ::lifted_gates $clock $gate
         }
         # A deeper branch tree takes the lower cell below its first level.
         # Where that is an inverter, an even depth starts with it too, so
@@ -433,4 +434,88 @@ proc check_tree_parity {clock root_net} {
         }
     }
     puts "$clock: $sinks sinks, each behind an even number of inverters"
+}
+
+# Clock pins of the registers and macros below a net, through the tree's
+# buffers, inverters and gates
+proc sinks_below {net} {
+    global clock_gate_pattern
+    set pins {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[string match *clk*buf* $master] || [inverting $master] || [string match $clock_gate_pattern $master]} {
+                if {![string match $clock_gate_pattern $master] || [[$iterm getMTerm] getName] eq "CLK"} {
+                    lappend queue [[output_iterm [$iterm getInst]] getNet]
+                }
+            } else {
+                lappend pins [sta_pin [pin_of $iterm]]
+            }
+        }
+    }
+    return $pins
+}
+
+proc mean_at {pins clock corner} {
+    return [mean [lmap pin $pins {dict get [rise_arrivals $pin] $clock $corner}]]
+}
+
+# Lifted gates of an inverter tree hang from the node, at any even depth
+# (the drive's net counting as depth 0), whose flops' mean arrival at ss
+# comes nearest the clock's mean, measured one gate at a time
+proc rebalance_lifted {clock levels} {
+    global lifted_gates corners flop_mean tree_cells
+    if {![inverting [dict get $tree_cells $clock]] || ![dict exists $lifted_gates $clock]} {
+        return
+    }
+    set slow [lindex $corners 0]
+    set block [ord::get_db_block]
+    set top [$block findInst ${clock}_tree]
+    set nodes {}
+    dict lappend nodes 0 [[$top findITerm A] getNet]
+    foreach inst [$block getInsts] {
+        if {[regexp "^${clock}_tree((_\\d+)*)\$" [$inst getName] -> suffix]} {
+            set depth [expr {[llength [regexp -all -inline {_\d+} $suffix]] + 1}]
+            if {$depth % 2 == 0} {
+                dict lappend nodes $depth [[output_iterm $inst] getNet]
+            }
+        }
+    }
+    set target $flop_mean($clock,$slow)
+    foreach gate [dict get $lifted_gates $clock] {
+        set clk [$gate findITerm CLK]
+        set pins [sinks_below [[$gate findITerm GCLK] getNet]]
+        lassign [iterm_location $clk] x y
+        set best ""
+        dict for {depth nets} $nodes {
+            set nearest ""
+            foreach net $nets {
+                lassign [iterm_location [$net getFirstOutput]] nx ny
+                set distance [expr {abs($nx - $x) + abs($ny - $y)}]
+                if {$nearest eq "" || $distance < $nearest_distance} {
+                    set nearest $net
+                    set nearest_distance $distance
+                }
+            }
+            $clk disconnect
+            $clk connect $nearest
+            estimate_parasitics -placement
+            set gap [expr {[mean_at $pins $clock $slow] - $target}]
+            puts [format "%s: gate %s at depth %d, flops %+.3f ns from the mean" $clock [$gate getName] $depth $gap]
+            if {$best eq "" || abs($gap) < abs($best_gap)} {
+                set best $nearest
+                set best_gap $gap
+                set best_depth $depth
+            }
+        }
+        $clk disconnect
+        $clk connect $best
+        estimate_parasitics -placement
+        puts [format "%s: gate %s hangs at depth %d, %+.3f ns from the mean" $clock [$gate getName] $best_depth $best_gap]
+    }
 }

@@ -359,6 +359,7 @@ puts "held off the trees: [dict size $held] pins"
 
 # Clock trees of fixed depth from each root mux
 set gated_leaves {}
+set lifted_gates {}
 set free_leaves {}
 set match_insts {}
 foreach {clock root} $clock_roots {
@@ -383,6 +384,12 @@ foreach cell [all_registers -cells] {
 }
 foreach {clock root} $clock_roots {
     choose_match_cell $clock
+}
+if {$balance_lifted_gates} {
+    measure_flops
+    foreach {clock root} $clock_roots {
+        rebalance_lifted $clock [dict get $tree_levels $clock]
+    }
 }
 legalize
 estimate_parasitics -placement

@@ -32,6 +32,12 @@ set tree_cells {
 }
 set branch_cell sky130_fd_sc_hd__clkbuf_16
 set branch_lower_cell sky130_fd_sc_hd__clkbuf_16
+# In an inverter tree, hang each lifted gate at the even depth (0, 2, ...)
+# whose flops come nearest the clock's mean, measured gate by gate. A trial
+# with the inverter settings above put the configuration gate at depth 0,
+# 0.34 ns early, and raised the flop skew to 1.24 ns: steps of two inverter
+# levels are too coarse, so it stays off.
+set balance_lifted_gates 0
 set leaf_size 16
 set leaf_span 200.0
 set leaf_cells {
