@@ -151,7 +151,7 @@ open until its test or run has passed.
        still holds.
      - The clock script reports the latest arrival of each kind of sink at ss
        and ff, after the tree is built and at sign-off.
-     - partly closed: the clock script reports the latest sink of each kind at ss and ff, after the clock stage and on the final database. In run r04 the latest flop is at 4.340 ns at ss on the final database with extracted parasitics (macros 4.323 ns), in run r05, with trees of fixed depth on the fitted wires, at 4.407 ns (macros 3.774 ns, mean flop 3.732 ns), and in run r06, with a branch buffer under every gate, at 4.532 ns (macros 4.125 ns, offset pins 2.964 ns, mean flop 3.988 ns). Open: the cap itself (listed), which eight stages of 0.25 to 0.8 ns each at ss do not meet
+     - partly closed: the clock script reports the latest sink of each kind at ss and ff, after the clock stage and on the final database. In run r04 the latest flop is at 4.340 ns at ss on the final database with extracted parasitics (macros 4.323 ns), in run r05, with trees of fixed depth on the fitted wires, at 4.407 ns (macros 3.774 ns, mean flop 3.732 ns), in run r06, with a branch buffer under every gate, at 4.532 ns (macros 4.125 ns, offset pins 2.964 ns, mean flop 3.988 ns), and in run r08, on r06's tree with larger leaves, at 4.544 ns (macros 4.136 ns, offset pins 2.968 ns, mean flop 3.998 ns). Inverter trees tried at the clock stage after run r07 brought the mean flop to 3.40 ns on placement estimates but the latest flop only to 4.09 to 4.27 ns. Open: the cap itself (listed), which eight stages of 0.25 to 0.8 ns each at ss do not meet
    * - R2-1
      - An E1 source at +50 ppm with a constant 200 us transit, in
        differential mode. Arrival time less timestamp is always 200 us, so
@@ -250,7 +250,7 @@ open until its test or run has passed.
        registers.
      - Sign-off setup at ss on the read path, and the clock report's
        read-expiry rows for ``pts`` at ss and ff on the routed database.
-     - open again: run r05's clock report on the routed database had the ``pts`` capture registers 0.13 ns before to 0.01 ns after the macro pin at ss and 0.06 ns before to 0.00 ns after at ff. In run r06, whose tree has a branch stage, they are clocked 0.526 to 0.548 ns after it at ss (0.171 to 0.186 ns at ff), over the 0.5 ns allowance, while sign-off setup and hold pass on the read paths. Listed as ``clock-read-capture-pts``
+     - closed by run r08: the ECO stage gives the ``pts`` port 1 clock leaf a slower cell where the capture registers are clocked later than the allowance less 0.1 ns at ss on the extracted wires (clkdlybuf4s25_2 in place of clkbuf_4), and the clock report on r08's final database has them 0.259 to 0.280 ns after the macro pin at ss and 0.079 to 0.094 ns at ff, within the 0.5 ns allowance; sign-off setup and hold pass. Runs r06 and r07 had 0.526 to 0.549 ns at ss, and run r05 0.13 ns before to 0.01 ns after
    * - R3-4
      - With the rows 943 um apart, the playout registers cannot sit near all
        four read ports at once, and a macro whose read data are captured far

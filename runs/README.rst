@@ -80,10 +80,32 @@ on that view are estimates.
      - 0 after detailed routing and after each ECO route; DRC and LVS pass
      - 48.05% utilization after the ECO; 1,476 hold buffers (2.56%); 1 net over the antenna rule
 
+   * - r07
+     - f45732e
+     - ECO from r06's routed database (leaves upsized on extracted wires, diodes at failing pins), GDS, full sign-off, hand-off views
+     - setup met at ss (sign-off)
+     - 0
+     - met at every corner in both modes (sign-off, +0.059 ns at worst)
+     - r06's routes
+     - 0 after each ECO route; DRC and LVS pass
+     - 48.07% utilization; 1,476 hold buffers (2.56%); clock-pin slew 141.75 ps at tt; 1 net over the antenna rule
+
+   * - r08
+     - d35d508 (flow), f4b0604 (sign-off)
+     - ECO from r06's routed database with the ``pts`` read-clock leaf, GDS, full sign-off, hand-off views
+     - setup met at ss (sign-off)
+     - 0
+     - met at every corner in both modes (sign-off, +0.057 ns at worst)
+     - r06's routes
+     - 0 after each ECO route; DRC and LVS pass
+     - SIGNOFF PASS (28 checks); 48.07% utilization; 1,476 hold buffers (2.56%); no net over the antenna rule; clock report misses the core_clk insertion cap and skew
+
 ``signoff.csv`` holds the main figures of the last full sign-off run, written
-by ``signoff run signoff/ces_top.toml --record`` (run r06, after the ECO
+by ``signoff run signoff/ces_top.toml --record`` (run r08, after the ECO
 stage); the sign-off command holds later runs to them within 2%.
 
 Records: ``r01-first-synthesis.rst``, ``r02-trial-place.rst``,
 ``r03-first-full-pass.rst``, ``r04-edge-rows.rst``,
-``r05-designed-trees.rst``, ``r06-branch-trees.rst``.
+``r05-designed-trees.rst``, ``r06-branch-trees.rst``,
+``r07-leaf-sizing.rst`` (with the inverter-tree trials at the clock stage),
+``r08-read-leaf.rst``.

@@ -9,55 +9,56 @@ macros. Sixteen NCOs and serializers on `tdm_ref` play the tributaries out,
 and an AHB-Lite slave on `hclk` holds the configuration and counters. It is
 one flat block in sky130hd at 83.33 MHz with seven SRAM macros.
 
-![ces_top after routing, cells coloured by unit, macros dark](runs/r06-branch-trees.png)
+![ces_top after routing, cells coloured by unit, macros dark](runs/r08-read-leaf.png)
 
-The design is **not signed off**. Run r06 (`make signoff` on a clean
-checkout of commit 0eb1c0b) rebuilt the layout from placement with clock
-trees that put a branch buffer under every clock gate and drive at most 16
-nearby flops from each leaf, a tie cell for each tied pin, and an ECO stage
-that trims the scheduled offset on extracted wires. On its final database
-setup, hold, recovery and removal pass in both modes at every corner, as do
-slew, capacitance and fanout, the routing, grid, IR drop, DRC and LVS,
-function, logic and crossings, the OFS-1 offset at ss and ff, and the
-project's scan shift, reset, hold-area and outline checks. Still open, each in `signoff/pending` with its figure
-and cause: the core_clk insertion (latest flop 4.532 ns against 3.5 ns) and
-skew (1.050 ns against 0.7 ns), 112 clock pins over the 150 ps slew limit at
-tt, one net over the antenna rule, the clocking of the `pts` read-data
-capture flops (0.548 ns after the macro clock against the project's 0.5 ns
-allowance), and a testbench run that bursts decimations against line-rate
-traffic and drops two samples. Release 1.0 waits on these rows. Since r06
-the ECO stage also upsizes the clock leaves whose pins are slow on the
-extracted wires. Only its repair session has been tried, on r06's routed
-database.
+The sign-off command gives **SIGNOFF PASS** on run r08, but the design is
+**not signed off as a whole**: three of the project's own rows stay open in
+`signoff/pending`. Run r08 took r06's routed database through the ECO stage
+again (clock leaves upsized where their pins were slow on the extracted
+wires, a diode at each pin that still broke the antenna rule, and a slower
+port 1 clock leaf for `pts`), then to the GDS, sign-off (`make signoff`,
+commits d35d508 and f4b0604) and the hand-off views. On its final database
+the command passes all 28 of its checks: setup, hold, recovery and removal in
+both modes at ss, tt and ff, clock-pin slew, slew, capacitance and fanout,
+antennas, routing, the grid, IR drop, DRC and LVS, function, logic and
+crossings. The OFS-1 offset, the read-data capture clocking and the
+project's scan shift, reset, hold-area and outline checks pass as well.
+Still open, each with its figure and cause: the core_clk insertion (latest
+flop 4.544 ns against 3.5 ns) and skew (1.050 ns against 0.7 ns), which
+four tree structures and a set of inverter-tree trials have missed, and a
+testbench run that bursts decimations against line-rate traffic and drops
+two samples on the frozen RTL. Release 1.0 is not cut.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | GEM ingress throughput | 1000 words per kcycle | 1000 | bench `workload`, sign-off bench check |
-| Setup at ss, func and shift | core_clk 12.0 ns, tdm_ref 15.258 ns, hclk 20.0 ns | met (sign-off slack check, extracted); hclk +3.771 ns, tdm_ref +5.648 ns at the finishing stage | r06 |
-| Half-cycle state read | met with OFS-1 | met within sign-off setup (estimate, typical SRAM view) | r06 |
-| Hold at ss, tt and ff, 50 ps | met in both modes | met (sign-off), +0.057 ns at worst | r06 |
-| Recovery and removal | met | met, `hresetn` into `u_rst_h_core` included (sign-off) | r06 |
-| core_clk insertion | 3.5 ns at most | latest flop 4.532 ns, latest SRAM pin 4.125 ns, offset pins 2.964 ns, mean 3.988 ns at ss (extracted) | r06 |
-| core_clk skew | 0.7 ns | 1.050 ns at ss, 0.373 ns at ff | r06 |
-| Scheduled offsets | within 0.15 ns of plan | OFS-1 1.024 to 1.088 ns at ss against 1.0 ns, 0.385 to 0.405 ns at ff against 0.361 ns | r06 |
-| tdm_ref insertion and skew | 4.0 ns, 0.6 ns | latest 3.306 ns, skew 0.361 ns at ss | r06 |
-| Clock slew (sign-off) | 150 ps at tt | 222.35 ps at tt, 112 of 10,380 clock pins over | r06 |
-| Slew and capacitance (sign-off) | Liberty and SDC limits | met at every corner | r06 |
-| Hold buffers | under 8% of cell area | 1,476 cells, 14,774.2 um2, 2.56% (own check on the final database) | r06 |
-| Outline | 1.4:1 at 46% starting utilization, die at most 4,965,000 um2 | die 2635.3 x 1882.2 um (1.4001, 4,960,300 um2), 46.64% after scan replacement, 48.05% final (own check) | r06 |
-| Layers | met1 to met5, grid on met4 and met5 | routed on met1 to met5, grid check passes | r06 |
-| Static IR drop | 3% per rail, macros at 3 mW | passes (sign-off ir check, macro power an estimate) | r06 |
-| Antennas | none | 1 net (ratio 559.89 against 400) | r06 |
-| DRC and LVS | clean | DRC passes (density not checked), LVS passes | r06 |
-| Power | reported | 73.25 mW (estimate, typical SRAM view) | r06 |
-| Size | about 37,000 instances | 45,329 synthesized cells at `PERF_COUNTERS` = 3, the nearest allowed value | r01, r06 |
+| Setup at ss, func and shift | core_clk 12.0 ns, tdm_ref 15.258 ns, hclk 20.0 ns | met (sign-off slack check, extracted) | r08 |
+| Half-cycle state read | met with OFS-1 | met within sign-off setup (estimate, typical SRAM view) | r08 |
+| Hold at ss, tt and ff, 50 ps | met in both modes | met (sign-off), +0.057 ns at worst | r08 |
+| Recovery and removal | met | met, `hresetn` into `u_rst_h_core` included (sign-off) | r08 |
+| core_clk insertion | 3.5 ns at most | latest flop 4.544 ns, latest SRAM pin 4.136 ns, offset pins 2.968 ns, mean 3.998 ns at ss (extracted) | r08 |
+| core_clk skew | 0.7 ns | 1.050 ns at ss, 0.375 ns at ff | r08 |
+| Scheduled offsets | within 0.15 ns of plan | OFS-1 1.030 to 1.055 ns at ss against 1.0 ns, 0.361 to 0.374 ns at ff against 0.361 ns | r08 |
+| tdm_ref insertion and skew | 4.0 ns, 0.6 ns | latest 3.305 ns, skew 0.369 ns at ss | r08 |
+| Clock slew (sign-off) | 150 ps at tt | 141.75 ps at tt, no clock pin over | r08 |
+| Slew and capacitance (sign-off) | Liberty and SDC limits | met at every corner | r08 |
+| Hold buffers | under 8% of cell area | 1,476 cells, 14,774.2 um2, 2.56% (own check on the final database) | r08 |
+| Outline | 1.4:1 at 46% starting utilization, die at most 4,965,000 um2 | die 2635.3 x 1882.2 um (1.4001, 4,960,300 um2), 46.64% after scan replacement, 48.07% final (own check) | r08 |
+| Layers | met1 to met5, grid on met4 and met5 | routed on met1 to met5, grid check passes | r08 |
+| Static IR drop | 3% per rail, macros at 3 mW | passes, 0.045% (sign-off ir check, macro power an estimate) | r08 |
+| Antennas | none | none (sign-off antenna check) | r08 |
+| DRC and LVS | clean | DRC passes (density not checked), LVS passes | r08 |
+| Power | reported | 73.32 mW (estimate, typical SRAM view) | r08 |
+| Size | about 37,000 instances | 45,329 synthesized cells at `PERF_COUNTERS` = 3, the nearest allowed value | r01, r08 |
 | Coverage | 90% of lines and branches | 98.8% lines, 98.5% branches | sign-off coverage check |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 20 of 20 in control (100%) | sign-off mutants check |
 
-Clock figures are from the project's clock report on the final database with
-extracted parasitics. Figures that rest on the SRAMs' typical-only view are
+Run r08 is commit d35d508 for the flow to the GDS and commit f4b0604 (which
+changes only the pending list and the hand-off run name) for the sign-off,
+the clock report, the own checks and the hand-off. Clock figures are from the
+project's clock report on the final database with extracted parasitics. Figures that rest on the SRAMs' typical-only view are
 estimates. `runs/` holds the table of runs and a record of each.
 
 ## RTL freeze
