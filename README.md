@@ -57,7 +57,11 @@ two samples on the frozen RTL. Release 1.0 is not cut.
 
 Run r08 is commit d35d508 for the flow to the GDS and commit f4b0604 (which
 changes only the pending list and the hand-off run name) for the sign-off,
-the clock report, the own checks and the hand-off. Clock figures are from the
+the clock report, the own checks and the hand-off. The later commits add
+clock-stage options that stay off (with them off, the clock stage gives a
+database identical to r06's, compared file to file) and allow the ECO stage
+up to five antenna rounds where r08 needed three; `make signoff` on them
+reruns the flow from the clock stage, which has not been done. Clock figures are from the
 project's clock report on the final database with extracted parasitics. Figures that rest on the SRAMs' typical-only view are
 estimates. `runs/` holds the table of runs and a record of each.
 
