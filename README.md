@@ -53,7 +53,7 @@ two samples on the frozen RTL. Release 1.0 is not cut.
 | Power | reported | 73.32 mW (estimate, typical SRAM view) | r08 |
 | Size | about 37,000 instances | 45,329 synthesized cells at `PERF_COUNTERS` = 3, the nearest allowed value | r01, r08 |
 | Coverage | 90% of lines and branches | 98.8% lines, 98.5% branches | sign-off coverage check |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 20 of 20 in control (100%) | sign-off mutants check |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 20 of 20 in control (100%); the survivor, the lost reset of `u_gem_ingress.frag_length`, reaches no port: by the RTL, its only reader is the length event at a fragment's commit, which needs `active`, and only a fragment start sets `active`, in the same edge that writes `frag_length`. The command's proof of that did not finish, and no bench run can show it | sign-off mutants check |
 
 Run r08 is commit d35d508 for the flow to the GDS and commit f4b0604 (which
 changes only the pending list and the hand-off run name) for the sign-off,
