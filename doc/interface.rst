@@ -588,7 +588,7 @@ core registers from ``core_rst_n``.
      - ``SAMPLE_HWM``
      - RO core
      - 0
-     - [4:0] largest sample-queue occupancy since reset
+     - [5:0] largest sample-queue occupancy since reset
    * - 0x24C
      - ``SAT_COUNT``
      - RO core

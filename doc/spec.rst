@@ -296,7 +296,7 @@ constant and ends up in the reference.
 Sample queue
 ------------
 
-Samples enter a 16-entry queue of flops. An entry is
+Samples enter a 32-entry queue of flops. An entry is
 ``{circuit[3:0], sample[27:0]}``, and both kinds of sample are sign-extended
 to 28 bits. A push to a full queue is dropped and counted as a pending-queue
 drop of that circuit. When a commit sample and a playout sample come in one
@@ -1063,12 +1063,24 @@ That is 31% of the engine at the worst sustained load.
 
 Playout samples can also come in bursts. Tributaries enabled together at the
 nominal word request their words in the same cycle, and ``jbuf`` serves them
-in 16 consecutive cycles. If every word starts a fragment, 16 samples arrive
-in 16 cycles while the engine takes about 8. If they all complete a decimation
-as well, each costs three jobs (6 cycles), and about 13 samples wait. The
-queue therefore has 16 entries, which holds any such burst, because each
-circuit adds at most one playout sample per word time (15.6 us for E1, about
-1,300 core cycles). ``SAMPLE_HWM`` is 5 bits wide.
+in 16 consecutive cycles, so up to 16 samples arrive in 16 cycles. A sample
+that completes a decimation is issued only when the shared comb and PI
+datapath is free, and its comb and PI steps keep that datapath from E4 to
+E14. Decimating samples therefore leave the queue at most one every 11
+cycles, and every sample behind them waits, because the queue is in order.
+
+The worst burst comes from 15 differential circuits that decimate together
+while the 16th circuit is adaptive and sends shortest fragments at line rate.
+The last decimating sample issues about 14 x 11 = 154 cycles after the first,
+and by then up to 20 adaptive samples have queued behind the burst. One of
+them can complete a decimation too, which adds 11 cycles and one or two more
+samples, so the queue peaks at about 23 entries. It has 32. With all 16
+circuits differential there are no commit samples, and a burst needs 16
+entries at most. Bursts do not overlap, because each circuit adds at most one
+playout sample per word time (15.6 us for E1, about 1,300 core cycles).
+``SAMPLE_HWM`` is 6 bits wide.
+
+The testbench run ``queue_burst`` builds the worst burst above.
 
 Mailbox round trip
 ------------------

@@ -1812,8 +1812,8 @@ module ces_model;
           expected[c] = hist_expected(addr == 12'h240 ? H_LOCK : H_AIS, c, t_req);
         end
       end else if (addr == 12'h248) begin
-        ok = (value <= 16);
-        expected = 16;
+        ok = (value <= 32);
+        expected = 32;
       end else if (addr == 12'h24C) begin
         ok = hist_match(H_SAT, 0, value, 32, t_req, t_resp);
         expected = hist_expected(H_SAT, 0, t_req);

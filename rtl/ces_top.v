@@ -358,7 +358,7 @@ module ces_top #(
     wire [3:0]   tdu_ev_circuit;
     wire [15:0]  tdu_ev_amount;
     wire [2:0]   tdu_core_event;
-    wire [4:0]   sample_hwm;
+    wire [5:0]   sample_hwm;
     wire [15:0]  sat_count;
     wire [31:0]  tod_now;
 

@@ -32,7 +32,7 @@ module cfg_link (
     input  wire [15:0]  lock,
     input  wire [15:0]  ais,
     input  wire [127:0] fill,
-    input  wire [4:0]   sample_hwm,
+    input  wire [5:0]   sample_hwm,
     input  wire [15:0]  sat_count,
     input  wire [31:0]  tod_now,
     input  wire [15:0]  unmatched,
@@ -222,7 +222,7 @@ module cfg_link (
                 case (read_slot)
                     4'h0:    status_word = {16'd0, lock};
                     4'h1:    status_word = {16'd0, ais};
-                    4'h2:    status_word = {27'd0, sample_hwm};
+                    4'h2:    status_word = {26'd0, sample_hwm};
                     4'h3:    status_word = {16'd0, sat_count};
                     4'h4:    status_word = {16'd0, unmatched};
                     4'h5:    status_word = tod_now;

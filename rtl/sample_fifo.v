@@ -9,28 +9,28 @@ module sample_fifo (
     input  wire        pop,
     output wire        valid,
     output wire [31:0] head,
-    output reg  [4:0]  high_water
+    output reg  [5:0]  high_water
 );
 
     genvar e;
 
-    reg  [3:0]   write_index;
-    reg  [3:0]   read_index;
-    reg  [4:0]   count;
-    wire [511:0] entry_all;
+    reg  [4:0]   write_index;
+    reg  [4:0]   read_index;
+    reg  [5:0]   count;
+    wire [1023:0] entry_all;
     wire         push_ok;
     wire         pop_ok;
 
-    assign full    = count[4];
-    assign valid   = (count != 5'd0);
+    assign full    = count[5];
+    assign valid   = (count != 6'd0);
     assign push_ok = push & ~full;
     assign pop_ok  = pop & valid;
     assign head    = entry_all[32*read_index +: 32];
 
     // Entries
     generate
-        for (e = 0; e < 16; e = e + 1) begin : g_entry
-            localparam [3:0] INDEX = e;
+        for (e = 0; e < 32; e = e + 1) begin : g_entry
+            localparam [4:0] INDEX = e;
 
             wire       entry_clk;
             reg [31:0] entry;
@@ -53,14 +53,14 @@ module sample_fifo (
     // Pointers, occupancy and high-water mark
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            write_index <= 4'd0;
-            read_index  <= 4'd0;
-            count       <= 5'd0;
-            high_water  <= 5'd0;
+            write_index <= 5'd0;
+            read_index  <= 5'd0;
+            count       <= 6'd0;
+            high_water  <= 6'd0;
         end else begin
-            write_index <= write_index + {3'd0, push_ok};
-            read_index  <= read_index + {3'd0, pop_ok};
-            count       <= count + {4'd0, push_ok} - {4'd0, pop_ok};
+            write_index <= write_index + {4'd0, push_ok};
+            read_index  <= read_index + {4'd0, pop_ok};
+            count       <= count + {5'd0, push_ok} - {5'd0, pop_ok};
             if (count > high_water) begin
                 high_water <= count;
             end

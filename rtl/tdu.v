@@ -51,7 +51,7 @@ module tdu (
     output reg  [3:0]   ev_circuit,
     output wire [15:0]  ev_amount,
     output wire [2:0]   core_event,
-    output wire [4:0]   sample_hwm,
+    output wire [5:0]   sample_hwm,
     output reg  [15:0]  sat_count,
     output wire [31:0]  tod_now
 );

@@ -34,10 +34,14 @@ set core_height [expr {(-$linear + sqrt($linear * $linear + 4.0 * $aspect_ratio 
 set core_height [expr {round($core_height / $row_height) * $row_height}]
 set core_width [expr {$aspect_ratio * ($core_height + 2.0 * $margin_y) - 2.0 * $margin_x}]
 set core_width [expr {round($core_width / $site_width) * $site_width}]
+if {[info exists frozen_core]} {
+    lassign $frozen_core core_width core_height
+}
 set die_width [expr {$core_width + 2.0 * $margin_x}]
 set die_height [expr {$core_height + 2.0 * $margin_y}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, die %.1f x %.1f um" \
-    $cell_area $macro_area $core_width $core_height $die_width $die_height]
+set starting_utilization [expr {100.0 * ($cell_area + $macro_area * (1.0 - $tap_share) + $tap_share * $core_width * $core_height) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, die %.1f x %.1f um, utilization %.2f%%" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height $starting_utilization]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \

@@ -60,6 +60,11 @@ set sram_read_buffer {sky130_fd_sc_hd__buf_4 A X}
 set utilization 0.46
 set aspect_ratio 1.4
 set core_margin {10.12 10.88}
+
+# The core was sized at RTL freeze and is kept since, so that the outline
+# stays the frozen one. RTL changes after the freeze raise the starting
+# utilization instead.
+set frozen_core {2615.10 1860.48}
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 set macro_halo 10.0
