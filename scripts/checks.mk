@@ -11,7 +11,10 @@ SCAN_NETLIST ?= $(NETLIST)
 RESET_NETLIST ?= $(NETLIST)
 HOLD_ODB ?= $(BUILD)/6_final.odb
 HOLD_LIST ?= $(BUILD)/reports/6_final_hold_buffers.txt
-OUTLINE_START_ODB ?= $(BUILD)/3_2_scan.odb
+# The floorplan stage replaces the flops by scan flops and inserts the taps,
+# so its database holds the starting cells. The scan stage's database also
+# carries the buffers of timing-driven global placement.
+OUTLINE_START_ODB ?= $(BUILD)/2_floorplan.odb
 OUTLINE_ODB ?= $(BUILD)/6_final.odb
 
 # An OpenROAD check shows its log and passes on its own last line only
