@@ -4,7 +4,9 @@ Design review
 
 The plan was reviewed against the requirements before design work started,
 and a second review of the plan followed. The floorplan was reviewed again
-after the jitter buffers moved to the core edges (rows R3). Each review worked
+after the jitter buffers moved to the core edges (rows R3), and the change of
+the sample queue from 16 to 32 entries was reviewed before its layout run
+(rows R4). Each review worked
 concrete cases through the plan and recomputed its budgets. Every case below failed on the plan as it
 stood, and its fix is now part of ``spec.rst`` and ``interface.rst``. A fix
 that only corrects a figure of the plan is closed, and every other row stays
@@ -56,7 +58,7 @@ open until its test or run has passed.
      - Line-rate run of at least 50,000 cycles with no queue drop, printing
        the queue high-water mark. Wrapper assertions for one request per port
        per cycle and no read meeting a write on one address.
-     - partly closed: bench run ``workload`` passes with no pending-queue drop over a 50,000-cycle window and prints the high-water mark (3). The wrapper assertions are live in every run. The five-cycle case is closed by run ``spacing`` (``make engine-spacing``, outside CI). A check bound into the engine sees 9 pairs of integrator jobs of one circuit issued exactly five cycles apart, and each of their 18 row reads returns the value that the earlier job wrote. Open: run ``queue_burst`` (``make queue-burst``) fails. Fifteen differential E1 circuits started together decimate in the same playout burst while a T1 circuit sends shortest fragments at line rate. Decimating samples issue only every 11 cycles, because a comb job keeps the shared comb and PI datapath that long, so the 16-entry queue fills and two samples of the T1 circuit are dropped (IRQ_STATUS[18] set, frequency word 2 below the model). The same run has 1,178 five-cycle pairs, all read correctly
+     - closed: bench run ``workload`` passes with no pending-queue drop over a 50,000-cycle window and prints the high-water mark (3). The wrapper assertions are live in every run. The five-cycle case is closed by run ``spacing`` (``make engine-spacing``, outside CI). A check bound into the engine sees 9 pairs of integrator jobs of one circuit issued exactly five cycles apart, and each of their 18 row reads returns the value that the earlier job wrote. Run ``queue_burst`` (``make queue-burst``), in which fifteen differential E1 circuits decimate in one playout burst while a T1 circuit sends shortest fragments at line rate, dropped two samples with the 16-entry queue, because decimating samples issue at least 11 cycles apart. With the 32-entry queue (rows R4) it passes with a high-water mark of 18 and 1,182 five-cycle pairs, all read correctly
    * - DR-4
      - The nominal T1 word was given as 101,187,585. 1.544 / 65.536 x 2^32 is
        exactly 193 x 2^19 = 101,187,584. The old word ran the T1 clock fast by
@@ -273,6 +275,44 @@ open until its test or run has passed.
      - Wording corrected.
      - None needed.
      - closed
+   * - R4-1
+     - The engine-load text derived the queue's peak from rules that no longer
+       matched the engine. The issue rules still described comb and PI
+       holding registers, which give one decimating sample every 9 cycles,
+       while the text counted 11, and it put every adaptive sample behind the
+       burst with one decimation among them. Worked cycle by cycle over every
+       commit and decimation phase, the worst burst peaks at 16 entries by
+       those rules and at 20 with an 11-cycle hold.
+     - minor
+     - The issue rules now describe the engine's slot table (decimating
+       samples at least 11 cycles apart), and the load text gives the peak
+       of 20 and the measured 18.
+     - None needed.
+     - closed
+   * - R4-2
+     - The outline and size figures were left at the frozen RTL's (0.474 mm2
+       and 46.3%, 45,336 instances), and the change's area was undercounted
+       (512 flops, not about 450).
+     - minor
+     - Figures updated. The core keeps the frozen size, and the floorplan
+       database reads 46.8% with the new queue.
+     - The outline check on the final run.
+     - open until the release run's outline check
+   * - R4-3
+     - Circuit 0 restarts (a change to its ``CIRCUIT_CFG``) while its samples
+       wait behind a decimating burst. It is disabled for only eight cycles
+       and enabled again before they reach the head, so samples of the old
+       run enter the new run's integrators, in nanoseconds if the restart
+       made an adaptive circuit differential or the reverse.
+     - moderate
+     - Each queue entry has a live flag. An entry dies while its circuit is
+       disabled or its mode or type changes, and ``tdu`` pops and drops a
+       dead head itself. Comb and PI steps of a restarted circuit already
+       leave its frequency word and lock bit alone.
+     - Bench run ``queue_restart``: circuit 0 restarted with samples queued,
+       its frequency word nominal until the new run's first decimation and
+       equal to the model's after it.
+     - open until the run passes
 
 The reviews also checked and found sound the integrator row schedule and its
 issue guard, the macro depths and port roles, one payload write per cycle, the

@@ -303,6 +303,12 @@ drop of that circuit. When a commit sample and a playout sample come in one
 cycle, both enter, one of them a cycle later, in either order. The largest
 occupancy since reset is kept as ``SAMPLE_HWM``.
 
+Each entry also has a live flag. An entry dies while its circuit is disabled
+and in any cycle in which the circuit's mode or type changes, and a dead
+entry at the head is popped and dropped inside ``tdu`` without reaching the
+engine. A sample that waited in the queue across a restart therefore never
+enters the new run's loop, however short the restart was.
+
 
 DPLL engine
 ===========
@@ -357,8 +363,8 @@ counted and sets the circuit's interrupt bit.
 
 When a circuit is enabled or restarted, ``n`` is 0, both fresh flags are set,
 the lock bit is 0 and the frequency word is the nominal word of its type. A
-disabled circuit keeps the nominal word, and its samples are popped and
-discarded. Jobs of a circuit that were issued before its restart finish their
+disabled circuit keeps the nominal word, and its samples, and any queued
+before a restart, are dropped. Jobs of a circuit that were issued before its restart finish their
 row writes but change neither its frequency word nor its lock bit.
 
 Row map
@@ -457,21 +463,22 @@ frequency word is registered one cycle after ``corr`` and goes to
 Port slots and issue guard
 --------------------------
 
-The issue stage follows four rules.
+The issue stage follows these rules.
 
-* At most one job is issued every two cycles. Every job uses port 1 only at E1
-  and E2 and port 0 only at E3 and E4, so two jobs issued two or more cycles
-  apart never ask for one port in the same cycle.
-* A job waits while any job of the same circuit was issued less than five
-  cycles earlier. Its reads at E1 and E2 then come at least two cycles after
-  the last write (E4) of the earlier job. A port 1 read therefore never meets a
-  port 0 write on one row, and no bypass is needed.
-* Waiting jobs are taken in the order PI, comb, integrator. Integrator jobs
-  take samples from the head of the sample queue.
-* The comb and PI requests each have one holding register. An integrator job
-  that completes a decimation is issued only while the comb register is free,
-  and a comb job only while the PI register is free. The register is taken at
-  that issue and freed when its own job issues, so neither can overflow.
+* The engine keeps a table of the read port, the write port and the comb and
+  PI datapath for the next 15 edges. A sample takes the integrator job's
+  slots (reads at E1 and E2, writes at E3 and E4). A sample that completes a
+  decimation also takes the comb and PI slots (row reads at E5, E6 and E10,
+  row writes at E7, E8 and E13) and the datapath from E5 to E15. The pending
+  sample issues only when every slot that it needs is free, so no port ever
+  takes two requests, samples issue at least two cycles apart, and
+  decimating samples at least 11 cycles apart.
+* A sample waits while a sample of the same circuit was issued less than
+  five cycles earlier. Its reads at E1 and E2 then come at least two cycles
+  after the last write (E4) of the earlier job. A port 1 read therefore never
+  meets a port 0 write on one row, and no bypass is needed.
+* Samples are taken from the head of the queue in order, so a decimating
+  sample that waits for the datapath holds back every sample behind it.
 
 The state-macro wrapper asserts that no port takes two requests in one cycle
 and that no read meets a write on one address. The memory clear after reset
@@ -1056,31 +1063,31 @@ Engine load
 -----------
 
 At line rate the shortest fragment (8 words) brings one sample per 8 cycles
-at most, in either mode. The engine issues one job every 2 cycles. At R = 8
-each sample costs one integrator job plus a quarter of a job for its share of
-the comb and PI jobs, 1.25 jobs or 2.5 cycles, against the 8 cycles available.
-That is 31% of the engine at the worst sustained load.
+at most, in either mode. Every sample takes the issue stage for 2 cycles, and
+a sample that completes a decimation also holds the comb and PI datapath for
+11 cycles (E5 to E15). At R = 8 one sample in eight decimates, so over 64
+cycles of the worst sustained load the issue stage is busy for 16 and the
+comb and PI datapath for 11.
 
 Playout samples can also come in bursts. Tributaries enabled together at the
 nominal word request their words in the same cycle, and ``jbuf`` serves them
-in 16 consecutive cycles, so up to 16 samples arrive in 16 cycles. A sample
-that completes a decimation is issued only when the shared comb and PI
-datapath is free, and its comb and PI steps keep that datapath from E4 to
-E14. Decimating samples therefore leave the queue at most one every 11
-cycles, and every sample behind them waits, because the queue is in order.
+in 16 consecutive cycles, so up to 16 samples arrive in 16 cycles. Decimating
+samples issue at least 11 cycles apart, because each waits for the comb and
+PI datapath, and every sample behind them waits too, because the queue is in
+order.
 
 The worst burst comes from 15 differential circuits that decimate together
 while the 16th circuit is adaptive and sends shortest fragments at line rate.
-The last decimating sample issues about 14 x 11 = 154 cycles after the first,
-and by then up to 20 adaptive samples have queued behind the burst. One of
-them can complete a decimation too, which adds 11 cycles and one or two more
-samples, so the queue peaks at about 23 entries. It has 32. With all 16
-circuits differential there are no commit samples, and a burst needs 16
-entries at most. Bursts do not overlap, because each circuit adds at most one
-playout sample per word time (15.6 us for E1, about 1,300 core cycles).
-``SAMPLE_HWM`` is 6 bits wide.
-
-The testbench run ``queue_burst`` builds the worst burst above.
+The last decimating sample issues about 14 x 11 = 154 cycles after the first.
+By then up to 20 adaptive samples have arrived, between and behind the
+burst's samples, and two or three of them complete a decimation as well.
+Counted cycle by cycle over every commit and decimation phase, the queue
+peaks at 20 entries, and the testbench run ``queue_burst``, which builds this
+case, reaches 18. The queue has 32 entries. With all 16 circuits
+differential there are no commit samples, and a burst needs 16 entries at
+most. Bursts do not overlap, because the backlog clears within about 630
+cycles and each circuit adds at most one playout sample per word time
+(15.6 us for E1, about 1,300 core cycles). ``SAMPLE_HWM`` is 6 bits wide.
 
 Mailbox round trip
 ------------------
@@ -1117,13 +1124,16 @@ of macros (4 x 683.1 x 416.54 um plus 3 x 479.78 x 397.5 um). At 46% this
 needs 2.26 / 0.46 = 4.91 mm2. At 1.4:1 the height is sqrt(4.91 / 1.4) =
 1.873 mm and the width 2.623 mm, about 2,625 x 1,875 um.
 
-The flow recomputes the core from the synthesized netlist. At
-``PERF_COUNTERS`` = 3 the scan-mapped cells take 0.474 mm2 and the taps,
+The flow computed the core from the netlist synthesized at RTL freeze. At
+``PERF_COUNTERS`` = 3 the scan-mapped cells took 0.474 mm2 and the taps,
 staggered 14 um apart between neighbouring rows and so one in every 28 um of
 each row, about 0.05 mm2, so the core is 2,615.1 x 1,860.5 um
-(4.865 mm2, ratio 1.406 before it is snapped to rows and sites). The floorplan
-then reads 46.3% utilization. These figures come from the trial placement
-recorded in the run table.
+(4.865 mm2, ratio 1.406 before it is snapped to rows and sites), and the
+floorplan read 46.3% utilization. These figures come from the trial placement
+recorded in the run table. The core has kept that size since, so the outline
+is the one frozen with the RTL. The later sample queue of 32 entries with
+live flags adds about 0.02 mm2 of cells, and the floorplan database now
+reads 46.8% (its scan flops, taps and macros over the core).
 
 Between the 300 um west band and the 230 um east band the centre is 2,085 um
 wide. The south row takes two jitter-buffer macros with an 80 um gap, a
@@ -1193,8 +1203,10 @@ about 1,917 instances for each counter index.
 The first synthesis of the full RTL at 6 gave 51,732 instances with the seven
 macros (11,371 flops, 0.46 mm2 of cells). Each counter index measured about
 1,560 cells in the unit synthesis, so no allowed value reaches 37,000, and 3
-comes nearest. ``PERF_COUNTERS`` is therefore 3, which synthesizes to 45,336
-instances (0.41 mm2 of cells, 0.47 mm2 once the flops are scan-mapped). The
+comes nearest. ``PERF_COUNTERS`` is therefore 3, which synthesized to 45,336
+instances at RTL freeze (0.41 mm2 of cells, 0.47 mm2 once the flops are
+scan-mapped) and to 48,078 instances (0.43 mm2 of cells) with the larger
+sample queue. The
 rest of the gap lies in the register-heavy units: the tributary crossings
 hold 16 mailboxes and frequency words on each side, and the engine, the
 timing difference unit and the configuration copies are each larger than the

@@ -5,39 +5,46 @@ module sample_fifo (
     input  wire        scan_en,
     input  wire        push,
     input  wire [31:0] push_data,
+    input  wire [15:0] kill,
     output wire        full,
     input  wire        pop,
     output wire        valid,
     output wire [31:0] head,
+    output wire        head_live,
     output reg  [5:0]  high_water
 );
 
     genvar e;
 
-    reg  [4:0]   write_index;
-    reg  [4:0]   read_index;
-    reg  [5:0]   count;
+    reg  [4:0]    write_index;
+    reg  [4:0]    read_index;
+    reg  [5:0]    count;
     wire [1023:0] entry_all;
-    wire         push_ok;
-    wire         pop_ok;
+    wire [31:0]   live_all;
+    wire          push_ok;
+    wire          pop_ok;
 
-    assign full    = count[5];
-    assign valid   = (count != 6'd0);
-    assign push_ok = push & ~full;
-    assign pop_ok  = pop & valid;
-    assign head    = entry_all[32*read_index +: 32];
+    assign full      = count[5];
+    assign valid     = (count != 6'd0);
+    assign push_ok   = push & ~full;
+    assign pop_ok    = pop & valid;
+    assign head      = entry_all[32*read_index +: 32];
+    assign head_live = live_all[read_index];
 
-    // Entries
+    // Entries. An entry dies while its circuit is killed, so that a sample
+    // queued before a restart never reaches the new run.
     generate
         for (e = 0; e < 32; e = e + 1) begin : g_entry
             localparam [4:0] INDEX = e;
 
             wire       entry_clk;
+            wire       write_here = push_ok & (write_index == INDEX);
             reg [31:0] entry;
+            reg        live;
 
             ces_icg u_icg (
                 .clk         (clk),
-                .enable      (push_ok & (write_index == INDEX)),
+                .enable      (write_here),
                 .test_enable (scan_en),
                 .gated_clk   (entry_clk)
             );
@@ -46,7 +53,17 @@ module sample_fifo (
                 entry <= push_data;
             end
 
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    live <= 1'b0;
+                else if (write_here)
+                    live <= ~kill[push_data[31:28]];
+                else if (kill[entry[31:28]])
+                    live <= 1'b0;
+            end
+
             assign entry_all[32*e +: 32] = entry;
+            assign live_all[e]           = live;
         end
     endgenerate
 

@@ -702,6 +702,7 @@ module tdu (
     wire        fifo_full;
     wire        fifo_valid;
     wire [31:0] fifo_head;
+    wire        fifo_live;
     wire        marker;
 
     assign fifo_push = difference_valid | (hold_valid & ~hold_drop);
@@ -715,14 +716,17 @@ module tdu (
         .scan_en    (scan_en),
         .push       (fifo_push),
         .push_data  (fifo_data),
+        .kill       (~cfg_enable | reinit),
         .full       (fifo_full),
-        .pop        (sample_pop),
+        .pop        (sample_pop | (fifo_valid & ~fifo_live)),
         .valid      (fifo_valid),
         .head       (fifo_head),
+        .head_live  (fifo_live),
         .high_water (sample_hwm)
     );
 
-    assign sample_valid   = fifo_valid;
+    // Samples of a disabled or restarted circuit are popped here and dropped
+    assign sample_valid   = fifo_valid & fifo_live;
     assign sample_circuit = fifo_head[31:28];
     assign sample_value   = fifo_head[27:0];
 
