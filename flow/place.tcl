@@ -44,16 +44,27 @@ if {[llength $sync_cells] != 2} {
     error "u_rst_h_core has [llength $sync_cells] flops, not 2"
 }
 set clear_gate [[[[[lindex $sync_cells 0] findITerm RESET_B] getNet] getFirstOutput] getInst]
+
+# Global placement's repair may have buffered the inverter's output, so
+# buffers between the inverter and the gate are passed
 set inverter ""
 foreach input [$clear_gate getITerms] {
-    if {![$input isInputSignal] || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
+    if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
         continue
     }
-    set driver [[[$input getNet] getFirstOutput] getInst]
-    foreach iterm [$driver getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] eq $reset_tree} {
-            set inverter $driver
+    set net [$input getNet]
+    while {[$net getFirstOutput] ne "NULL" && $inverter eq ""} {
+        set driver [[$net getFirstOutput] getInst]
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] eq $reset_tree} {
+                set inverter $driver
+                set inverted_input [$input getNet]
+            }
         }
+        if {![string match *__buf_* [[$driver getMaster] getName]]} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
     }
 }
 if {$inverter eq ""} {
@@ -81,8 +92,7 @@ proc copy_cell {original name replaced} {
     return [list $copy $output]
 }
 lassign [copy_cell $inverter hresetn_core_sync_inverter {}] inverter_copy inverted
-set inverter_output [lindex [lmap iterm [$inverter getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]}}] 0]
-lassign [copy_cell $clear_gate hresetn_core_sync_gate [dict create [$inverter_output getName] $inverted]] \
+lassign [copy_cell $clear_gate hresetn_core_sync_gate [dict create [$inverted_input getName] $inverted]] \
     gate_copy clear_copy
 foreach cell $sync_cells {
     set pin [$cell findITerm RESET_B]
