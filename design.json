@@ -81,7 +81,8 @@
       "+test=resets",
       "+test=errors",
       "+test=dpll",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=queue_restart"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2092,9 +2092,8 @@ module ces_tb;
   // circuit's fragments back near its own word reads, so an E1 circuit 0
   // sends nothing during most bursts. A T1 circuit 0 keeps sending through
   // them, one sample every 8 cycles, while the decimating burst drains.
-  task automatic test_spacing(input bit line_t1);
+  task automatic burst_start(input bit line_t1);
     real start_t;
-    reg [31:0] data;
     bring_up();
     reg_write(A_GAIN_ADAPT, {16'h0400, 16'h8000});
     reg_write(A_GAIN_DIFF, {16'h0010, 16'h0100});
@@ -2115,6 +2114,11 @@ module ces_tb;
     for (int c = 1; c < circuits; c++)
       tr_next_due[c] = start_t + 125000.0;
     feeder_on = 1;
+  endtask
+
+  task automatic test_spacing(input bit line_t1);
+    reg [31:0] data;
+    burst_start(line_t1);
     repeat (8) begin
       wait_ns(125000.0);
       sweep_reads();
@@ -2127,6 +2131,116 @@ module ces_tb;
     read_hwm();
     $display("%s: decimations %0d on circuit 0 and %0d on circuit 15, queue high-water mark %0d",
              test_name, model.decimations[0], model.decimations[15], hwm_seen);
+    reg_read(A_IRQ_STATUS, data);
+    if (data[18])
+      fail("pending-queue drop during the playout bursts");
+    finish_run();
+  endtask
+
+  // ------------------------------------------------------------------
+  // queue_restart: a restart while samples wait in the sample queue
+  // ------------------------------------------------------------------
+
+  // fragment ends of circuit 0 taken at the GEM port
+  integer line_ends;
+  initial line_ends = 0;
+
+  always @(posedge core_clk)
+    if (gem_valid && gem_ready && gem_eof && gem_port_id == tr_port[0])
+      line_ends <= line_ends + 1;
+
+  // FREQ of circuit 0 read until the model reaches the given time
+  task automatic nominal_polls(input real horizon, inout integer reads, inout integer nominal_reads);
+    reg [31:0] data;
+    while (model.horizon_now < horizon) begin
+      core_read(A_FREQ, data);
+      reads = reads + 1;
+      if (data == model.nominal_word(0))
+        nominal_reads = nominal_reads + 1;
+      else
+        fail($sformatf("FREQ of circuit 0 read %h after the restart, before any new sample", data));
+      wait_ns(2000.0);
+    end
+  endtask
+
+  // The setup of queue_burst, with circuit 0 switched from T1 to E1 while
+  // its samples wait behind the decimating burst. That burst holds the queue
+  // for at least 14 x 11 cycles, so a sample of circuit 0 that ends after
+  // the burst's own samples and before the restart is still queued when a
+  // restart within those cycles is taken. None of them may reach the new
+  // run, whose word stays at the E1 nominal until its own first decimation.
+  task automatic test_queue_restart();
+    real burst_t;
+    real taken_t;
+    integer ends_before;
+    integer queued;
+    integer decimations_before;
+    integer reads;
+    integer nominal_reads;
+    reg [31:0] data;
+    burst_start(1);
+
+    // The eighth sample of circuits 1 to 15 completes their first
+    // decimation. It is read when the tributaries load the last word of
+    // frame 6.
+    while (frames_seen(8) < 7)
+      wait_ns(1000.0);
+    burst_t = flag_load_t[8] + 7.0 * load_word_ns[8];
+
+    // Restart behind the burst, whose samples are all queued 600 ns after
+    // that load. Circuit 0 is held and drained before the write, because the
+    // model places the restart at the write.
+    wait_ns(burst_t + 600.0 - $realtime);
+    ends_before = line_ends;
+    wait_ns(500.0);
+    tr_hold[0] = 1;
+    drain_source();
+    queued = line_ends - ends_before;
+    wait_ns(model.pipe_ns);
+    tr_t1[0] = 0;
+    set_circuit(0, 1, 0, 0, 0, tr_port[0]);
+    wait_cfg_idle();
+    taken_t = $realtime;
+    if (queued == 0)
+      fail("no sample of circuit 0 ended behind the burst before the restart");
+    if (taken_t > burst_t + 154.0 * core_period)
+      fail($sformatf("restart taken %0.1f ns after the burst, when the queue may have drained",
+                     taken_t - burst_t));
+
+    // FREQ of circuit 0 while it receives nothing, and the burst's
+    // decimations once the model has passed them
+    reads = 0;
+    nominal_reads = 0;
+    nominal_polls(burst_t - 4000.0, reads, nominal_reads);
+    for (int c = 1; c < circuits; c++)
+      if (model.decimations[c] != 0)
+        fail($sformatf("circuit %0d decimated before the burst", c));
+    nominal_polls(taken_t + 1000.0, reads, nominal_reads);
+    for (int c = 1; c < circuits; c++)
+      if (model.decimations[c] != 1)
+        fail($sformatf("circuit %0d made %0d decimations up to the restart, not one in the burst", c,
+                       model.decimations[c]));
+    decimations_before = model.decimations[0];
+
+    // new run against the model
+    tr_hold[0] = 0;
+    repeat (12) begin
+      wait_ns(5000.0);
+      sweep_reads();
+      core_check(A_FILL + 4 * 0);
+    end
+    feeder_on = 0;
+    wait_ns(model.lag_ns + 2000.0);
+
+    decimations_due[0] = decimations_before + 8;
+    for (int c = 1; c < circuits; c++)
+      decimations_due[c] = 1;
+    read_hwm();
+    $display("%s: restart taken within %0.1f ns of the burst, at least %0d samples of circuit 0 queued behind it",
+             test_name, taken_t - burst_t, queued);
+    $display("%s: FREQ %h in %0d of %0d reads before the new run, %0d decimations in it, queue high-water mark %0d",
+             test_name, model.nominal_word(0), nominal_reads, reads, model.decimations[0] - decimations_before,
+             hwm_seen);
     reg_read(A_IRQ_STATUS, data);
     if (data[18])
       fail("pending-queue drop during the playout bursts");
@@ -2237,6 +2351,7 @@ module ces_tb;
       "ahb": test_ahb();
       "spacing": test_spacing(0);
       "queue_burst": test_spacing(1);
+      "queue_restart": test_queue_restart();
       "differential": test_differential();
       default: begin
         fail($sformatf("unknown test %s", test_name));

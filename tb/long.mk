@@ -1,6 +1,6 @@
 # Testbench runs outside CI, on the bench of design.json built by Verilator
 
-.PHONY: long-differential engine-spacing queue-burst
+.PHONY: long-differential engine-spacing queue-burst queue-restart
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SRAM_MASTERS ?= sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
@@ -53,3 +53,8 @@ engine-spacing: $(TB_BUILD)/spacing/bench
 queue-burst: $(TB_BUILD)/spacing/bench
 	@tb/bench_run.sh $(TB_BUILD)/queue_burst.log 600 "ENGINE SPACING" -- \
 		$< +verilator+seed+1 +test=queue_burst +period_ns=12
+
+# A restart of the line-rate circuit while its samples wait behind that burst
+queue-restart: $(TB_BUILD)/spacing/bench
+	@tb/bench_run.sh $(TB_BUILD)/queue_restart.log 600 "ENGINE SPACING" -- \
+		$< +verilator+seed+1 +test=queue_restart +period_ns=12
