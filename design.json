@@ -82,7 +82,8 @@
       "+test=errors",
       "+test=dpll",
       "+test=ahb",
-      "+test=queue_restart"
+      "+test=queue_restart",
+      "+test=queue_entries"
     ]
   },
   "spec": "doc/spec.rst",

@@ -27,7 +27,7 @@ timeout "$limit" "$@" > "$log" 2>&1
 status=$?
 wall=$(( $(date +%s) - start ))
 
-grep -E '^(differential|spacing|queue_burst|queue_restart|engine spacing|FIGURE|run )' "$log"
+grep -E '^(differential|spacing|queue_burst|queue_restart|queue_entries|engine spacing|FIGURE|run )' "$log"
 grep -E '^- Verilator: \$finish' "$log"
 echo "$name: exit status $status, wall time $wall s"
 

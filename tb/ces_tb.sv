@@ -2248,6 +2248,160 @@ module ces_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // queue_entries: waiting samples of every circuit in every queue entry
+  // ------------------------------------------------------------------
+
+  // fragment ends of each circuit taken at the GEM port
+  integer circuit_ends [0:15];
+  initial
+    for (int c = 0; c < 16; c++)
+      circuit_ends[c] = 0;
+
+  always @(posedge core_clk)
+    if (gem_valid && gem_ready && gem_eof)
+      for (int c = 0; c < circuits; c++)
+        if (gem_port_id == tr_port[c])
+          circuit_ends[c] <= circuit_ends[c] + 1;
+
+  // A restart by a new port ID once the circuit's given fragment has passed
+  // the port. The model places the restart at the write, so the circuit
+  // sends nothing more until the core has taken it.
+  task automatic restart_after(input integer c, input integer ends);
+    while (circuit_ends[c] < ends)
+      @(posedge core_clk);
+    wait_ns(model.pipe_ns);
+    tr_port[c] = tr_port[c] ^ 12'h040;
+    set_circuit(c, 1, 1, 0, 0, tr_port[c]);
+    wait_cfg_idle();
+  endtask
+
+  // Fourteen T1 circuits, adaptive at R = 8 with the tributaries in reset so
+  // that every sample is exact, send one-frame fragments in rounds. A pass is
+  // eight rounds. Thirteen circuits decimate together in the last round of
+  // each pass. A decimating sample holds the datapath for 11 cycles and a
+  // fragment takes 8, so this burst backs up into the queue: its samples
+  // from the fifth on wait there, and so do the first samples of the next
+  // round, which circuit 13 opens. Circuit 13 sends in the first seven rounds
+  // only, so a pass is 111 samples and starts 15 entries after the previous
+  // one, and over 32 passes every place in a round is written to each of the
+  // 32 entries. The order turns by six places after 32 passes, so that over
+  // the 64 every circuit waits in every entry. One lost sample moves that
+  // circuit's decimations, and KP = 0xFFFF carries it into the frequency
+  // word.
+  //
+  // Circuits 1 and 14 stay disabled. A waiting sample that took the enable
+  // of either instead of its own, by one wrong bit of the circuit number,
+  // would be dropped.
+  //
+  // Six passes restart one circuit. Its decimating sample closes the burst,
+  // and the restart is written once that fragment has passed the port, so
+  // it is taken while that sample and the next round's first samples wait.
+  // In the next pass circuit 13 takes its place in every round, and its new
+  // run then decimates with the others. The entries that a restarted circuit
+  // misses around its restart are covered in the other half of the run.
+  //
+  // The source is kept about one pass ahead of the port, and every register
+  // access comes from this one process.
+  task automatic test_queue_entries();
+    integer passes;
+    integer places;
+    integer shift;
+    integer order [0:12];
+    integer restart_at [0:5];
+    integer restart_circuit [0:5];
+    integer restart_target;
+    integer skip_target;
+    integer restart_ends;
+    integer restart_due;
+    integer due_ends;
+    integer restarts;
+    integer samples;
+    passes = 64;
+    tdm_clock_on = 0;
+    bring_up();
+    reg_write(A_GAIN_ADAPT, {16'h2C5B, 16'hFFFF});
+    reg_write(A_LOCK_THRESH, 32'd30);
+    reg_write(A_IRQ_ENABLE, 32'h001F_FFFF);
+    places = 0;
+    for (int c = 0; c < circuits; c++) begin
+      tr_t1[c] = 1;
+      tr_frames[c] = 1;
+      if (c != 1 && c != 14)
+        set_circuit(c, 1, 1, 0, 0, tr_port[c]);
+      if (c != 1 && c != 13 && c != 14) begin
+        order[places] = c;
+        places = places + 1;
+      end
+    end
+    wait_cfg_idle();
+
+    restart_at = '{4, 14, 24, 36, 46, 56};
+    restart_circuit = '{10, 15, 4, 3, 12, 7};
+    restarts = 0;
+    skip_target = -1;
+    restart_ends = 0;
+    restart_due = -1;
+    due_ends = 0;
+    for (int p = 0; p < passes; p++) begin
+      shift = (p < 32) ? 0 : 6;
+      restart_target = -1;
+      for (int k = 0; k < 6; k++)
+        if (restart_at[k] == p)
+          restart_target = restart_circuit[k];
+      while (gem.depth() > 8 * 111)
+        @(posedge core_clk);
+
+      for (int r = 0; r < 8; r++) begin
+        if (r < 7)
+          next_fragment(13);
+        for (int i = 0; i < places; i++) begin
+          integer c;
+          c = order[(i + shift) % places];
+          if (r == 7 && restart_target >= 0) begin
+            if (i == places - 1)
+              c = restart_target;
+            else if (c == restart_target)
+              c = order[(places - 1 + shift) % places];
+          end
+          if (c == skip_target)
+            c = 13;
+          next_fragment(c);
+          if (r == 7 && i == places - 1)
+            restart_ends = tr_sent[c];
+        end
+      end
+
+      // the restart in the previous pass, with this pass queued behind it
+      if (restart_due >= 0) begin
+        restart_after(restart_due, due_ends);
+        restarts = restarts + 1;
+      end else begin
+        sweep_reads();
+        core_check(A_FILL + 4 * 10);
+        core_check(A_FILL + 4 * 15);
+      end
+      skip_target = restart_target;
+      restart_due = restart_target;
+      due_ends = restart_ends;
+    end
+    drain_source();
+    wait_ns(model.lag_ns + 2000.0);
+
+    samples = 0;
+    for (int c = 0; c < circuits; c++) begin
+      samples = samples + model.samples_made[c];
+      if (c != 1 && c != 14)
+        decimations_due[c] = passes - 2;
+    end
+    read_hwm();
+    $display("%s: %0d passes, %0d samples, %0d restarts after a decimating sample, queue high-water mark %0d",
+             test_name, passes, samples, restarts, hwm_seen);
+    $display("%s: decimations %0d on circuit 10, %0d on circuit 13, %0d on circuit 15", test_name,
+             model.decimations[10], model.decimations[13], model.decimations[15]);
+    finish_run();
+  endtask
+
+  // ------------------------------------------------------------------
   // differential: decimations at R = 32 or 64 (+ratio=), outside CI
   // ------------------------------------------------------------------
 
@@ -2352,6 +2506,7 @@ module ces_tb;
       "spacing": test_spacing(0);
       "queue_burst": test_spacing(1);
       "queue_restart": test_queue_restart();
+      "queue_entries": test_queue_entries();
       "differential": test_differential();
       default: begin
         fail($sformatf("unknown test %s", test_name));
