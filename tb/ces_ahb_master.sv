@@ -90,16 +90,26 @@ module ces_ahb_master (
     request_length = 0;
   end
 
-  task automatic run(input integer n);
-    integer ticket;
+  task automatic take_bus();
     while (bus_lock)
       @(posedge hclk);
     bus_lock = 1;
+  endtask
+
+  // The caller holds bus_lock from filling the list until it has read the
+  // results, so that no other process can change the list in between.
+  task automatic submit(input integer n);
+    integer ticket;
     request_length = n;
     request_count = request_count + 1;
     ticket = request_count;
     while (complete_count != ticket)
       @(posedge hclk);
+  endtask
+
+  task automatic run(input integer n);
+    take_bus();
+    submit(n);
     bus_lock = 0;
   endtask
 
@@ -210,27 +220,31 @@ module ces_ahb_master (
   endtask
 
   task automatic write(input [11:0] addr, input [31:0] data, output bit error);
+    take_bus();
     x_addr[0] = addr;
     x_write[0] = 1;
     x_size[0] = 3'd2;
     x_wdata[0] = data;
     x_busy_before[0] = 0;
-    run(1);
+    submit(1);
     error = x_error[0];
+    bus_lock = 0;
   endtask
 
   task automatic read(input [11:0] addr, output [31:0] data, output bit error,
                       output real t_req, output real t_resp);
+    take_bus();
     x_addr[0] = addr;
     x_write[0] = 0;
     x_size[0] = 3'd2;
     x_wdata[0] = 0;
     x_busy_before[0] = 0;
-    run(1);
+    submit(1);
     data = x_rdata[0];
     error = x_error[0];
     t_req = x_t_req[0];
     t_resp = x_t_resp[0];
+    bus_lock = 0;
   endtask
 
   // A transfer on the bus for another slave, which inserts wait states
