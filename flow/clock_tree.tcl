@@ -76,6 +76,24 @@ proc leaf_cell {count} {
     return [lindex $leaf_cells end]
 }
 
+# A copy of a clock gate on the same clock, enable and test enable, with an
+# output net of its own
+proc clone_gate {gate name} {
+    set block [ord::get_db_block]
+    set clone [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach iterm [$gate getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm isOutputSignal] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        [$clone findITerm [[$iterm getMTerm] getName]] connect $net
+    }
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [output_iterm $clone] connect $output
+    return $clone
+}
+
 # Leaf buffers between a net and its flops, one for each group
 proc add_leaves {net items name} {
     global leaf_size leaf_span
@@ -133,6 +151,7 @@ proc tree_node {root_net items depth levels name cells} {
 # The whole tree of one root net, which then drives the top node alone
 proc build_clock_tree {clock root_net levels} {
     global clock_gate_pattern leaf_size leaf_span match_cells tree_cells branch_cell branch_lower_cell branch_leaves branch_span gate_span
+    global gate_leaves gate_leaf_span
     set tree_cell [dict get $tree_cells $clock]
     if {[inverting $tree_cell] && $levels % 2} {
         error "$clock: a tree of $levels levels of $tree_cell would invert the clock"
@@ -163,6 +182,7 @@ proc build_clock_tree {clock root_net levels} {
     # buffers and sits higher by its extra depth.
     set sinks {}
     set lifted 0
+    set copies 0
     foreach item $gate_items {
         set gate [[lindex $item 0] getInst]
         set output [[$gate findITerm GCLK] getNet]
@@ -179,6 +199,31 @@ proc build_clock_tree {clock root_net levels} {
         set leaves [add_leaves $output $loads [$gate getName]_leaf]
         dict lappend ::gated_leaves $clock {*}$leaves
         set leaf_items [lmap leaf $leaves {item_of [$leaf findITerm A]}]
+
+        # Gates that drive their leaves directly: each group of leaves beyond
+        # the first gets a copy of the gate beside it
+        if {$gate_leaves > 0} {
+            set index 0
+            foreach group [group_items $leaf_items $gate_leaves $gate_leaf_span] {
+                set driver [expr {$index ? [clone_gate $gate [$gate getName]_copy_$index] : $gate}]
+                incr index
+                lassign [clear_of_macros {*}[item_centroid $group]] gx gy
+                $driver setLocation [expr {round($gx * [[ord::get_db_block] getDefUnits])}] \
+                    [expr {round($gy * [[ord::get_db_block] getDefUnits])}]
+                $driver setPlacementStatus PLACED
+                if {$driver ne $gate} {
+                    set driven [[output_iterm $driver] getNet]
+                    foreach item $group {
+                        [lindex $item 0] disconnect
+                        [lindex $item 0] connect $driven
+                    }
+                    [$driver findITerm CLK] connect $root_net
+                    incr copies
+                }
+                lappend sinks [list [$driver findITerm CLK] $gx $gy 1]
+            }
+            continue
+        }
         set depth 1
         for {set reach $branch_leaves} {$reach < [llength $leaves]} {set reach [expr {$reach * 4}]} {
             incr depth
@@ -212,7 +257,8 @@ proc build_clock_tree {clock root_net levels} {
         lappend leaf_items [item_of [$leaf findITerm A]]
         dict lappend ::free_leaves $clock $leaf
     }
-    set branches [group_items $leaf_items $branch_leaves $branch_span]
+    set branches [expr {$gate_leaves > 0 ? [group_items $leaf_items $gate_leaves $gate_leaf_span]
+        : [group_items $leaf_items $branch_leaves $branch_span]}]
     foreach item $macro_items {
         lassign $item iterm x y
         set leaf [add_buffer [leaf_cell 1] ${clock}_free_leaf_[incr index] $root_net [list $iterm] $x $y]
@@ -222,15 +268,17 @@ proc build_clock_tree {clock root_net levels} {
     foreach branch $branches {
         lassign [item_centroid $branch] x y
         incr index
-        set buffer [add_buffer $branch_cell ${clock}_free_branch_$index $root_net \
-            [lmap item $branch {lindex $item 0}] $x $y]
-        set match [add_buffer [lindex $match_cells 0] ${clock}_free_match_$index $root_net \
-            [list [$buffer findITerm A]] $x $y]
+        set loads [lmap item $branch {lindex $item 0}]
+        if {$gate_leaves == 0} {
+            set buffer [add_buffer $branch_cell ${clock}_free_branch_$index $root_net $loads $x $y]
+            set loads [list [$buffer findITerm A]]
+        }
+        set match [add_buffer [lindex $match_cells 0] ${clock}_free_match_$index $root_net $loads $x $y]
         lappend sinks [item_of [$match findITerm A]]
         dict lappend ::match_insts $clock $match
     }
-    puts [format "%s: %d gates (%d lifted), %d free flops and %d macro pins under %d branches, %d levels above" \
-        $clock [llength $gate_items] $lifted [llength $free_items] [llength $macro_items] $index $levels]
+    puts [format "%s: %d gates (%d lifted, %d copies), %d free flops and %d macro pins under %d branches, %d levels above" \
+        $clock [llength $gate_items] $lifted $copies [llength $free_items] [llength $macro_items] $index $levels]
     return [tree_node $root_net $sinks 1 $levels ${clock}_tree $tree_cell]
 }
 

@@ -4,29 +4,27 @@
 set clock_roots {core_clk u_clk_core hclk u_clk_h tdm_ref u_clk_tdm}
 set clock_gate_pattern *dlclkp*
 
-# Trees of fixed depth, built by flow/clock_tree.tcl. Quad levels of
-# clkbuf_16 below the root buffer reach the clock gates, and the free flops
-# sit under a matching cell at the gates' level. Each gate or matching cell
-# drives one branch buffer, and the branch drives up to eight leaves. Leaf
-# buffers take up to 16 flops within 200 um (width plus height), sized by
-# their count. On run r05's extracted leaves at tt, a clkbuf_16 with 16
-# flops over 200 um gave about 85 ps of clock-pin slew, and 32 flops over
-# 650 um up to 390 ps. Leaf nets are routed on the signal layers.
+# Trees of fixed depth, built by flow/clock_tree.tcl. Quad levels below the
+# root buffer reach the clock gates, and the free flops sit under a matching
+# cell at the gates' level. Leaf buffers take up to 16 flops within 200 um
+# (width plus height), sized by their count. On run r05's extracted leaves
+# at tt, a clkbuf_16 with 16 flops over 200 um gave about 85 ps of clock-pin
+# slew, and 32 flops over 650 um up to 390 ps. Leaf nets are routed on the
+# signal layers.
 #
-# The upper tree may be built of inverters (clkinv_16) instead: at ss one
-# takes about half the delay of a clkbuf_16 with the same load. Its depth
-# must then be even, gates are lifted by two levels at a time, and a lifted
-# gate's deeper branch levels take the lower branch cell. A trial at the
-# clock stage on run r06's placement (4 levels of clkinv_16 for core_clk,
-# clkinv_16 as lower branch cell) gave a mean flop insertion at ss of 3.40
-# ns and a latest SRAM clock pin of 3.40 ns before repair, against 3.85 and
-# 3.91 ns for run r06's clock stage after it (clock report, placement
-# estimates). The latest flop came only to 4.13 ns (4.32), under the lifted
-# configuration gate, and the flop skew rose to 1.04 ns (0.91), so the
-# trees below stay on buffers until the lifted gates are balanced.
-set tree_levels {core_clk 3 hclk 3 tdm_ref 3}
+# Each gate drives at most two leaves within 250 um, and a gate with more
+# gets a copy for each further group, on the same clock, enable and test
+# enable. No gate is then lifted and no branch buffer sits below a gate,
+# which in run r06 took 0.25 to 1.3 ns. The core_clk levels are clkinv_16,
+# about half the delay of a clkbuf_16 at ss with the same load, and four of
+# them keep the clock uninverted. At the clock stage on the placement of the
+# 32-entry queue this gave a mean flop insertion of 3.21 ns at ss and a
+# latest flop of 3.49 ns (placement estimates, before repair), against
+# 3.99 ns and about 4.5 ns for buffer levels with branch buffers and lifted
+# gates (gate_leaves 0, three clkbuf_16 levels).
+set tree_levels {core_clk 4 hclk 3 tdm_ref 3}
 set tree_cells {
-    core_clk sky130_fd_sc_hd__clkbuf_16
+    core_clk sky130_fd_sc_hd__clkinv_16
     hclk sky130_fd_sc_hd__clkbuf_16
     tdm_ref sky130_fd_sc_hd__clkbuf_16
 }
@@ -46,6 +44,8 @@ set leaf_cells {
     16 sky130_fd_sc_hd__clkbuf_16
 }
 set branch_leaves 8
+set gate_leaves 2
+set gate_leaf_span 250.0
 set branch_span 500.0
 # Lifting a gate loads the level above it with a long wire, so only the
 # widest spread gates are lifted for their span
