@@ -297,7 +297,7 @@ open until its test or run has passed.
      - Figures updated. The core keeps the frozen size, and the floorplan
        database reads 46.8% with the new queue.
      - The outline check on the final run.
-     - open until the release run's outline check
+     - closed: run r10's outline check reads 46.82% at the floorplan database
    * - R4-3
      - Circuit 0 restarts (a change to its ``CIRCUIT_CFG``) while its samples
        wait behind a decimating burst. It is disabled for only eight cycles
@@ -312,7 +312,7 @@ open until its test or run has passed.
      - Bench run ``queue_restart``: circuit 0 restarted with samples queued,
        its frequency word nominal until the new run's first decimation and
        equal to the model's after it.
-     - open until the run passes
+     - closed: run ``queue_restart`` passes in CI and in run r10's sign-off bench, and fails on the queue without the flags (49 errors)
 
 The reviews also checked and found sound the integrator row schedule and its
 issue guard, the macro depths and port roles, one payload write per cycle, the

@@ -639,31 +639,38 @@ Clock trees
 Each tree has the same fixed structure, built by the flow's own script rather
 than by OpenROAD's tree builder. The root mux is held beside its clock pin and
 drives a clkbuf_16 next to it, which carries the trunk to the top of the tree
-near the centroid of the clock's sinks. Below the top buffer, two more levels
-of clkbuf_16 split the sinks into quarters at their medians, alternating
-across the longer side, so that the bottom level has up to 16 buffers, each
-feeding the clock gates and matching cells of its part of the die. The clock
-gates sit at the same level in every branch.
+near the centroid of the clock's sinks. Below the top node, further levels
+split the sinks into quarters at their medians, alternating across the longer
+side, down to the clock gates and matching cells. On ``core_clk`` the four
+levels are clkinv_16, which at ss takes about half the delay of a clkbuf_16
+with the same load, and an even count keeps the clock uninverted. ``hclk``
+and ``tdm_ref`` keep three levels of clkbuf_16. Every clock gate sits at the
+bottom level.
 
-Each gate is moved to the centre of its flops and drives a single branch
-buffer (clkbuf_16), which drives up to eight leaf buffers. A leaf takes up to
-16 flops that lie within 200 um of each other (width plus height of their
-box), so that its net stays short. Leaf nets are routed on the signal layers
-like any net that ends at register pins, and in run r05 leaves of up to 32
-flops spread over 650 um gave up to 390 ps of clock-pin slew at tt. Leaf
+A leaf buffer takes up to 16 flops that lie within 200 um of each other
+(width plus height of their box), so that its net stays short. Leaf nets are
+routed on the signal layers like any net that ends at register pins. Leaf
 buffers are clkbuf_16 above 10 flops, clkbuf_8 above 5 and clkbuf_4 below,
 so that no leaf is driven by a delay cell or a clkbuf_1 or clkbuf_2.
 
-The free flops form leaf groups in the same way. Nearby leaves share a branch
-buffer (up to eight within 500 um), and each branch hangs under a matching
-cell at the gates' level. The matching cell is chosen at build time from
-clkbuf_8, clkbuf_4 and three clock delay cells, as the one that brings the
-mean of the free flops nearest the mean of the gated flops at ss. A gate with
-more than eight leaves, or with leaves spread over more than 1 mm, drives a
-quad tree of branch buffers and sits higher in the main tree by that tree's
-extra depth (``u_cfg_link.u_cfg_gate`` with 447 flops, among others). A gate
-is lifted only that far, because each lifted gate hangs a long wire on the
-level above it.
+A clock gate drives at most two leaves within 250 um, directly. A gate whose
+flops need more leaves is copied, and each copy takes the same clock, enable
+and test enable and drives its own group of leaves from their centre. Every
+gated flop is therefore three stages below the bottom level (gate, leaf and
+flop pin), with no gate lifted and no branch buffer. Sign-off's equivalence
+check takes the copies as clock enables. The free flops form leaves in the
+same way, and each pair of leaves hangs from a matching cell at the gates'
+level. The matching cell is chosen at build time from clkbuf_8, clkbuf_4 and
+three clock delay cells, as the one that brings the mean of the free flops
+nearest the mean of the gated flops at ss.
+
+On run r10's final database (extracted parasitics, ss) the mean core_clk
+flop arrives at 3.251 ns and the latest at 3.716 ns, with a flop skew of
+0.886 ns. The four inverter levels take 0.33 to 0.58 ns each, and the
+latest flops hang under gate copies with clkbuf_4 leaves at the far end of a
+bottom node. The table below gives the stages of the earlier buffer tree of
+run r06 (three clkbuf_16 levels, a branch buffer under every gate and lifted
+gates), which the copies replaced.
 
 .. list-table::
    :header-rows: 1

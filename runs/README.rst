@@ -109,3 +109,22 @@ Records: ``r01-first-synthesis.rst``, ``r02-trial-place.rst``,
 ``r05-designed-trees.rst``, ``r06-branch-trees.rst``,
 ``r07-leaf-sizing.rst`` (with the inverter-tree trials at the clock stage),
 ``r08-read-leaf.rst``.
+
+   * - r09
+     - 77bd27c
+     - GDS, full sign-off (SIGNOFF FAIL: clocks, electrical)
+     - met (extracted)
+     - 0
+     - met
+     - 0
+     - 0; DRC and LVS pass
+     - 48,071 instances, 32-entry queue
+   * - r10
+     - 51977a8
+     - GDS, full sign-off (SIGNOFF FAIL: electrical), own checks, hand-off
+     - met (extracted)
+     - 0
+     - +0.058 ns
+     - 0
+     - 0; DRC and LVS pass
+     - 602,597 um2 of cells; core_clk latest flop 3.716 ns, skew 0.886 ns
