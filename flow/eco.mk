@@ -3,9 +3,12 @@
 .PHONY: eco
 
 ECO_ROUTE_SESSIONS := 4
+# Rounds of repair on the extracted wires after the route sessions; a round
+# with nothing over a slew or capacitance limit ends at once
+ECO_ELECTRICAL_ROUNDS := 2
 
 $(STAMPS)/eco: $(BUILD)/5_2_route.odb FORCE
-	@scripts/stamp.sh $@ $< flow/lib.tcl flow/eco.tcl flow/clock_sinks.tcl flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/route.tcl flow/$(DESIGN)/eco.tcl \
+	@scripts/stamp.sh $@ $< flow/eco.mk flow/lib.tcl flow/eco.tcl flow/clock_sinks.tcl flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/route.tcl flow/$(DESIGN)/eco.tcl \
 		$(SETUP) $(SDC_FILES)
 
 eco: $(BUILD)/5_3_eco.odb
@@ -25,3 +28,8 @@ $(BUILD)/5_3_eco.odb: $(STAMPS)/eco
 		grep 'stopped with DRT-1231' $$log | tail -1; \
 	done; \
 	echo "eco: the router still stops on DRT-1231 after $(ECO_ROUTE_SESSIONS) sessions"; exit 1
+	@for round in $$(seq $(ECO_ELECTRICAL_ROUNDS)); do \
+		ECO_ROUND=$$round ECO_STEP=electrical openroad -no_init -exit flow/eco.tcl \
+			> $(LOGS)/5_3_eco_electrical_$$round.log 2>&1 || { tail -40 $(LOGS)/5_3_eco_electrical_$$round.log; exit 1; }; \
+		grep 'eco: .*electrical round' $(LOGS)/5_3_eco_electrical_$$round.log; \
+	done

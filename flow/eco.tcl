@@ -15,6 +15,8 @@ if {$step eq "shift"} {
 }
 if {$step in {route shift}} {
     load_stage $build_dir/5_3_eco_repair.odb
+} elseif {$step eq "electrical"} {
+    load_stage $build_dir/5_3_eco.odb
 } else {
     load_stage $build_dir/5_2_route.odb
 }
@@ -492,6 +494,60 @@ if {$step eq "repair"} {
     global_route -end_incremental -allow_congestion \
         -congestion_report_file $report_dir/5_3_eco_congestion.rpt
     save_stage 5_3_eco_repair
+    exit
+}
+
+# Electrical round on the extracted wires of the routed ECO. The repair
+# step times a net that it creates or changes without wire, so that a buffer
+# that it puts on a long wire can be too small once the wire is extracted:
+# in run r10 its clkbuf_1 wire9618 drove 128.4 fF against a limit of
+# 81.49 fF, at a slew of 2.36 ns against 1.5 ns at ss. A round repairs what
+# the last extraction shows over a limit, routes, saves and extracts again,
+# after the save, since the router cannot follow an extraction in one
+# session (DRT-1010).
+proc electrical_misses {} {
+    return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+if {$step eq "electrical"} {
+    set round $::env(ECO_ROUND)
+    read_parasitics 5_3_eco
+    set misses [electrical_misses]
+    puts "eco: before electrical round $round, [lindex $misses 0] pins over the slew limit and [lindex $misses 1] over the capacitance limit"
+    if {[lindex $misses 0] == 0 && [lindex $misses 1] == 0} {
+        exit
+    }
+    set summary [open $report_dir/5_3_eco.rpt a]
+    global_route -start_incremental
+    set instances_before [instance_state]
+    set nets_before [net_state]
+    unset_case_analysis [get_ports test_mode]
+    repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
+    set_case_analysis 0 [get_ports test_mode]
+    set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
+    set locked [lock_unchanged $instances_before]
+    detailed_placement
+    unlock $locked
+    check_placement -verbose
+    puts "eco: electrical round $round, wires removed from\
+        [destroy_changed_wires $instances_before $nets_before] nets"
+    global_route -end_incremental -allow_congestion \
+        -congestion_report_file $report_dir/5_3_eco_congestion_electrical.rpt
+    set violations [route_eco electrical_$round]
+    set antenna_nets [check_antennas -report_file $report_dir/5_3_eco_antenna.rpt]
+    if {$violations > 0} {
+        summary_line electrical_$round $violations $antenna_nets 0
+        save_stage 5_3_eco_failed
+        error "detailed routing left $violations violations, see $report_dir/5_3_eco_drc.rpt"
+    }
+    save_stage 5_3_eco
+    write_parasitics 5_3_eco
+    read_parasitics 5_3_eco
+    report_stage_timing 5_3_eco
+    summary_line electrical_$round $violations $antenna_nets
+    close $summary
+    set misses [electrical_misses]
+    puts "eco: after electrical round $round, [lindex $misses 0] pins over the slew limit and [lindex $misses 1] over the capacitance limit"
     exit
 }
 
