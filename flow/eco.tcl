@@ -196,6 +196,23 @@ proc route_eco {name} {
         $name $minutes [join [lmap {match pin} $pins {set pin}] ", "]]
 }
 
+# Wires of the nets that a stopped session named
+proc remove_access_nets {} {
+    global access_list block
+    if {![file exists $access_list]} {
+        return
+    }
+    set handle [open $access_list]
+    foreach name [lsort -unique [split [string trim [read $handle]] \n]] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "eco: wires of $name removed ahead of routing (DRT-1231 before)"
+    }
+    close $handle
+}
+
 # Hold-buffer list. A rerun can give a new buffer the name of one that an
 # earlier run listed, and each name is written once.
 proc list_hold_buffers {before_hold} {
@@ -531,6 +548,7 @@ if {$step eq "electrical"} {
     check_placement -verbose
     puts "eco: electrical round $round, wires removed from\
         [destroy_changed_wires $instances_before $nets_before] nets"
+    remove_access_nets
     global_route -end_incremental -allow_congestion \
         -congestion_report_file $report_dir/5_3_eco_congestion_electrical.rpt
     set violations [route_eco electrical_$round]
@@ -553,17 +571,7 @@ if {$step eq "electrical"} {
 
 # Nets named by DRT-1231 before
 set summary [open $report_dir/5_3_eco.rpt a]
-if {[file exists $access_list]} {
-    set handle [open $access_list]
-    foreach name [lsort -unique [split [string trim [read $handle]] \n]] {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        puts "eco: wires of $name removed ahead of routing (DRT-1231 before)"
-    }
-    close $handle
-}
+remove_access_nets
 
 # Route of the repair
 set violations [route_eco repair]
@@ -681,11 +689,11 @@ if {$violations > 0} {
     save_stage 5_3_eco_failed
     error "detailed routing left $violations violations, see $report_dir/5_3_eco_drc.rpt"
 }
-save_stage 5_3_eco
+save_stage 5_3_eco_routed
 
 # Timing on the new wires, extracted after the save
-write_parasitics 5_3_eco
-read_parasitics 5_3_eco
+write_parasitics 5_3_eco_routed
+read_parasitics 5_3_eco_routed
 report_stage_timing 5_3_eco
 summary_line final $violations $antenna_nets
 close $summary
