@@ -514,70 +514,6 @@ if {$step eq "repair"} {
     exit
 }
 
-# Electrical round on the extracted wires of the routed ECO. The repair
-# step times a net that it creates or changes without wire, so that a buffer
-# that it puts on a long wire can be too small once the wire is extracted:
-# in run r10 its clkbuf_1 wire9618 drove 128.4 fF against a limit of
-# 81.49 fF, at a slew of 2.36 ns against 1.5 ns at ss. A round repairs what
-# the last extraction shows over a limit, routes, saves and extracts again,
-# after the save, since the router cannot follow an extraction in one
-# session (DRT-1010).
-proc electrical_misses {} {
-    return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-}
-
-if {$step eq "electrical"} {
-    set round $::env(ECO_ROUND)
-    read_parasitics 5_3_eco
-    set misses [electrical_misses]
-    puts "eco: before electrical round $round, [lindex $misses 0] pins over the slew limit and [lindex $misses 1] over the capacitance limit"
-    if {[lindex $misses 0] == 0 && [lindex $misses 1] == 0} {
-        exit
-    }
-    set summary [open $report_dir/5_3_eco.rpt a]
-    global_route -start_incremental
-    set instances_before [instance_state]
-    set nets_before [net_state]
-    unset_case_analysis [get_ports test_mode]
-    repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
-    set_case_analysis 0 [get_ports test_mode]
-    set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
-    set locked [lock_unchanged $instances_before]
-    detailed_placement
-    unlock $locked
-    check_placement -verbose
-    puts "eco: electrical round $round, wires removed from\
-        [destroy_changed_wires $instances_before $nets_before] nets"
-    remove_access_nets
-    global_route -end_incremental -allow_congestion \
-        -congestion_report_file $report_dir/5_3_eco_congestion_electrical.rpt
-    set violations [route_eco electrical_$round]
-    set antenna_nets [check_antennas -report_file $report_dir/5_3_eco_antenna.rpt]
-    if {$violations > 0} {
-        summary_line electrical_$round $violations $antenna_nets 0
-        save_stage 5_3_eco_failed
-        error "detailed routing left $violations violations, see $report_dir/5_3_eco_drc.rpt"
-    }
-    save_stage 5_3_eco
-    write_parasitics 5_3_eco
-    read_parasitics 5_3_eco
-    report_stage_timing 5_3_eco
-    summary_line electrical_$round $violations $antenna_nets
-    close $summary
-    set misses [electrical_misses]
-    puts "eco: after electrical round $round, [lindex $misses 0] pins over the slew limit and [lindex $misses 1] over the capacitance limit"
-    exit
-}
-
-# Nets named by DRT-1231 before
-set summary [open $report_dir/5_3_eco.rpt a]
-remove_access_nets
-
-# Route of the repair
-set violations [route_eco repair]
-set antenna_nets [check_antennas -report_file $report_dir/5_3_eco_antenna_0.rpt]
-summary_line repair $violations $antenna_nets 0
-
 # Pins of an antenna report that break a rule, as {net pin} pairs
 proc violating_pins {report} {
     set found {}
@@ -620,7 +556,7 @@ proc find_object {kind name} {
 # met3 at a leaf input while its diode joined the net on met4. Such a pin
 # gets a diode of its own beside its cell, joined to the net at the pin, and
 # the net's wires are removed. Returns the nets.
-proc diodes_at_pins {report round} {
+proc diodes_at_pins {report tag} {
     global block diode_cell
     set master [[ord::get_db] findMaster $diode_cell]
     set nets {}
@@ -639,7 +575,7 @@ proc diodes_at_pins {report round} {
         }
         set separator [string last / $pin_name]
         set inst [find_object Inst [string range $pin_name 0 [expr {$separator - 1}]]]
-        set diode [odb::dbInst_create $block $master eco_antenna_${round}_[incr index]]
+        set diode [odb::dbInst_create $block $master eco_${tag}_[incr index]]
         $diode setLocation {*}[$inst getLocation]
         $diode setPlacementStatus PLACED
         [$diode findITerm DIODE] connect $net
@@ -651,35 +587,108 @@ proc diodes_at_pins {report round} {
 
 # Antenna rounds. repair_antennas removes the wires of each net that gets a
 # diode itself, and those of a net with new diodes at its pins are removed
-# here.
-set antenna_report $report_dir/5_3_eco_antenna_0.rpt
-for {set round 1} {$round <= $eco_antenna_rounds && $antenna_nets > 0} {incr round} {
+# here. Returns the violations and antenna nets left.
+proc antenna_rounds {antenna_report violations antenna_nets name} {
+    global eco_antenna_rounds eco_antenna_margin diode_cell tie_cell report_dir
+    for {set round 1} {$round <= $eco_antenna_rounds && $antenna_nets > 0} {incr round} {
+        set instances_before [instance_state]
+        set nets_before [net_state]
+        set released [diodes_at_pins $antenna_report ${name}_$round]
+        if {[llength $released]} {
+            set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
+            set locked [lock_unchanged $instances_before]
+            detailed_placement
+            unlock $locked
+            set instances_before [instance_state]
+        }
+        set locked [lock_unchanged $instances_before]
+        repair_antennas $diode_cell -ratio_margin $eco_antenna_margin
+        unlock $locked
+        foreach net $released {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        check_placement -verbose
+        puts "eco: $name round $round, wires removed from\
+            [destroy_changed_wires $instances_before $nets_before] more nets"
+        set violations [route_eco ${name}_$round]
+        set antenna_report $report_dir/5_3_eco_${name}_$round.rpt
+        set antenna_nets [check_antennas -report_file $antenna_report]
+        summary_line ${name}_$round $violations $antenna_nets 0
+    }
+    return [list $violations $antenna_nets]
+}
+
+# Electrical round on the extracted wires of the routed ECO. The repair
+# step times a net that it creates or changes without wire, so that a buffer
+# that it puts on a long wire can be too small once the wire is extracted:
+# in run r10 its clkbuf_1 wire9618 drove 128.4 fF against a limit of
+# 81.49 fF, at a slew of 2.36 ns against 1.5 ns at ss. A round repairs what
+# the last extraction shows over a limit, routes, saves and extracts again,
+# after the save, since the router cannot follow an extraction in one
+# session (DRT-1010).
+proc electrical_misses {} {
+    return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+if {$step eq "electrical"} {
+    set round $::env(ECO_ROUND)
+    read_parasitics 5_3_eco
+    set misses [electrical_misses]
+    puts "eco: before electrical round $round, [lindex $misses 0] pins over the slew limit and [lindex $misses 1] over the capacitance limit"
+    if {[lindex $misses 0] == 0 && [lindex $misses 1] == 0} {
+        exit
+    }
+    set summary [open $report_dir/5_3_eco.rpt a]
+    global_route -start_incremental
     set instances_before [instance_state]
     set nets_before [net_state]
-    set released [diodes_at_pins $antenna_report $round]
-    if {[llength $released]} {
-        set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
-        set locked [lock_unchanged $instances_before]
-        detailed_placement
-        unlock $locked
-        set instances_before [instance_state]
-    }
+    unset_case_analysis [get_ports test_mode]
+    repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
+    set_case_analysis 0 [get_ports test_mode]
+    set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
     set locked [lock_unchanged $instances_before]
-    repair_antennas $diode_cell -ratio_margin $eco_antenna_margin
+    detailed_placement
     unlock $locked
-    foreach net $released {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
     check_placement -verbose
-    puts "eco: antenna round $round, wires removed from\
-        [destroy_changed_wires $instances_before $nets_before] more nets"
-    set violations [route_eco antenna_$round]
-    set antenna_report $report_dir/5_3_eco_antenna_$round.rpt
+    puts "eco: electrical round $round, wires removed from\
+        [destroy_changed_wires $instances_before $nets_before] nets"
+    remove_access_nets
+    global_route -end_incremental -allow_congestion \
+        -congestion_report_file $report_dir/5_3_eco_congestion_electrical.rpt
+    set violations [route_eco electrical_$round]
+    set antenna_report $report_dir/5_3_eco_electrical_${round}_antenna_0.rpt
     set antenna_nets [check_antennas -report_file $antenna_report]
-    summary_line antenna_$round $violations $antenna_nets 0
+    lassign [antenna_rounds $antenna_report $violations $antenna_nets electrical_${round}_antenna] \
+        violations antenna_nets
+    if {$violations > 0} {
+        summary_line electrical_$round $violations $antenna_nets 0
+        save_stage 5_3_eco_failed
+        error "detailed routing left $violations violations, see $report_dir/5_3_eco_drc.rpt"
+    }
+    save_stage 5_3_eco
+    write_parasitics 5_3_eco
+    read_parasitics 5_3_eco
+    report_stage_timing 5_3_eco
+    summary_line electrical_$round $violations $antenna_nets
+    close $summary
+    set misses [electrical_misses]
+    puts "eco: after electrical round $round, [lindex $misses 0] pins over the slew limit and [lindex $misses 1] over the capacitance limit"
+    exit
 }
+
+# Nets named by DRT-1231 before
+set summary [open $report_dir/5_3_eco.rpt a]
+remove_access_nets
+
+# Route of the repair
+set violations [route_eco repair]
+set antenna_nets [check_antennas -report_file $report_dir/5_3_eco_antenna_0.rpt]
+summary_line repair $violations $antenna_nets 0
+
+lassign [antenna_rounds $report_dir/5_3_eco_antenna_0.rpt $violations $antenna_nets antenna] \
+    violations antenna_nets
 
 # Final checks
 set antenna_nets [check_antennas -report_file $report_dir/5_3_eco_antenna.rpt]
