@@ -647,28 +647,38 @@ with the same load, and an even count keeps the clock uninverted. ``hclk``
 and ``tdm_ref`` keep three levels of clkbuf_16. Every clock gate sits at the
 bottom level.
 
-A leaf buffer takes up to 16 flops that lie within 200 um of each other
-(width plus height of their box), so that its net stays short. Leaf nets are
-routed on the signal layers like any net that ends at register pins. Leaf
-buffers are clkbuf_16 above 10 flops, clkbuf_8 above 5 and clkbuf_4 below,
-so that no leaf is driven by a delay cell or a clkbuf_1 or clkbuf_2.
+Every clock gate drives its flops directly, up to six flops that lie within
+120 um of each other (width plus height of their box). A gate whose flops
+form more groups is copied, and each copy takes the same clock, enable and
+test enable and sits at the centre of its own group. Every gated flop is
+therefore two stages below the bottom level (gate and flop pin), with no gate
+lifted and no buffer between a gate and its flops. Sign-off's equivalence
+check takes the copies as clock enables. The free flops form groups in the
+same way, and each group hangs from a matching cell at the gates' level. Each
+SRAM clock pin gets a matching cell of its own. The matching cell is chosen
+at build time from clkbuf_8, clkbuf_4 and three clock delay cells, as the one
+that brings the mean of the free flops nearest the mean of the gated flops at
+ss, so that no flop is driven by a clkbuf_1 or clkbuf_2. The group size keeps
+the clock-pin slew of a gate's flops under 0.22 ns at ss, the ECO stage's
+figure for the 150 ps limit at tt, because no larger gate cell exists to
+repair it later. Nets from a gate or matching cell to its flops are routed on
+the signal layers like any net that ends at register pins.
 
-A clock gate drives at most two leaves within 250 um, directly. A gate whose
-flops need more leaves is copied, and each copy takes the same clock, enable
-and test enable and drives its own group of leaves from their centre. Every
-gated flop is therefore three stages below the bottom level (gate, leaf and
-flop pin), with no gate lifted and no branch buffer. Sign-off's equivalence
-check takes the copies as clock enables. The free flops form leaves in the
-same way, and each pair of leaves hangs from a matching cell at the gates'
-level. The matching cell is chosen at build time from clkbuf_8, clkbuf_4 and
-three clock delay cells, as the one that brings the mean of the free flops
-nearest the mean of the gated flops at ss.
+Run r10 built the trees with a leaf buffer for up to 16 flops within 200 um
+under each gate, and each gate drove at most two leaves. On its final
+database (extracted parasitics, ss) the mean core_clk flop arrived at
+3.251 ns and the latest at 3.716 ns, with a flop skew of 0.886 ns. The four
+inverter levels took 0.33 to 0.58 ns each, and the latest flops hung under
+gate copies with clkbuf_4 leaves at the far end of a bottom node. Dropping
+the leaf stage removes about 0.2 ns from the latest flop. At the clock stage
+on run r11's placement (placement estimates, ss) the latest core_clk flop
+moves from 3.495 to 3.296 ns, the mean from 3.139 to 2.984 ns and the flop
+skew from 0.735 to 0.540 ns. Run r10's final database, with the earlier
+trees on a placement built from the same inputs, had its latest flop 0.22 ns
+later and 0.15 ns more skew than these estimates, so the new trees are
+expected near both limits after routing. They have not been routed yet.
 
-On run r10's final database (extracted parasitics, ss) the mean core_clk
-flop arrives at 3.251 ns and the latest at 3.716 ns, with a flop skew of
-0.886 ns. The four inverter levels take 0.33 to 0.58 ns each, and the
-latest flops hang under gate copies with clkbuf_4 leaves at the far end of a
-bottom node. The table below gives the stages of the earlier buffer tree of
+The table below gives the stages of the earlier buffer tree of
 run r06 (three clkbuf_16 levels, a branch buffer under every gate and lifted
 gates), which the copies replaced.
 

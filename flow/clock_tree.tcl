@@ -94,6 +94,31 @@ proc clone_gate {gate name} {
     return $clone
 }
 
+# The gate drives the first group of its loads, and a copy beside each
+# further group drives that group. Returns {driver x y} for each group.
+proc copy_gate {gate groups root_net} {
+    set block [ord::get_db_block]
+    set drivers {}
+    set index 0
+    foreach group $groups {
+        set driver [expr {$index ? [clone_gate $gate [$gate getName]_copy_$index] : $gate}]
+        incr index
+        lassign [clear_of_macros {*}[item_centroid $group]] x y
+        $driver setLocation [expr {round($x * [$block getDefUnits])}] [expr {round($y * [$block getDefUnits])}]
+        $driver setPlacementStatus PLACED
+        if {$driver ne $gate} {
+            set driven [[output_iterm $driver] getNet]
+            foreach item $group {
+                [lindex $item 0] disconnect
+                [lindex $item 0] connect $driven
+            }
+            [$driver findITerm CLK] connect $root_net
+        }
+        lappend drivers [list $driver $x $y]
+    }
+    return $drivers
+}
+
 # Leaf buffers between a net and its flops, one for each group
 proc add_leaves {net items name} {
     global leaf_size leaf_span
@@ -151,7 +176,7 @@ proc tree_node {root_net items depth levels name cells} {
 # The whole tree of one root net, which then drives the top node alone
 proc build_clock_tree {clock root_net levels} {
     global clock_gate_pattern leaf_size leaf_span match_cells tree_cells branch_cell branch_lower_cell branch_leaves branch_span gate_span
-    global gate_leaves gate_leaf_span
+    global gate_leaves gate_leaf_span gate_flops gate_flop_span
     set tree_cell [dict get $tree_cells $clock]
     if {[inverting $tree_cell] && $levels % 2} {
         error "$clock: a tree of $levels levels of $tree_cell would invert the clock"
@@ -192,6 +217,17 @@ proc build_clock_tree {clock root_net levels} {
                 lappend loads [item_of $iterm]
             }
         }
+        # Gates that drive their flops directly, a copy for each group
+        if {$gate_flops > 0} {
+            set groups [group_items $loads $gate_flops $gate_flop_span]
+            foreach driver [copy_gate $gate $groups $root_net] {
+                lassign $driver inst gx gy
+                dict lappend ::gated_leaves $clock $inst
+                lappend sinks [list [$inst findITerm CLK] $gx $gy 1]
+            }
+            incr copies [expr {[llength $groups] - 1}]
+            continue
+        }
         lassign [item_centroid $loads] x y
         lassign [clear_of_macros $x $y] x y
         $gate setLocation [expr {round($x * [[ord::get_db_block] getDefUnits])}] \
@@ -203,25 +239,12 @@ proc build_clock_tree {clock root_net levels} {
         # Gates that drive their leaves directly: each group of leaves beyond
         # the first gets a copy of the gate beside it
         if {$gate_leaves > 0} {
-            set index 0
-            foreach group [group_items $leaf_items $gate_leaves $gate_leaf_span] {
-                set driver [expr {$index ? [clone_gate $gate [$gate getName]_copy_$index] : $gate}]
-                incr index
-                lassign [clear_of_macros {*}[item_centroid $group]] gx gy
-                $driver setLocation [expr {round($gx * [[ord::get_db_block] getDefUnits])}] \
-                    [expr {round($gy * [[ord::get_db_block] getDefUnits])}]
-                $driver setPlacementStatus PLACED
-                if {$driver ne $gate} {
-                    set driven [[output_iterm $driver] getNet]
-                    foreach item $group {
-                        [lindex $item 0] disconnect
-                        [lindex $item 0] connect $driven
-                    }
-                    [$driver findITerm CLK] connect $root_net
-                    incr copies
-                }
-                lappend sinks [list [$driver findITerm CLK] $gx $gy 1]
+            set groups [group_items $leaf_items $gate_leaves $gate_leaf_span]
+            foreach driver [copy_gate $gate $groups $root_net] {
+                lassign $driver inst gx gy
+                lappend sinks [list [$inst findITerm CLK] $gx $gy 1]
             }
+            incr copies [expr {[llength $groups] - 1}]
             continue
         }
         set depth 1
@@ -243,6 +266,30 @@ proc build_clock_tree {clock root_net levels} {
         tree_node $output $leaf_items 1 $depth [$gate getName]_branch $cells
         set height [expr {$levels - [sink_depth $depth $levels $tree_cell] + 1}]
         lappend sinks [list [lindex $item 0] $x $y $height]
+    }
+
+    # Free flops and macro clock pins under gates that drive flops directly:
+    # a matching cell at the gates' level drives each group
+    if {$gate_flops > 0} {
+        set index 0
+        foreach group [group_items $free_items $gate_flops $gate_flop_span] {
+            lassign [item_centroid $group] x y
+            set match [add_buffer [lindex $match_cells 0] ${clock}_free_match_[incr index] $root_net \
+                [lmap item $group {lindex $item 0}] $x $y]
+            lappend sinks [item_of [$match findITerm A]]
+            dict lappend ::match_insts $clock $match
+            dict lappend ::free_leaves $clock $match
+        }
+        foreach item $macro_items {
+            lassign $item iterm x y
+            set match [add_buffer [lindex $match_cells 0] ${clock}_free_match_[incr index] $root_net \
+                [list $iterm] $x $y]
+            lappend sinks [item_of [$match findITerm A]]
+            dict lappend ::match_insts $clock $match
+        }
+        puts [format "%s: %d gates (%d copies) and %d matching cells drive flops directly, %d levels above" \
+            $clock [llength $gate_items] $copies $index $levels]
+        return [tree_node $root_net $sinks 1 $levels ${clock}_tree $tree_cell]
     }
 
     # Free flops and macro clock pins: leaf buffers, a branch buffer over
@@ -288,7 +335,7 @@ proc leaf_mean {leaves clock} {
     set slow [lindex $corners 0]
     set times {}
     foreach leaf $leaves {
-        foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+        foreach iterm [[[output_iterm $leaf] getNet] getITerms] {
             set pin [pin_of $iterm]
             if {[$iterm isInputSignal] && [dict exists $flop_arrival $pin $clock $slow]} {
                 lappend times [dict get $flop_arrival $pin $clock $slow]

@@ -46,6 +46,16 @@ set leaf_cells {
 set branch_leaves 8
 set gate_leaves 2
 set gate_leaf_span 250.0
+
+# Gates and matching cells drive their flops directly, without a leaf stage:
+# up to six flops within 120 um, with a gate copy or a matching cell for each
+# group. At the clock stage on run r11's placement (estimates, ss) this took
+# the latest core_clk flop from 3.495 to 3.296 ns and the flop skew from
+# 0.735 to 0.540 ns. Eight flops within 150 um gave 3.267 and 0.557 ns, but
+# left 291 flops under gates over 0.22 ns of clock-pin slew, which no larger
+# gate cell can fix. A setting of 0 keeps the leaf stage.
+set gate_flops 6
+set gate_flop_span 120.0
 set branch_span 500.0
 # Lifting a gate loads the level above it with a long wire, so only the
 # widest spread gates are lifted for their span
