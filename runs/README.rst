@@ -100,16 +100,6 @@ on that view are estimates.
      - 0 after each ECO route; DRC and LVS pass
      - SIGNOFF PASS (28 checks); 48.07% utilization; 1,476 hold buffers (2.56%); no net over the antenna rule; clock report misses the core_clk insertion cap and skew
 
-``signoff.csv`` holds the main figures of the last full sign-off run, written
-by ``signoff run signoff/ces_top.toml --record`` (run r08, after the ECO
-stage); the sign-off command holds later runs to them within 2%.
-
-Records: ``r01-first-synthesis.rst``, ``r02-trial-place.rst``,
-``r03-first-full-pass.rst``, ``r04-edge-rows.rst``,
-``r05-designed-trees.rst``, ``r06-branch-trees.rst``,
-``r07-leaf-sizing.rst`` (with the inverter-tree trials at the clock stage),
-``r08-read-leaf.rst``.
-
    * - r09
      - 77bd27c
      - GDS, full sign-off (SIGNOFF FAIL: clocks, electrical)
@@ -128,3 +118,25 @@ Records: ``r01-first-synthesis.rst``, ``r02-trial-place.rst``,
      - 0
      - 0; DRC and LVS pass
      - 602,597 um2 of cells; core_clk latest flop 3.716 ns, skew 0.886 ns
+
+   * - r11
+     - 2c8cffb, 25961ea
+     - GDS, full sign-off (SIGNOFF FAIL: antenna), clock report, own checks, hand-off
+     - met (extracted)
+     - 0
+     - +0.058 ns
+     - 0
+     - 0; DRC and LVS pass
+     - 602,624 um2 of cells; electrical rounds close slew and capacitance; 2 nets over the antenna rule; core_clk latest flop 3.715 ns, skew 0.885 ns
+
+``signoff.csv`` holds the main figures of the last full sign-off run, written
+by ``signoff run signoff/ces_top.toml --record`` (run r11); the sign-off
+command holds later runs to them within 2%.
+
+Records: ``r01-first-synthesis.rst``, ``r02-trial-place.rst``,
+``r03-first-full-pass.rst``, ``r04-edge-rows.rst``,
+``r05-designed-trees.rst``, ``r06-branch-trees.rst``,
+``r07-leaf-sizing.rst`` (with the inverter-tree trials at the clock stage),
+``r08-read-leaf.rst``, ``r10-gate-copies.rst`` (r09 and r10),
+``r11-electrical-rounds.rst`` (with the trees without a leaf stage at the
+clock stage).
