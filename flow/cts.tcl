@@ -406,19 +406,27 @@ foreach {clock root} $clock_roots {
     puts "$clock: [llength $tree_nets($clock)] ungated tree nets, [llength $tree_leaves($clock)] of them leaves"
 }
 
-# Early groups from a branch of the free tree, the root net included
+# Early groups from a branch of the free tree, the root net included, or
+# from the root mux's own output ahead of the trunk driver. With gates that
+# drive their flops directly, the mean flop insertion at the clock stage on
+# run r11's placement fell to 2.984 ns at ss, and a tap behind the trunk
+# driver, whose 0.97 mm trunk takes 0.46 ns, put OFS-1 0.35 to 0.39 ns under
+# plan.
 dict for {macro group} $early_groups {
     lassign $group offset plan names
     set clock [dict get $held [lindex $names 0]]
+    set mux [$block findInst [dict get $clock_roots $clock].u_mux]
+    set candidates [list [[$mux findITerm X] getNet] {*}$tree_nets($clock)]
     set targets {}
     foreach corner $corners {
         dict set targets $corner [expr {$flop_mean($clock,$corner) \
             - $plan * $flop_mean($clock,$corner) / $flop_mean($clock,$slow)}]
     }
-    early_branch $names $clock $tree_nets($clock) $targets ${macro}_early_clock
+    early_branch $names $clock $candidates $targets ${macro}_early_clock
 }
 balance_scan_legs
-mark_clock_nets [lmap {clock root} $clock_roots {set root_net($clock)}]
+# From each root mux's output, so that an early tap on it is marked too
+mark_clock_nets [lmap {clock root} $clock_roots {[[$block findInst $root.u_mux] findITerm X] getNet}]
 foreach {clock root} $clock_roots {
     check_tree_parity $clock $root_net($clock)
 }
