@@ -737,8 +737,9 @@ and ``jb3``.
 The early group of OFS-1 (a state macro's port 1 clock and its read-data
 latches) is taken off the root net before the tree is built. It gets a leaf
 buffer at its pins, a trim cell in front of the leaf, and a tap buffer beside
-a driver higher in the tree, chosen from a few trials to come nearest the
-planned offset at both corners. The tap carries the long wire, so the trim
+a driver higher in the tree or beside the root mux, ahead of the trunk
+driver, chosen from a few trials to come nearest the planned offset at both
+corners. The tap carries the long wire, so the trim
 cell's size moves the offset without changing that wire's slew. The ECO
 stage sizes the tap and the trim cell again on the extracted parasitics of
 the routed database, since the placement estimate of the tap's long wire was
