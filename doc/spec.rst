@@ -656,9 +656,11 @@ lifted and no buffer between a gate and its flops. Sign-off's equivalence
 check takes the copies as clock enables. The free flops form groups in the
 same way, and each group hangs from a matching cell at the gates' level. Each
 SRAM clock pin gets a matching cell of its own. The matching cell is chosen
-at build time from clkbuf_8, clkbuf_4 and three clock delay cells, as the one
-that brings the mean of the free flops nearest the mean of the gated flops at
-ss, so that no flop is driven by a clkbuf_1 or clkbuf_2. The group size keeps
+at build time from clkbuf_8 and clkbuf_4, as the one that brings the mean of
+the free flops nearest the mean of the gated flops at ss, so that no flop is
+driven by a delay cell, a clkbuf_1 or a clkbuf_2. Run r12 still let the
+clock delay cells match, and ``hclk`` took clkdlybuf4s18_2, whose flops'
+clock pins reached 152 ps of slew at tt against the 150 ps limit. The group size keeps
 the clock-pin slew of a gate's flops under 0.22 ns at ss, the ECO stage's
 figure for the 150 ps limit at tt, because no larger gate cell exists to
 repair it later. Nets from a gate or matching cell to its flops are routed on
@@ -675,8 +677,10 @@ on run r11's placement (placement estimates, ss) the latest core_clk flop
 moves from 3.495 to 3.296 ns, the mean from 3.139 to 2.984 ns and the flop
 skew from 0.735 to 0.540 ns. Run r10's final database, with the earlier
 trees on a placement built from the same inputs, had its latest flop 0.22 ns
-later and 0.15 ns more skew than these estimates, so the new trees are
-expected near both limits after routing. They have not been routed yet.
+later and 0.15 ns more skew than these estimates. Run r12 routed the new
+trees. On its final database the latest core_clk flop arrives at 3.558 ns,
+0.24 ns after the clock-stage estimate and still over the cap, the mean at
+3.170 ns and the flop skew is 0.638 ns at ss.
 
 The table below gives the stages of the earlier buffer tree of
 run r06 (three clkbuf_16 levels, a branch buffer under every gate and lifted

@@ -60,12 +60,12 @@ set branch_span 500.0
 # Lifting a gate loads the level above it with a long wire, so only the
 # widest spread gates are lifted for their span
 set gate_span 1000.0
+# Matching cells drive flops directly, so no delay cell is among them. In
+# run r12 hclk's free flops hung on clkdlybuf4s18_2 cells, and six of their
+# clock pins were over the 150 ps clock slew limit at tt.
 set match_cells {
     sky130_fd_sc_hd__clkbuf_8
     sky130_fd_sc_hd__clkbuf_4
-    sky130_fd_sc_hd__clkdlybuf4s15_2
-    sky130_fd_sc_hd__clkdlybuf4s18_2
-    sky130_fd_sc_hd__clkdlybuf4s25_2
 }
 
 
