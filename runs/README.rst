@@ -129,8 +129,18 @@ on that view are estimates.
      - 0; DRC and LVS pass
      - 602,624 um2 of cells; electrical rounds close slew and capacitance; 2 nets over the antenna rule; core_clk latest flop 3.715 ns, skew 0.885 ns
 
+   * - r12
+     - 66ffb48
+     - GDS, full sign-off (SIGNOFF FAIL: clocks, and antenna on a stale pending row; SIGNOFF OPEN on clocks with the new pending list), clock report, own checks, hand-off (check fails on one arc)
+     - met (extracted); 0.000, +3.441, +4.521 ns after global routing
+     - 0
+     - +0.070 ns
+     - 0
+     - 0; DRC and LVS pass
+     - 632,826 um2 of cells; trees without a leaf stage; core_clk latest flop 3.558 ns, skew 0.638 ns; 6 hclk clock pins at 152.04 ps at tt
+
 ``signoff.csv`` holds the main figures of the last full sign-off run, written
-by ``signoff run signoff/ces_top.toml --record`` (run r11); the sign-off
+by ``signoff run signoff/ces_top.toml --record`` (run r12); the sign-off
 command holds later runs to them within 2%.
 
 Records: ``r01-first-synthesis.rst``, ``r02-trial-place.rst``,
@@ -139,4 +149,4 @@ Records: ``r01-first-synthesis.rst``, ``r02-trial-place.rst``,
 ``r07-leaf-sizing.rst`` (with the inverter-tree trials at the clock stage),
 ``r08-read-leaf.rst``, ``r10-gate-copies.rst`` (r09 and r10),
 ``r11-electrical-rounds.rst`` (with the trees without a leaf stage at the
-clock stage).
+clock stage), ``r12-leafless-trees.rst``.

@@ -9,52 +9,57 @@ macros. Sixteen NCOs and serializers on `tdm_ref` play the tributaries out,
 and an AHB-Lite slave on `hclk` holds the configuration and counters. It is
 one flat block in sky130hd at 83.33 MHz with seven SRAM macros.
 
-![ces_top after routing, cells coloured by unit, macros dark](runs/r11-electrical-rounds.png)
+![ces_top after routing, cells coloured by unit, macros dark](runs/r12-leafless-trees.png)
 
-The design is **not signed off**. The last full run, r11 (`make signoff`
-from synthesis on commit 2c8cffb, continued from the ECO stage on commit
-25961ea), passes 27 of the sign-off command's 29 checks. It ends in SIGNOFF
-FAIL on the antenna check, where two nets that the ECO stage's new
-electrical round rerouted are over the rule, and on the electrical check
-only because its two pending rows no longer matched anything. Slew and
-capacitance now pass. The electrical rounds now end with antenna repair
-(commit 60627b0), which took both nets to none on a copy of r11's ECO
-database but has not yet run through sign-off. The project's own checks
-and the hand-off check pass. The core_clk insertion (latest flop 3.715 ns against 3.5 ns) and skew
-(0.885 ns against 0.7 ns) are still missed. Clock trees without a leaf stage
-(commit ac4854e) lower both by about 0.2 ns at the clock stage and have not
-been routed, so the head of this repository differs from run r11 in its
-clock stage. All three misses stand in `signoff/pending`. Release 1.0 is not
-cut.
+The design is **not signed off**. The last full run, r12 (`make signoff` on
+a clean checkout of commit 66ffb48, with the stages up to placement taken
+from run r11's build, whose input stamps match), routes clean and meets
+setup, hold, slew, capacitance, antennas, DRC and LVS. Its clock trees drive
+the flops from the clock gates and matching cells, without a leaf stage, and
+meet the core_clk skew for the first time (0.638 ns against 0.7 ns). Two
+targets are still missed, and both stand in `signoff/pending`:
+
+- The latest core_clk flop arrives at 3.558 ns against the 3.5 ns cap, the
+  best figure of five tree designs.
+- Six `hclk` clock pins reach 152.04 ps of slew at tt against 150 ps,
+  because the clock stage chose a clock delay cell as the matching cell of
+  `hclk`'s free flops. The clock stage now chooses only clkbuf_8 or
+  clkbuf_4 (commit b8b5cec), which has not been routed yet.
+
+The sign-off command, run again on r12's database with the pending list of
+this commit, ends in SIGNOFF OPEN: 28 checks pass and the clocks check is
+open on its listed row. The hand-off check fails on one arc of the ss
+Liberty model (20.7 ps against its 20 ps tolerance), which the integration
+notes list. Release 1.0 is not cut.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | GEM ingress throughput | 1000 words per kcycle | 1000 | bench `workload`, sign-off bench check |
-| Setup at ss, func and shift | core_clk 12.0 ns, tdm_ref 15.258 ns, hclk 20.0 ns | met (sign-off slack check, extracted) | r11 |
-| Half-cycle state read | met with OFS-1 | met within sign-off setup (estimate, typical SRAM view) | r11 |
-| Hold at ss, tt and ff, 50 ps | met in both modes | met (sign-off), +0.058 ns at worst | r11 |
-| Recovery and removal | met | met (sign-off) | r11 |
-| core_clk insertion | 3.5 ns at most | latest flop 3.715 ns, latest SRAM pin 3.407 ns, offset pins 2.318 ns, mean 3.251 ns at ss (extracted) | r11 |
-| core_clk skew | 0.7 ns | 0.885 ns at ss, 0.311 ns at ff | r11 |
-| Scheduled offsets | within 0.15 ns of plan | OFS-1 0.933 to 1.011 ns at ss against 1.0 ns, 0.375 to 0.407 ns at ff against 0.380 ns | r11 |
-| tdm_ref insertion and skew | 4.0 ns, 0.6 ns | latest 3.351 ns, skew 0.390 ns at ss | r11 |
-| Clock slew (sign-off) | 150 ps at tt | met, no clock pin over (r09 with the buffer tree: 151.9 ps on 32 pins) | r11 |
-| Slew and capacitance (sign-off) | Liberty and SDC limits | met, no pin over (r10: 2.36 ns slew on 2 pins, 128.4 fF on 1 pin at ss) | r11 |
-| Hold buffers | under 8% of cell area | 1,128 cells, 11,290.8 um2, 1.87% of 602,624.2 um2 (own check on the final database) | r11 |
-| Outline | 1.4:1 at 46% starting utilization, die at most 4,965,000 um2 | die 2635.3 x 1882.2 um (1.4001, 4,960,300 um2), 46.82% at the floorplan, 48.58% final (own check) | r11 |
-| Layers | met1 to met5, grid on met4 and met5 | routed on met1 to met5, grid check passes | r11 |
-| Static IR drop | 3% per rail, macros at 3 mW | passes (sign-off ir check, macro power an estimate) | r11 |
-| Antennas | none | missed on 2 nets after the electrical round (sign-off antenna check) | r11 |
-| DRC and LVS | clean | DRC passes (density not checked), LVS passes | r11 |
-| Power | reported | 75.76 mW (estimate, typical SRAM view) | r11 |
-| Size | about 37,000 instances | 48,071 synthesized cells at `PERF_COUNTERS` = 3, the nearest allowed value | r01, r11 |
-| Coverage | 90% of lines and branches | passes (sign-off coverage check) | r11 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 caught, two set aside by the command's rule (sign-off mutants check); the two that survived on the first live-flag RTL are caught by run `queue_entries` | r11 |
+| Setup at ss, func and shift | core_clk 12.0 ns, tdm_ref 15.258 ns, hclk 20.0 ns | met (sign-off slack check, extracted) | r12 |
+| Half-cycle state read | met with OFS-1 | met within sign-off setup (estimate, typical SRAM view) | r12 |
+| Hold at ss, tt and ff, 50 ps | met in both modes | met (sign-off), +0.070 ns at worst | r12 |
+| Recovery and removal | met | met (sign-off) | r12 |
+| core_clk insertion | 3.5 ns at most | missed: latest flop 3.558 ns, latest SRAM pin 3.411 ns, offset pins 2.225 ns, mean 3.170 ns at ss (extracted; r11: 3.715 ns) | r12 |
+| core_clk skew | 0.7 ns | met: 0.638 ns at ss, 0.220 ns at ff (r11: 0.885 ns) | r12 |
+| Scheduled offsets | within 0.15 ns of plan | OFS-1 0.945 to 1.018 ns at ss against 1.0 ns, 0.412 to 0.437 ns at ff against 0.382 ns | r12 |
+| tdm_ref insertion and skew | 4.0 ns, 0.6 ns | latest 3.191 ns, skew 0.389 ns at ss | r12 |
+| Clock slew (sign-off) | 150 ps at tt | missed on 6 `hclk` clock pins, 152.04 ps (r11 with leaf buffers: no pin over) | r12 |
+| Slew and capacitance (sign-off) | Liberty and SDC limits | met, no pin over | r12 |
+| Hold buffers | under 8% of cell area | 720 cells, 7,206.9 um2, 1.14% of 632,825.7 um2 (own check on the final database) | r12 |
+| Outline | 1.4:1 at 46% starting utilization, die at most 4,965,000 um2 | die 2635.3 x 1882.2 um (1.4001, 4,960,300 um2), 46.82% at the floorplan, 49.20% final (own check) | r12 |
+| Layers | met1 to met5, grid on met4 and met5 | routed on met1 to met5, grid check passes | r12 |
+| Static IR drop | 3% per rail, macros at 3 mW | passes, 0.812 mV on VPWR and 0.794 mV on VGND (sign-off ir check, macro power an estimate) | r12 |
+| Antennas | none | met, no net over the rule (sign-off antenna check; r11: 2 nets) | r12 |
+| DRC and LVS | clean | DRC passes (density not checked), LVS passes | r12 |
+| Power | reported | 84.63 mW (estimate, typical SRAM view) | r12 |
+| Size | about 37,000 instances | 48,071 synthesized cells at `PERF_COUNTERS` = 3, the nearest allowed value | r01, r12 |
+| Coverage | 90% of lines and branches | passes (sign-off coverage check) | r12 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 caught, two set aside by the command's rule (sign-off mutants check); the two that survived on the first live-flag RTL are caught by run `queue_entries` | r12 |
 
-Clock figures are from the project's clock report on run r11's final
-database with extracted parasitics. Figures that rest on the SRAMs'
+Run r12 ran on commit 66ffb48. Clock figures are from the project's clock
+report on its final database with extracted parasitics. Figures that rest on the SRAMs'
 typical-only view are estimates. `runs/` holds the table of runs and a
 record of each.
 
