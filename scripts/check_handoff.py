@@ -29,9 +29,12 @@ CLOCK_PORTS = {"core_clk", "hclk", "tdm_ref", "scan_clk"}
 
 # Largest difference allowed between a model arc and flat timing. Input
 # arcs come from the same timer, netlist and parasitics and agree within a
-# few ps. Output arcs are tables over load, and at the constraints' 10 fF a
-# linear lookup between the points at 6.7 and 24.4 fF misses the curve by up
-# to about 15 ps, as the chip's timer will.
+# few ps. Output arcs are tables over the total load of the net outside the
+# block, and a timer that instantiates the model adds the output pin's own
+# capacitance (the block's wire and output buffer pin up to the port) to the
+# load on the port: with the constraints' 10 fF on gem_ready and the ss
+# model's 6 fF on the pin, sta looks the table up at 16 fF. The check looks
+# the tables up the same way.
 ARC_TOLERANCE_NS = 0.020
 OUTPUT_LOAD_PF = 0.010
 
@@ -403,8 +406,14 @@ def liberty_pins(cell):
 
 
 def model_arcs(pin, direction):
-    """{(kind, clock, check, edge): value or table} of one pin."""
+    """{(kind, clock, edge): value, or (loads, values, pin capacitance) of a
+    clock-to-output table} of one pin. The capacitance is None where the pin
+    has none, which the caller fails."""
     arcs = {}
+    try:
+        capacitance = float(pin["attributes"].get("capacitance"))
+    except (TypeError, ValueError):
+        capacitance = None
     for timing in pin["groups"]:
         if timing["type"] != "timing":
             continue
@@ -420,7 +429,7 @@ def model_arcs(pin, direction):
                 arcs[(kind, clock, table["type"].split("_")[0])] = numbers[0]
             elif table["type"] in ("cell_rise", "cell_fall") and index:
                 loads = [float(value) for value in ",".join(index).split(",")]
-                arcs[(kind, clock, table["type"].split("_")[1])] = (loads, numbers)
+                arcs[(kind, clock, table["type"].split("_")[1])] = (loads, numbers, capacitance)
     return arcs
 
 
@@ -465,6 +474,9 @@ def check_liberty(check, path, design, corner, ports):
         if name in pins and pins[name]["attributes"].get("direction") != direction:
             check.fail(view, f"{name} is {pins[name]['attributes'].get('direction')}, not {direction}")
     arcs = {name: model_arcs(pin, ports.get(name)) for name, pin in pins.items()}
+    for name, pin_arcs in sorted(arcs.items()):
+        if any(isinstance(value, tuple) and value[2] is None for value in pin_arcs.values()):
+            check.fail(view, f"{name} has clock-to-output tables but no pin capacitance")
     count = sum(len(value) for value in arcs.values())
     if count == 0:
         check.fail(view, "no timing arcs")
@@ -542,7 +554,10 @@ def compare(check, corner, model, flat, derated, arc_rows):
     for port, arcs in model.items():
         for (kind, clock, edge), value in arcs.items():
             if kind in ("rising_edge", "falling_edge"):
-                value = interpolate(*value, OUTPUT_LOAD_PF)
+                loads, values, capacitance = value
+                if capacitance is None:
+                    continue
+                value = interpolate(loads, values, OUTPUT_LOAD_PF + capacitance)
             key = (port, kind, clock, edge)
             if key not in flat:
                 if (port, kind, clock) not in MODEL_ONLY:
