@@ -47,6 +47,57 @@ proc split_items {items} {
     return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
 }
 
+# Halves of about equal clock load along the longer side. Each half counts
+# its sink pins, a Steiner estimate of its wire (0.7 sqrt(n A)) and the span
+# of its own net, all in um of clock wire. Halves of equal count leave a
+# sparse part of the die with longer nets than a dense one.
+proc split_by_load {items} {
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set index [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -real -index $index $items]
+    set count [llength $sorted]
+    if {$count < 4} {
+        return [split_items $items]
+    }
+    set forward [box_costs $sorted]
+    set backward [lreverse [box_costs [lreverse $sorted]]]
+    set best_k [expr {$count / 2}]
+    set best Inf
+    for {set k [expr {$count / 4}]} {$k <= $count - $count / 4} {incr k} {
+        set difference [expr {abs([lindex $forward [expr {$k - 1}]] - [lindex $backward $k])}]
+        if {$difference < $best} {
+            set best $difference
+            set best_k $k
+        }
+    }
+    return [list [lrange $sorted 0 [expr {$best_k - 1}]] [lrange $sorted $best_k end]]
+}
+
+# Load of each prefix of the items, in um of clock wire
+proc box_costs {items} {
+    global tree_pin_um
+    set costs {}
+    set n 0
+    foreach item $items {
+        lassign $item - x y
+        if {!$n} {
+            lassign [list $x $x $y $y] x0 x1 y0 y1
+        }
+        incr n
+        set x0 [expr {min($x0, $x)}]
+        set x1 [expr {max($x1, $x)}]
+        set y0 [expr {min($y0, $y)}]
+        set y1 [expr {max($y1, $y)}]
+        set width [expr {$x1 - $x0}]
+        set height [expr {$y1 - $y0}]
+        lappend costs [expr {$n * $tree_pin_um + 0.7 * sqrt($n * $width * $height) + $width + $height}]
+    }
+    return $costs
+}
+
 proc item_span {items} {
     set xs [lmap item $items {lindex $item 1}]
     set ys [lmap item $items {lindex $item 2}]
@@ -151,9 +202,9 @@ proc tree_node {root_net items depth levels name cells} {
     set points $own
     if {[llength $rest]} {
         set quarters {}
-        foreach half [split_items $rest] {
+        foreach half [split_by_load $rest] {
             if {[llength $half] > 1} {
-                lappend quarters {*}[split_items $half]
+                lappend quarters {*}[split_by_load $half]
             } elseif {[llength $half]} {
                 lappend quarters $half
             }

@@ -28,6 +28,9 @@ set tree_cells {
     hclk sky130_fd_sc_hd__clkbuf_16
     tdm_ref sky130_fd_sc_hd__clkbuf_16
 }
+# A gate or matching cell's clock pin (about 4 fF) in um of clock wire at
+# 0.175 fF/um, for the tree's load-balanced splits
+set tree_pin_um 23.0
 set branch_cell sky130_fd_sc_hd__clkbuf_16
 set branch_lower_cell sky130_fd_sc_hd__clkbuf_16
 # In an inverter tree, hang each lifted gate at the even depth (0, 2, ...)
