@@ -640,8 +640,14 @@ Each tree has the same fixed structure, built by the flow's own script rather
 than by OpenROAD's tree builder. The root mux is held beside its clock pin and
 drives a clkbuf_16 next to it, which carries the trunk to the top of the tree
 near the centroid of the clock's sinks. Below the top node, further levels
-split the sinks into quarters at their medians, alternating across the longer
-side, down to the clock gates and matching cells. On ``core_clk`` the four
+split the sinks into quarters, halving twice across the longer side, down to
+the clock gates and matching cells. Each cut is placed so that both halves
+carry about the same clock load, counted in um of clock wire: 23 um for each
+sink pin (about 4 fF at 0.175 fF/um), a Steiner estimate of 0.7 sqrt(n A)
+for the wire among n sinks over an area A, and the half's width plus height
+for its own net. Halves of equal sink count, as in run r12, gave the sparse
+north-east part of the die nets of 934 to 978 um at levels 2 and 3, against
+258 to 732 um elsewhere, and its flops came 0.2 ns after the rest. On ``core_clk`` the four
 levels are clkinv_16, which at ss takes about half the delay of a clkbuf_16
 with the same load, and an even count keeps the clock uninverted. ``hclk``
 and ``tdm_ref`` keep three levels of clkbuf_16. Every clock gate sits at the
@@ -680,7 +686,10 @@ trees on a placement built from the same inputs, had its latest flop 0.22 ns
 later and 0.15 ns more skew than these estimates. Run r12 routed the new
 trees. On its final database the latest core_clk flop arrives at 3.558 ns,
 0.24 ns after the clock-stage estimate and still over the cap, the mean at
-3.170 ns and the flop skew is 0.638 ns at ss.
+3.170 ns and the flop skew is 0.638 ns at ss. With the load-balanced cuts,
+the clock stage on the same placement puts the latest core_clk flop at
+3.207 ns (3.319 ns with equal counts), the mean at 3.033 ns and the flop
+skew at 0.505 ns (placement estimates, ss, before repair).
 
 The table below gives the stages of the earlier buffer tree of
 run r06 (three clkbuf_16 levels, a branch buffer under every gate and lifted
