@@ -632,12 +632,19 @@ proc electrical_misses {} {
     return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
+# The same round also repairs setup at ss and hold at ff where the
+# extraction shows them negative. In run r13 the repair route left a clock
+# gate's enable 12 ps short at ss, where the repair before it had estimated
+# the wires from the earlier extraction.
 if {$step eq "electrical"} {
     set round $::env(ECO_ROUND)
     read_parasitics 5_3_eco
     set misses [electrical_misses]
-    puts "eco: before electrical round $round, [lindex $misses 0] pins over the slew limit and [lindex $misses 1] over the capacitance limit"
-    if {[lindex $misses 0] == 0 && [lindex $misses 1] == 0} {
+    set setup [worst_slack -corner slow -max]
+    set hold [worst_slack -corner fast -min]
+    puts [format "eco: before electrical round %d, %d pins over the slew limit and %d over the capacitance limit, setup %.3f ns at ss, hold %.3f ns at ff" \
+        $round {*}$misses $setup $hold]
+    if {[lindex $misses 0] == 0 && [lindex $misses 1] == 0 && $setup >= 0.0 && $hold >= 0.0} {
         exit
     }
     set summary [open $report_dir/5_3_eco.rpt a]
@@ -647,6 +654,16 @@ if {$step eq "electrical"} {
     unset_case_analysis [get_ports test_mode]
     repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
     set_case_analysis 0 [get_ports test_mode]
+    if {$setup < 0.0} {
+        repair_timing -setup -setup_margin $setup_margin -max_iterations $eco_setup_iterations
+    }
+    if {$hold < 0.0} {
+        set before_hold [instance_state]
+        repair_timing -hold -hold_margin $hold_margin
+        list_hold_buffers $before_hold
+    }
+    puts [format "eco: after repair in electrical round %d, estimated setup %.3f ns at ss, hold %.3f ns at ff" \
+        $round [worst_slack -corner slow -max] [worst_slack -corner fast -min]]
     set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
     set locked [lock_unchanged $instances_before]
     detailed_placement
@@ -674,7 +691,8 @@ if {$step eq "electrical"} {
     summary_line electrical_$round $violations $antenna_nets
     close $summary
     set misses [electrical_misses]
-    puts "eco: after electrical round $round, [lindex $misses 0] pins over the slew limit and [lindex $misses 1] over the capacitance limit"
+    puts [format "eco: after electrical round %d, %d pins over the slew limit and %d over the capacitance limit, setup %.3f ns at ss, hold %.3f ns at ff" \
+        $round {*}$misses [worst_slack -corner slow -max] [worst_slack -corner fast -min]]
     exit
 }
 
