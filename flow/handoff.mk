@@ -6,7 +6,7 @@ HANDOFF_CHECKS := $(BUILD)/checks/handoff
 KIT_LIB := $(KIT)/sky130_fd_sc_hd/lib
 
 # Run that the generated tables and constraints quote
-HANDOFF_RUN ?= r12
+HANDOFF_RUN ?= r14
 
 HANDOFF_FILES := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef \
 	$(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_power.v \
