@@ -138,6 +138,15 @@ on that view are estimates.
      - 0
      - 0; DRC and LVS pass
      - 632,826 um2 of cells; trees without a leaf stage; core_clk latest flop 3.558 ns, skew 0.638 ns; 6 hclk clock pins at 152.04 ps at tt
+   * - r13
+     - b8b5cec
+     - GDS, clock report, sign-off clock and timing groups only (slack fails)
+     - -0.0126 ns at ss on a core_clk clock-gate enable (extracted, sign-off); 0.000, +3.267, +4.521 ns after global routing
+     - -0.031 ns (ECO stage)
+     - +0.043 ns (sign-off)
+     - 0
+     - 0; DRC and LVS not run
+     - matching cells clkbuf_8 or clkbuf_4; no clock pin over the slew limit; core_clk latest flop 3.543 ns, skew 0.640 ns
 
 ``signoff.csv`` holds the main figures of the last full sign-off run, written
 by ``signoff run signoff/ces_top.toml --record`` (run r12); the sign-off
@@ -149,4 +158,4 @@ Records: ``r01-first-synthesis.rst``, ``r02-trial-place.rst``,
 ``r07-leaf-sizing.rst`` (with the inverter-tree trials at the clock stage),
 ``r08-read-leaf.rst``, ``r10-gate-copies.rst`` (r09 and r10),
 ``r11-electrical-rounds.rst`` (with the trees without a leaf stage at the
-clock stage), ``r12-leafless-trees.rst``.
+clock stage), ``r12-leafless-trees.rst``, ``r13-matching-cells.rst``.
