@@ -320,8 +320,10 @@ proc pin_of {iterm} {
     return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
 
-proc trim_offsets {} {
-    global clock_roots eco_offset_tap_cells eco_offset_trim_cells eco_offset_slew_limit
+# Mean flop arrivals without the early groups, and each group's worst
+# offset error
+proc offset_errors {} {
+    global clock_roots
     set clock [lindex $clock_roots 0]
     set groups [offset_pins]
     set skipped {}
@@ -331,8 +333,24 @@ proc trim_offsets {} {
         }
     }
     set means [flop_means $clock $skipped]
+    set errors {}
+    dict for {macro group} $groups {
+        lassign $group plan pins
+        dict set errors $macro [offset_error $pins $clock $means $plan]
+    }
+    return [list $groups $means $errors]
+}
+
+# Tap and trim sizes of the early groups (all, or those named)
+proc trim_offsets {{only {}}} {
+    global clock_roots eco_offset_tap_cells eco_offset_trim_cells eco_offset_slew_limit
+    set clock [lindex $clock_roots 0]
+    lassign [offset_errors] groups means
     set block [ord::get_db_block]
     dict for {macro group} $groups {
+        if {[llength $only] && $macro ni $only} {
+            continue
+        }
         lassign $group plan pins
         set tap [$block findInst ${macro}_early_clock_tap]
         set trim [$block findInst ${macro}_early_clock_trim]
@@ -635,22 +653,37 @@ proc electrical_misses {} {
 # The same round also repairs setup at ss and hold at ff where the
 # extraction shows them negative. In run r13 the repair route left a clock
 # gate's enable 12 ps short at ss, where the repair before it had estimated
-# the wires from the earlier extraction.
+# the wires from the earlier extraction. It sizes an early group's tap and
+# trim cell again where the group's offset is off plan by more than the
+# round's limit: in run r14 the route and the antenna rounds after the
+# repair put nine diodes on st_a's 2 mm tap net and left OFS-1 0.172 ns
+# late at ss, where the repair had estimated +0.042 ns.
 if {$step eq "electrical"} {
     set round $::env(ECO_ROUND)
     read_parasitics 5_3_eco
     set misses [electrical_misses]
     set setup [worst_slack -corner slow -max]
     set hold [worst_slack -corner fast -min]
+    set off_plan {}
+    dict for {macro error} [lindex [offset_errors] 2] {
+        puts [format "eco: before electrical round %d, %s offset error %+.3f ns" $round $macro $error]
+        if {abs($error) > $eco_offset_round_error} {
+            lappend off_plan $macro
+        }
+    }
     puts [format "eco: before electrical round %d, %d pins over the slew limit and %d over the capacitance limit, setup %.3f ns at ss, hold %.3f ns at ff" \
         $round {*}$misses $setup $hold]
-    if {[lindex $misses 0] == 0 && [lindex $misses 1] == 0 && $setup >= 0.0 && $hold >= 0.0} {
+    if {[lindex $misses 0] == 0 && [lindex $misses 1] == 0 && $setup >= 0.0 && $hold >= 0.0
+            && ![llength $off_plan]} {
         exit
     }
     set summary [open $report_dir/5_3_eco.rpt a]
     global_route -start_incremental
     set instances_before [instance_state]
     set nets_before [net_state]
+    if {[llength $off_plan]} {
+        trim_offsets $off_plan
+    }
     unset_case_analysis [get_ports test_mode]
     repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
     set_case_analysis 0 [get_ports test_mode]

@@ -33,6 +33,9 @@ set eco_offset_tap_cells {
 }
 set eco_offset_trim_cells [concat $early_trim_cells sky130_fd_sc_hd__clkdlybuf4s50_2]
 set eco_offset_slew_limit 1.0
+# Offset error (ns) beyond which an electrical round sizes a group again,
+# with room inside the 0.15 ns tolerance for that round's own route
+set eco_offset_round_error 0.1
 
 # Clock leaf sizes, smallest first, and the clock-pin slew (ns at ss) above
 # which a leaf is upsized. Sign-off holds clock pins to 150 ps at tt, and
