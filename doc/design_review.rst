@@ -153,7 +153,7 @@ open until its test or run has passed.
        still holds.
      - The clock script reports the latest arrival of each kind of sink at ss
        and ff, after the tree is built and at sign-off.
-     - partly closed: the clock script reports the latest sink of each kind at ss and ff, after the clock stage and on the final database. In run r04 the latest flop is at 4.340 ns at ss on the final database with extracted parasitics (macros 4.323 ns), in run r05, with trees of fixed depth on the fitted wires, at 4.407 ns (macros 3.774 ns, mean flop 3.732 ns), in run r06, with a branch buffer under every gate, at 4.532 ns (macros 4.125 ns, offset pins 2.964 ns, mean flop 3.988 ns), and in run r08, on r06's tree with larger leaves, at 4.544 ns (macros 4.136 ns, offset pins 2.968 ns, mean flop 3.998 ns). Inverter trees tried at the clock stage after run r07 brought the mean flop to 3.40 ns on placement estimates but the latest flop only to 4.09 to 4.27 ns. Run r10, with gate copies and four clkinv_16 levels, put the latest flop at 3.716 ns (macros 3.407 ns, mean flop 3.251 ns), and run r11 on the same trees at 3.715 ns. Run r12, with gates and matching cells that drive their flops directly, put it at 3.558 ns (macros 3.411 ns, mean flop 3.170 ns, flop skew 0.638 ns). Open: the cap itself (listed)
+     - closed: the clock script reports the latest sink of each kind at ss and ff, after the clock stage and on the final database. In run r04 the latest flop is at 4.340 ns at ss on the final database with extracted parasitics (macros 4.323 ns), in run r05, with trees of fixed depth on the fitted wires, at 4.407 ns (macros 3.774 ns, mean flop 3.732 ns), in run r06, with a branch buffer under every gate, at 4.532 ns (macros 4.125 ns, offset pins 2.964 ns, mean flop 3.988 ns), and in run r08, on r06's tree with larger leaves, at 4.544 ns (macros 4.136 ns, offset pins 2.968 ns, mean flop 3.998 ns). Inverter trees tried at the clock stage after run r07 brought the mean flop to 3.40 ns on placement estimates but the latest flop only to 4.09 to 4.27 ns. Run r10, with gate copies and four clkinv_16 levels, put the latest flop at 3.716 ns (macros 3.407 ns, mean flop 3.251 ns), and run r11 on the same trees at 3.715 ns. Run r12, with gates and matching cells that drive their flops directly, put it at 3.558 ns (macros 3.411 ns, mean flop 3.170 ns, flop skew 0.638 ns), and run r13 at 3.543 ns. Run r14, whose tree levels cut the sinks into halves of equal clock load, put it at 3.434 ns (macros 3.199 ns, mean flop 3.166 ns, flop skew 0.652 ns), under the cap. Closed by run r14
    * - R2-1
      - An E1 source at +50 ppm with a constant 200 us transit, in
        differential mode. Arrival time less timestamp is always 200 us, so

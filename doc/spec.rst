@@ -689,7 +689,9 @@ trees. On its final database the latest core_clk flop arrives at 3.558 ns,
 3.170 ns and the flop skew is 0.638 ns at ss. With the load-balanced cuts,
 the clock stage on the same placement puts the latest core_clk flop at
 3.207 ns (3.319 ns with equal counts), the mean at 3.033 ns and the flop
-skew at 0.505 ns (placement estimates, ss, before repair).
+skew at 0.505 ns (placement estimates, ss, before repair). Run r14 routed
+these trees, and on its final database the latest core_clk flop arrives at
+3.434 ns, the mean at 3.166 ns and the flop skew is 0.652 ns at ss.
 
 The table below gives the stages of the earlier buffer tree of
 run r06 (three clkbuf_16 levels, a branch buffer under every gate and lifted
@@ -756,7 +758,10 @@ corners. The tap carries the long wire, so the trim
 cell's size moves the offset without changing that wire's slew. The ECO
 stage sizes the tap and the trim cell again on the extracted parasitics of
 the routed database, since the placement estimate of the tap's long wire was
-0.26 ns off in run r05. Every other SRAM clock pin gets a leaf of its own
+0.26 ns off in run r05. Its later rounds size them once more wherever a new
+extraction puts the offset more than 0.1 ns off plan, because the routes and
+antenna diodes that follow the first sizing can move it (0.172 ns late on
+``st_a`` in run r14). Every other SRAM clock pin gets a leaf of its own
 under a branch and a matching cell.
 
 In shift mode ``scan_clk`` reaches each tree through the scan input of its

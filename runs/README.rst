@@ -147,9 +147,18 @@ on that view are estimates.
      - 0
      - 0; DRC and LVS not run
      - matching cells clkbuf_8 or clkbuf_4; no clock pin over the slew limit; core_clk latest flop 3.543 ns, skew 0.640 ns
+   * - r14
+     - 620bda6, ECO and later on e346767
+     - GDS, full sign-off (SIGNOFF PASS, 29 checks), clock report (fails on OFS-1 st_a at ss), own checks, hand-off (check passes)
+     - met (extracted); 0.000, +3.270, +4.600 ns after global routing
+     - 0
+     - +0.056 ns
+     - 0
+     - 0; DRC and LVS pass
+     - 636,289 um2 of cells; tree levels cut into halves of equal load; core_clk latest flop 3.434 ns, skew 0.652 ns; OFS-1 st_a 0.172 ns late at ss
 
 ``signoff.csv`` holds the main figures of the last full sign-off run, written
-by ``signoff run signoff/ces_top.toml --record`` (run r12); the sign-off
+by ``signoff run signoff/ces_top.toml --record`` (run r14); the sign-off
 command holds later runs to them within 2%.
 
 Records: ``r01-first-synthesis.rst``, ``r02-trial-place.rst``,
@@ -158,4 +167,4 @@ Records: ``r01-first-synthesis.rst``, ``r02-trial-place.rst``,
 ``r07-leaf-sizing.rst`` (with the inverter-tree trials at the clock stage),
 ``r08-read-leaf.rst``, ``r10-gate-copies.rst`` (r09 and r10),
 ``r11-electrical-rounds.rst`` (with the trees without a leaf stage at the
-clock stage), ``r12-leafless-trees.rst``, ``r13-matching-cells.rst``.
+clock stage), ``r12-leafless-trees.rst``, ``r13-matching-cells.rst``, ``r14-balanced-trees.rst``.

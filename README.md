@@ -9,63 +9,64 @@ macros. Sixteen NCOs and serializers on `tdm_ref` play the tributaries out,
 and an AHB-Lite slave on `hclk` holds the configuration and counters. It is
 one flat block in sky130hd at 83.33 MHz with seven SRAM macros.
 
-![ces_top after routing, cells coloured by unit, macros dark](runs/r12-leafless-trees.png)
+![ces_top after routing, cells coloured by unit, macros dark](runs/r14-balanced-trees.png)
 
-The design is **not signed off**. The last full run, r12 (`make signoff` on
-a clean checkout of commit 66ffb48, with the stages up to placement taken
-from run r11's build, whose input stamps match), routes clean and meets
-setup, hold, slew, capacitance, antennas, DRC and LVS. Its clock trees drive
-the flops from the clock gates and matching cells, without a leaf stage, and
-meet the core_clk skew for the first time (0.638 ns against 0.7 ns). Two
-targets are still missed, and both stand in `signoff/pending`:
+The design is **not signed off**. The last full run, r14 (`make signoff`
+on a clean checkout of commit 620bda6, the ECO stage and everything after
+it on e346767, with the stages up to placement taken from the previous
+build, whose input stamps match and which a rebuild from an empty folder
+reproduced byte for byte), routes clean and ends in SIGNOFF PASS: all 29
+checks of the sign-off command pass. Its clock tree levels cut the sinks
+into halves of equal clock load, and the latest core_clk flop meets the
+3.5 ns insertion cap for the first time (3.434 ns). The project's own clock
+report still fails on one target, and it stands in `signoff/pending`:
 
-- The latest core_clk flop arrives at 3.558 ns against the 3.5 ns cap, the
-  best figure of five tree designs.
-- Six `hclk` clock pins reach 152.04 ps of slew at tt against 150 ps,
-  because the clock stage chose a clock delay cell as the matching cell of
-  `hclk`'s free flops. The clock stage now chooses only clkbuf_8 or
-  clkbuf_4 (commit b8b5cec), which has not been routed yet.
+- The OFS-1 offset of `st_a` is 0.172 ns late at ss against a tolerance of
+  0.15 ns, because the ECO stage's routes and antenna repair put nine
+  diodes on its 2 mm tap net after the tap had been sized. Commit 6345299
+  sizes the tap again in the ECO stage's electrical rounds. Tried on a copy
+  of r14's database, it put the offset at +0.068 ns. Run r15 repeats the
+  ECO stage with it on r14's routed database and had not finished when this
+  was written.
 
-The sign-off command, run again on r12's database with the pending list of
-this commit, ends in SIGNOFF OPEN: 28 checks pass and the clocks check is
-open on its listed row. The hand-off check fails on one arc of the ss
-Liberty model (20.7 ps against its 20 ps tolerance), which the integration
-notes list. Release 1.0 is not cut.
+The own checks and the hand-off check pass on r14. Release 1.0 is not cut,
+since the offset miss has a fix that has not yet run through sign-off.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | GEM ingress throughput | 1000 words per kcycle | 1000 | bench `workload`, sign-off bench check |
-| Setup at ss, func and shift | core_clk 12.0 ns, tdm_ref 15.258 ns, hclk 20.0 ns | met (sign-off slack check, extracted) | r12 |
-| Half-cycle state read | met with OFS-1 | met within sign-off setup (estimate, typical SRAM view) | r12 |
-| Hold at ss, tt and ff, 50 ps | met in both modes | met (sign-off), +0.070 ns at worst | r12 |
-| Recovery and removal | met | met (sign-off) | r12 |
-| core_clk insertion | 3.5 ns at most | missed: latest flop 3.558 ns, latest SRAM pin 3.411 ns, offset pins 2.225 ns, mean 3.170 ns at ss (extracted; r11: 3.715 ns) | r12 |
-| core_clk skew | 0.7 ns | met: 0.638 ns at ss, 0.220 ns at ff (r11: 0.885 ns) | r12 |
-| Scheduled offsets | within 0.15 ns of plan | OFS-1 0.945 to 1.018 ns at ss against 1.0 ns, 0.412 to 0.437 ns at ff against 0.382 ns | r12 |
-| tdm_ref insertion and skew | 4.0 ns, 0.6 ns | latest 3.191 ns, skew 0.389 ns at ss | r12 |
-| Clock slew (sign-off) | 150 ps at tt | missed on 6 `hclk` clock pins, 152.04 ps (r11 with leaf buffers: no pin over) | r12 |
-| Slew and capacitance (sign-off) | Liberty and SDC limits | met, no pin over | r12 |
-| Hold buffers | under 8% of cell area | 720 cells, 7,206.9 um2, 1.14% of 632,825.7 um2 (own check on the final database) | r12 |
-| Outline | 1.4:1 at 46% starting utilization, die at most 4,965,000 um2 | die 2635.3 x 1882.2 um (1.4001, 4,960,300 um2), 46.82% at the floorplan, 49.20% final (own check) | r12 |
-| Layers | met1 to met5, grid on met4 and met5 | routed on met1 to met5, grid check passes | r12 |
-| Static IR drop | 3% per rail, macros at 3 mW | passes, 0.812 mV on VPWR and 0.794 mV on VGND (sign-off ir check, macro power an estimate) | r12 |
-| Antennas | none | met, no net over the rule (sign-off antenna check; r11: 2 nets) | r12 |
-| DRC and LVS | clean | DRC passes (density not checked), LVS passes | r12 |
-| Power | reported | 84.63 mW (estimate, typical SRAM view) | r12 |
-| Size | about 37,000 instances | 48,071 synthesized cells at `PERF_COUNTERS` = 3, the nearest allowed value | r01, r12 |
-| Coverage | 90% of lines and branches | passes (sign-off coverage check) | r12 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 caught, two set aside by the command's rule (sign-off mutants check); the two that survived on the first live-flag RTL are caught by run `queue_entries` | r12 |
+| Setup at ss, func and shift | core_clk 12.0 ns, tdm_ref 15.258 ns, hclk 20.0 ns | met (sign-off slack check, extracted) | r14 |
+| Half-cycle state read | met with OFS-1 | met within sign-off setup (estimate, typical SRAM view), with the `st_a` offset 0.172 ns short | r14 |
+| Hold at ss, tt and ff, 50 ps | met in both modes | met (sign-off), +0.056 ns at worst | r14 |
+| Recovery and removal | met | met (sign-off) | r14 |
+| core_clk insertion | 3.5 ns at most | met: latest flop 3.434 ns, latest SRAM pin 3.199 ns, offset pins 2.338 ns, mean 3.166 ns at ss (extracted; r12: 3.558 ns) | r14 |
+| core_clk skew | 0.7 ns | met: 0.652 ns at ss, 0.228 ns at ff | r14 |
+| Scheduled offsets | within 0.15 ns of plan | missed on `st_a` at ss: 0.828 to 0.840 ns against 1.0 ns; `st_b` 1.058 to 1.070 ns; at ff 0.381 to 0.447 ns against 0.379 ns | r14 |
+| tdm_ref insertion and skew | 4.0 ns, 0.6 ns | latest 3.257 ns, skew 0.284 ns at ss | r14 |
+| Clock slew (sign-off) | 150 ps at tt | met, no pin over (r12: 6 `hclk` pins at 152.04 ps) | r14 |
+| Slew and capacitance (sign-off) | Liberty and SDC limits | met, no pin over | r14 |
+| Hold buffers | under 8% of cell area | 1,413 cells, 14,143.6 um2, 2.22% of 636,289.0 um2 (own check on the final database) | r14 |
+| Outline | 1.4:1 at 46% starting utilization, die at most 4,965,000 um2 | die 2635.3 x 1882.2 um (1.4001, 4,960,300 um2), 46.82% at the floorplan, 49.27% final (own check) | r14 |
+| Layers | met1 to met5, grid on met4 and met5 | routed on met1 to met5, grid check passes | r14 |
+| Static IR drop | 3% per rail, macros at 3 mW | passes, 0.812 mV on VPWR and 0.794 mV on VGND (sign-off ir check, macro power an estimate) | r14 |
+| Antennas | none | met, no net over the rule (sign-off antenna check) | r14 |
+| DRC and LVS | clean | DRC passes (density not checked), LVS passes | r14 |
+| Power | reported | 82.58 mW (estimate, typical SRAM view) | r14 |
+| Size | about 37,000 instances | 48,071 synthesized cells at `PERF_COUNTERS` = 3, the nearest allowed value | r01, r14 |
+| Coverage | 90% of lines and branches | 98.84% of lines, 98.47% of branches (sign-off coverage check) | r14 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 caught, two set aside by the command's rule (sign-off mutants check); the two that survived on the first live-flag RTL are caught by run `queue_entries` | r14 |
 
-Run r12 ran on commit 66ffb48. Clock figures are from the project's clock
-report on its final database with extracted parasitics. Figures that rest on the SRAMs'
-typical-only view are estimates. `runs/` holds the table of runs and a
-record of each.
+Clock figures are from the project's clock report on r14's final database
+with extracted parasitics. Figures that rest on the SRAMs' typical-only view
+are estimates. `runs/` holds the table of runs and a record of each.
 
 Known weaknesses: in the testbench, the `resets` and `ahb` runs fill the AHB
 master's transfer list outside its bus lock, which is safe only because no
-other process uses the bus then.
+other process uses the bus then. Run r14's ECO stage added 1,279 hold
+buffers for scan shift, twice r12's 596, and the cause has not been looked
+into.
 
 ## RTL freeze
 
@@ -105,7 +106,9 @@ the outline) and the hand-off views with their check (`make handoff`). It
 takes hours and runs outside CI. Stage targets: `synth`, `floorplan`,
 `global_place`, `scan`, `place`, `cts`, `global_route`, `detail_route`,
 `eco` (repair on extracted parasitics, shift-mode hold, antenna diodes and
-incremental routes on the routed database), `finish`, `gds`, `handoff`, and
+incremental routes on the routed database, then rounds that repair what each
+new extraction shows over a slew or capacitance limit, short of setup or
+hold, or off an offset's plan), `finish`, `gds`, `handoff`, and
 `picture`, `clock-report`, `check-floorplan`, `correlation` (global-route
 estimate against extraction). A stage reruns only when the content of its
 inputs changes. Build results go to `build/`.
