@@ -19,8 +19,8 @@ detailed routing equal 620bda6's.
 
 A ``pkill`` aimed at r13's sign-off command also ended this run's make
 during detailed routing. The router itself ran on to its end and wrote
-``5_2_route.odb``, and the steps of ``make signoff`` were then started by
-hand in the same order, except that the clock report, the own checks and
+``5_2_route.odb``. The steps of ``make signoff`` then ran from a short
+script in the same order, except that the clock report, the own checks and
 the hand-off ran beside the sign-off command instead of after it.
 
 .. image:: r14-balanced-trees.png
