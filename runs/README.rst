@@ -156,9 +156,18 @@ on that view are estimates.
      - 0
      - 0; DRC and LVS pass
      - 636,289 um2 of cells; tree levels cut into halves of equal load; core_clk latest flop 3.434 ns, skew 0.652 ns; OFS-1 st_a 0.172 ns late at ss
+   * - r15
+     - 6345299, stages up to detailed routing from r14
+     - ECO stage, GDS, full sign-off (SIGNOFF PASS, 29 checks), clock report (passes), own checks (pass; hold area on a corrected list), hand-off (check passes)
+     - met (extracted)
+     - 0
+     - +0.059 ns (shift), +0.087 ns (func)
+     - 0
+     - 0; DRC and LVS pass
+     - 636,297 um2 of cells; st_a tap and trim sized again in the electrical rounds; OFS-1 within 0.093 ns at ss; core_clk latest flop 3.477 ns, skew 0.652 ns
 
 ``signoff.csv`` holds the main figures of the last full sign-off run, written
-by ``signoff run signoff/ces_top.toml --record`` (run r14); the sign-off
+by ``signoff run signoff/ces_top.toml --record`` (run r15); the sign-off
 command holds later runs to them within 2%.
 
 Records: ``r01-first-synthesis.rst``, ``r02-trial-place.rst``,
@@ -167,4 +176,5 @@ Records: ``r01-first-synthesis.rst``, ``r02-trial-place.rst``,
 ``r07-leaf-sizing.rst`` (with the inverter-tree trials at the clock stage),
 ``r08-read-leaf.rst``, ``r10-gate-copies.rst`` (r09 and r10),
 ``r11-electrical-rounds.rst`` (with the trees without a leaf stage at the
-clock stage), ``r12-leafless-trees.rst``, ``r13-matching-cells.rst``, ``r14-balanced-trees.rst``.
+clock stage), ``r12-leafless-trees.rst``, ``r13-matching-cells.rst``, ``r14-balanced-trees.rst``,
+``r15-offset-rounds.rst``.
