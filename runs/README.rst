@@ -165,9 +165,18 @@ on that view are estimates.
      - 0
      - 0; DRC and LVS pass
      - 636,297 um2 of cells; st_a tap and trim sized again in the electrical rounds; OFS-1 within 0.093 ns at ss; core_clk latest flop 3.477 ns, skew 0.652 ns
+   * - r16
+     - ce6bb38, empty build folder (release 1.0)
+     - every stage to GDS, full sign-off (SIGNOFF PASS, 29 checks), clock report, own checks, hand-off (all pass)
+     - met (extracted)
+     - 0
+     - +0.059 ns (shift), +0.087 ns (func)
+     - 0
+     - 0; DRC and LVS pass
+     - databases equal to r15's; 636,297 um2 of cells; core_clk latest flop 3.477 ns, skew 0.652 ns; OFS-1 within 0.093 ns
 
 ``signoff.csv`` holds the main figures of the last full sign-off run, written
-by ``signoff run signoff/ces_top.toml --record`` (run r15); the sign-off
+by ``signoff run signoff/ces_top.toml --record`` (run r16); the sign-off
 command holds later runs to them within 2%.
 
 Records: ``r01-first-synthesis.rst``, ``r02-trial-place.rst``,
@@ -177,4 +186,4 @@ Records: ``r01-first-synthesis.rst``, ``r02-trial-place.rst``,
 ``r08-read-leaf.rst``, ``r10-gate-copies.rst`` (r09 and r10),
 ``r11-electrical-rounds.rst`` (with the trees without a leaf stage at the
 clock stage), ``r12-leafless-trees.rst``, ``r13-matching-cells.rst``, ``r14-balanced-trees.rst``,
-``r15-offset-rounds.rst``.
+``r15-offset-rounds.rst``, ``r16-release.rst``.

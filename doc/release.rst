@@ -1,0 +1,35 @@
+===========
+Release 1.0
+===========
+
+Release 1.0 of ``ces_top`` is the design and flow of commit ce6bb38, signed
+off by run r16. The tag ``v1.0`` marks the commit that lands this note and
+r16's record; the commits between ce6bb38 and the tag change run records,
+documents and the pending list only, none of them an input of any flow stage,
+of the sign-off command's design checks or of the hand-off views.
+
+Run r16 was ``make signoff`` on a clean checkout of ce6bb38 from an empty
+build folder, with eight threads. It ended in:
+
+- SIGNOFF PASS from the sign-off command, 29 checks, in the func and shift
+  modes at ss, tt and ff;
+- CLOCK REPORT PASS from the project's clock report on the final database
+  with extracted parasitics (insertion, skew, scheduled offsets, read-data
+  capture);
+- OWN CHECKS PASS: scan shift through all 16 chains, the four-state reset
+  simulation, the hold-buffer area and the outline;
+- HANDOFF CHECK PASS on every hand-off view.
+
+``signoff/pending`` is empty. The figures are in the README's table of
+targets and in the record ``runs/r16-release.rst``; the integration notes
+(``doc/integration.rst``) and the scheduled clock offsets (``doc/offsets.rst``)
+quote the same run. Figures that rest on the SRAMs' typical-only view
+(power, IR drop, paths through the macros) are estimates.
+
+What the release leaves to the chip is listed under "Left to the chip" in the
+integration notes, and the known weaknesses are listed in the README.
+
+Contents of the hand-off folder (``make handoff``, ``build/ces_top/handoff``):
+the GDS with the SRAM layouts merged, the LEF abstract, the netlist plain and
+with power pins, Liberty models at ss, ff and tt, SPEF at ss, ff and tt, the
+func and shift SDC, the offset table and the pin table.
