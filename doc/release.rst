@@ -4,9 +4,11 @@ Release 1.0
 
 Release 1.0 of ``ces_top`` is the design and flow of commit ce6bb38, signed
 off by run r16. The tag ``v1.0`` marks the commit that lands this note and
-r16's record; the commits between ce6bb38 and the tag change run records,
-documents and the pending list only, none of them an input of any flow stage,
-of the sign-off command's design checks or of the hand-off views.
+r16's record. The commits between ce6bb38 and the tag change run records,
+documents, one report script (``scripts/hold_classes.tcl``, which no stage
+runs) and ``signoff/pending``, whose one row, the project's own OFS-1 item,
+is removed since the clock report of runs r15 and r16 passes. None of them is
+an input of a flow stage or of the hand-off views.
 
 Run r16 was ``make signoff`` on a clean checkout of ce6bb38 from an empty
 build folder, with eight threads. It ended in:
