@@ -30,6 +30,7 @@ include flow/finish.mk
 include scripts/checks.mk
 include scripts/correlation.mk
 include tb/long.mk
+include eco/lock_hysteresis/eco.mk
 
 # Stage inputs are judged by content: each stamp changes only with its hash
 $(STAMPS)/synth: FORCE
@@ -105,7 +106,7 @@ CLOCK_SPEF ?=
 clock-report: $(CLOCK_ODB)
 	@mkdir -p $(LOGS)
 	$(views)
-	@ODB=$(CLOCK_ODB) SPEF=$(CLOCK_SPEF) openroad -no_init -exit -log $(LOGS)/clock_report.log scripts/clock_report.tcl > /dev/null; \
+	@ODB=$(CLOCK_ODB) SPEF=$(CLOCK_SPEF) REPORT_DIR=$(BUILD)/reports openroad -no_init -exit -log $(LOGS)/clock_report.log scripts/clock_report.tcl > /dev/null; \
 		sed -n '/^Clock tree report/,$$p' $(LOGS)/clock_report.log; \
 		tail -1 $(LOGS)/clock_report.log | grep -q '^CLOCK REPORT PASS$$' \
 		|| { echo "clock report failed: $(LOGS)/clock_report.log"; exit 1; }
@@ -125,16 +126,17 @@ check-floorplan: $(CHECK_ODB) $(BUILD)/2_floorplan.odb
 	ODB=$(CHECK_ODB) LEGALIZED=$(LEGALIZED) $(call run_openroad,check_floorplan,scripts/check_floorplan.tcl)
 	@tail -1 $(LOGS)/check_floorplan.log | grep -q '^FLOORPLAN CHECK PASS$$'
 
-# The test command: function sign-off and the flow through global placement
-# side by side, then the floorplan and early sign-off checks on that database
+# The test command: function sign-off of release 1.0 and of the lock
+# hysteresis ECO and the flow through global placement side by side, then the
+# floorplan and early sign-off checks on that database
 SIGNOFF_OUT := build/signoff
 SCAN_ODB := $(BUILD)/3_2_scan.odb
 
 ci: check-tools
-	$(MAKE) -j2 ci-function ci-flow
+	$(MAKE) -j3 ci-function ci-eco-function ci-flow
 	$(MAKE) check-floorplan CHECK_ODB=$(SCAN_ODB)
 	$(MAKE) ci-early
-	@echo "4 passed, 0 failed"
+	@echo "5 passed, 0 failed"
 
 check-tools:
 	@for tool in yosys openroad sta verilator signoff python3; do \
@@ -154,15 +156,17 @@ picture: $(PICTURE_ODB)
 	ODB=$(PICTURE_ODB) DUMP=$(BUILD)/layout_dump.txt openroad -no_init -exit scripts/layout_dump.tcl > $(LOGS)/picture.log
 	python3 scripts/layout_picture.py $(BUILD)/layout_dump.txt $(PICTURE)
 
-# Sign-off from a clean checkout: the flow to GDS and the hand-off views, the
-# command, the clock report on the final database and the project's own
-# checks. The command's figures go to runs/signoff.csv.
+# Sign-off from a clean checkout: release 1.0's flow to GDS, the command,
+# the clock report on the final database, the own checks and the hand-off
+# views, then the same for the release 1.1 ECO on that database. The 1.0
+# command's figures go to runs/signoff.csv.
 signoff: gds
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml --record --out $(SIGNOFF_OUT)/$(DESIGN) || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(BUILD)/6_final.odb CLOCK_SPEF=$(BUILD)/6_final || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory eco-lock-hysteresis-signoff || status=1; \
 	exit $$status
 
 clean:

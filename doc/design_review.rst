@@ -6,9 +6,12 @@ The plan was reviewed against the requirements before design work started,
 and a second review of the plan followed. The floorplan was reviewed again
 after the jitter buffers moved to the core edges (rows R3), and the change of
 the sample queue from 16 to 32 entries was reviewed before its layout run
-(rows R4). Each review worked
+(rows R4). The plan of release 1.1, lock hysteresis as a functional ECO on
+release 1.0's final database, was reviewed in the same way against the
+released design (rows E). Each review worked
 concrete cases through the plan and recomputed its budgets. Every case below failed on the plan as it
-stood, and its fix is now part of ``spec.rst`` and ``interface.rst``. A fix
+stood, and its fix is now part of ``spec.rst`` and ``interface.rst``, or for
+rows E part of the ECO's patch, scripts and sign-off configuration. A fix
 that only corrects a figure of the plan is closed, and every other row stays
 open until its test or run has passed.
 
@@ -313,6 +316,74 @@ open until its test or run has passed.
        its frequency word nominal until the new run's first decimation and
        equal to the model's after it.
      - closed: run ``queue_restart`` passes in CI and in run r10's sign-off bench, and fails on the queue without the flags (49 errors)
+   * - E-1
+     - The ECO netlist taken as the difference between a synthesis of the
+       whole patched design and that of release 1.0. One flat ABC run
+       renumbers and remaps every combinational cell (``_56950_`` in run
+       r07, ``_49549_`` in run r10), so the difference lists nearly all of
+       the 48,000 cells, and the ECO would replace placed, hold-buffered and
+       routed logic all over the die.
+     - serious
+     - Only the new logic is synthesized, as small modules whose ports are
+       existing nets and registers of release 1.0 (the engine's
+       ``filter_input`` and lock flops, the configuration capture,
+       ``hwdata[31:16]`` and the read-mux term), and inserted into the
+       database. The equivalence check against the full synthesis of the
+       patched RTL proves the result.
+     - The ECO record lists every cell and net added, removed or rewired.
+       Sign-off ``equiv`` and ``rtl`` pass on the ECO netlist, and the
+       ``frozen`` figures lie inside the ECO's targets.
+     - open, see release 1.1 run record
+   * - E-2
+     - The new flops hung on a neighbour's clock cell. On a free-running
+       cell the core copy of ``U`` follows the hclk bus in every core cycle,
+       so a write of 0x0040_0010 changes ``U`` before ``L``. Five or six
+       more sinks on an ``sdlclkp_4`` copy that already drives six flops
+       add about 13 ps each, more than the 23 ps by which the latest
+       ``core_clk`` flop is inside the cap, and break the 0.22 ns bound on
+       clock-pin slew.
+     - serious
+     - Every new group of at most six flops with one enable gets its own
+       gate copy, and the 16 configuration bits hang on copies of the gate
+       that takes the rest of the configuration word, so ``L`` and ``U``
+       change together. Every free-running group gets its own matching
+       cell. No antenna diode goes on a clock net. The clock report on the
+       ECO database is one of the ECO's targets.
+     - Clock report on the ECO database at ss and ff (latest flop and SRAM
+       pin, skew, OFS-1). Sign-off crossing check on the ECO netlist. A
+       bench write of ``LOCK_THRESH`` that changes both halves, read back
+       and applied at one decimation.
+     - open, see release 1.1 run record
+   * - E-3
+     - The keep list of the ECO's ``frozen`` check. ``logic``,
+       ``clock_tree``, ``netlist`` and ``base_layers`` fail by definition
+       once flops are added. Release 1.0's final database is filled, so
+       placing a cell removes filler and ``placement`` fails. Start cells
+       that repair resizes are legalized and move. The ECO route of run r15
+       stopped on DRT-1231 at a reset pin of ``u_cfg_link.cfg_word[360]``,
+       beside the configuration capture, so a ``nets_rerouted`` target equal
+       to the changed nets fails.
+     - moderate
+     - Keep ``ports``, ``pins``, ``pin_order``, ``outline`` and
+       ``placement``, with ``except`` on the removed filler and its reason.
+       Repair adds buffers and resizes no start cell. Targets are set on
+       ``cells_added``, ``cells_removed``, ``cells_moved`` (0) and
+       ``nets_rerouted``, with an allowance for the router's access retries.
+     - Sign-off ``frozen`` check on the ECO configuration.
+     - open, see release 1.1 run record
+   * - E-4
+     - The claim that with ``U`` = 0 every output equals release 1.0's is
+       false in shift. The 16 new hclk flops lengthen chain 12 from 614 to
+       630 and the new core flops lengthen core chains, so a release 1.0
+       pattern leaves ``scan_out[12]`` 16 cycles later. Sign-off ``equiv``
+       does not compare ``scan_out``.
+     - moderate
+     - The claim is made for func only. The chain lengths of release 1.1
+       are given in the integration notes.
+     - Scan shift simulation through every chain of the ECO netlist with the
+       new lengths. The release 1.0 testbench passes on the patched RTL with
+       ``U`` = 0.
+     - open, see release 1.1 run record
 
 The reviews also checked and found sound the integrator row schedule and its
 issue guard, the macro depths and port roles, one payload write per cycle, the
@@ -322,3 +393,11 @@ the mailbox round trip and the sizing of 30,650 to 40,233 instances over the
 allowed counter range. They found the same for the pins per edge, the
 ``tdm_ref`` insertion and skew, the port budgets against the forwarded
 clocks, and the hold-buffer and IR budgets.
+
+The review of release 1.1 found sound the lock select in the engine (one comb
+job at a time, and the next job sees the updated bit), ``U < L``, ``U`` and
+``L`` at 0 and at 0xFFFF, a write of ``LOCK_THRESH`` while circuits are
+locked (no restart), each reset alone (both halves return to 0 and the word
+is sent again), the crossing qualified by the configuration take, shift mode
+with the gates open and the resets held, and the budgets of hold buffers and
+of the longest chain.

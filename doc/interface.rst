@@ -457,12 +457,12 @@ Configuration transfer
 
 The configuration registers (marked cfg below) are held in the hclk domain and
 read back from there. Every write to one marks the configuration dirty. The
-hclk side then sends the whole configuration to the core as one 447-bit word,
-held stable and qualified by a toggle, and the core answers with a toggle
-when it has taken it. A configuration write that arrives while a transfer is
-in flight is held with wait states until the transfer ends, so the held word
-never changes during a transfer. The write then completes and a new transfer
-follows.
+hclk side then sends the whole configuration to the core as one 463-bit word
+(447 bits before release 1.1), held stable and qualified by a toggle, and the
+core answers with a toggle when it has taken it. A configuration write that
+arrives while a transfer is in flight is held with wait states until the
+transfer ends, so the held word never changes during a transfer. The write
+then completes and a new transfer follows.
 
 ``STATUS.cfg_busy`` is 1 while a transfer is pending or in flight. A
 configuration is pending from a write until its transfer starts, and while
@@ -563,7 +563,8 @@ core registers from ``core_rst_n``.
      - ``LOCK_THRESH``
      - RW cfg
      - 0
-     - [15:0] lock threshold on ``|y|``
+     - [15:0] lock threshold ``L`` on ``|y|``, [31:16] unlock threshold
+       ``U`` on ``|y|`` from release 1.1, see below
    * - 0x100 + 4c
      - ``CIRCUIT_CFG[c]``
      - RW cfg
@@ -622,6 +623,27 @@ Here ``c`` is the circuit number (0 to 15) and ``k`` the counter index (0 to
 ``STATUS.cfg_busy`` is 1 after ``hresetn`` until the reset configuration has
 been taken by the core. ``STATUS.tod_armed`` is ``TOD_CTRL.arm``. ``FREQ[c]``
 reads the nominal word of the circuit's type while it is disabled.
+
+From release 1.1 ``LOCK_THRESH`` keeps and reads back all 32 bits. In release
+1.0, [31:16] read 0 and ignored writes. The lock rule with both thresholds,
+what ``U`` = 0 and ``U < L`` mean, and a worked example are given under Lock
+in the DPLL engine section of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - ``LOCK_THRESH``
+   * - [15:0]
+     - ``L``
+     - Lock threshold on ``|y|``, unsigned, in the units of ``y``
+   * - [31:16]
+     - ``U``
+     - Unlock threshold on ``|y|``, unsigned, in the units of ``y``, from
+       release 1.1. At 0, its reset value, ``L`` is the unlock threshold as
+       well, which is the behaviour of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -714,7 +736,15 @@ both 1 in ``shift``. In ``shift`` every clock root takes ``scan_clk``, every
 reset is held inactive, every SRAM chip select is inactive and every clock
 gate is open. Each of the 16 chains runs from ``scan_in[i]`` to
 ``scan_out[i]`` inside one clock domain. ``scan_out`` carries meaning only in
-``shift``.
+``shift``. Chains 0 to 11 are on ``core_clk``, chain 12 on ``hclk`` and
+chains 13 to 15 on ``tdm_ref``.
+
+From release 1.1 chain 12 holds 16 more flops (``LOCK_THRESH[31:16]``,
+630 in all), and chain 11 holds the 19 new ``core_clk`` flops (666 in all).
+A pattern of release 1.0 therefore leaves ``scan_out[11]`` 19 and
+``scan_out[12]`` 16 shift cycles later and does not apply to 1.1. The lengths
+of every chain are listed under Scan in the integration notes. The ports, their pins and their timing are
+the same in both releases.
 
 
 Requests that meet
@@ -751,6 +781,9 @@ Requests that meet
        configuration when the core leaves reset.
    * - A configuration write while a transfer is in flight
      - Held with wait states until the transfer ends.
+   * - A ``LOCK_THRESH`` write and a decimation of the same circuit
+     - The decimation uses the old ``L`` and ``U`` or the new ones, never
+       one of each (from release 1.1). The order is free.
    * - A commit sample and a playout sample in one cycle
      - Both enter the sample queue, one a cycle later. The order is free.
    * - An interrupt event and a write of 1 to its ``IRQ_STATUS`` bit

@@ -14,6 +14,10 @@ The block is one flat level in sky130hd. It holds seven SRAM macros and about
 37,000 instances, and its core runs at 83.33 MHz. Everything seen at the ports
 and in the registers is given in ``interface.rst``.
 
+Release 1.1 adds hysteresis to the lock bit of every circuit. It is built as a
+functional ECO on the final database of release 1.0, and the text that it
+changes is marked "from release 1.1".
+
 
 Data flow
 =========
@@ -357,15 +361,146 @@ pipeline stages) forms ``y * KI`` and ``y * KP``, and the PI job computes
 
 with ``nominal`` equal to 2^27 for E1 and 101,187,584 (193 x 2^19) for T1.
 ``fresh_int`` is cleared after the first integrator job and ``fresh_comb``
-after the first decimation. At every decimation the lock bit becomes
-``|y| <= LOCK_THRESH``. A change from 1 to 0 is a loss-of-lock event, which is
-counted and sets the circuit's interrupt bit.
+after the first decimation. Every decimation also updates the circuit's lock
+bit from ``|y|``, as described under Lock below.
 
 When a circuit is enabled or restarted, ``n`` is 0, both fresh flags are set,
 the lock bit is 0 and the frequency word is the nominal word of its type. A
 disabled circuit keeps the nominal word, and its samples, and any queued
 before a restart, are dropped. Jobs of a circuit that were issued before its restart finish their
 row writes but change neither its frequency word nor its lock bit.
+
+Lock
+----
+
+Each circuit has a lock bit (``LOCK[c]``), which is updated at every
+decimation of the circuit from the magnitude of the comb output ``y``.
+``LOCK_THRESH`` holds two unsigned thresholds of 16 bits in the units of
+``y``: the lock threshold ``L`` in [15:0] and, from release 1.1, the unlock
+threshold ``U`` in [31:16]. Release 1.0 had ``L`` alone and set the lock bit
+to ``|y| <= L`` at every decimation, so a loop whose ``|y|`` sat near ``L``
+toggled the bit from one decimation to the next. From release 1.1 the test
+depends on the bit itself:
+
+::
+
+   U' = U                          when U is not 0
+   U' = L                          when U is 0
+
+   lock bit 0:   lock' = (|y| <= L)
+   lock bit 1:   lock' = (|y| <= U')
+
+A fall of the bit at a decimation is a loss-of-lock event. It sets the
+circuit's bit in ``IRQ_STATUS[15:0]`` and adds 1 to the circuit's counter 7
+where that counter is built (``PERF_COUNTERS`` = 8). At the built value of 3
+the counter reads 0. A rise gives no event. Enable, restart and disable clear
+the bit without an event, as in release 1.0.
+
+With ``U`` at 0, its reset value, every output in ``func`` is that of release
+1.0, including the read of ``LOCK_THRESH``. Release 1.0 ignored writes to
+[31:16] and read them as 0, so software written for 1.0 behaves the same on
+1.1 only if it writes 0 there. Since ``U`` = 0 selects ``L``, the unlock
+threshold can be 0 only when ``L`` is 0 as well.
+
+``U < L`` is allowed and is applied as written. A locked circuit then loses
+lock at ``|y| > U`` and locks again at ``|y| <= L``, so a loop that stays
+between the two gives an event at every second decimation, where release 1.0
+with the same ``L`` gives none.
+
+``L`` and ``U`` reach the core in one configuration word and are taken
+together, so every decimation tests against both of the old thresholds or
+both of the new ones. A write of ``LOCK_THRESH`` restarts no circuit, and a
+locked circuit stays locked until a decimation fails its unlock test or the
+circuit is disabled or restarted.
+
+As an example, take ``LOCK_THRESH`` = 0x0180_0100 (``L`` = 256, ``U`` = 384)
+on a circuit that has just been enabled, and ten decimations near the
+threshold. Release 1.0 would read the same ``L`` and ignore ``U``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 18 18 18 18
+
+   * - Decimation
+     - ``|y|``
+     - Lock bit, 1.0
+     - Event, 1.0
+     - Lock bit, 1.1
+     - Event, 1.1
+   * - 1
+     - 420
+     - 0
+     -
+     - 0
+     -
+   * - 2
+     - 250
+     - 1
+     -
+     - 1
+     -
+   * - 3
+     - 290
+     - 0
+     - loss of lock
+     - 1
+     -
+   * - 4
+     - 240
+     - 1
+     -
+     - 1
+     -
+   * - 5
+     - 330
+     - 0
+     - loss of lock
+     - 1
+     -
+   * - 6
+     - 270
+     - 0
+     -
+     - 1
+     -
+   * - 7
+     - 200
+     - 1
+     -
+     - 1
+     -
+   * - 8
+     - 410
+     - 0
+     - loss of lock
+     - 0
+     - loss of lock
+   * - 9
+     - 300
+     - 0
+     -
+     - 0
+     -
+   * - 10
+     - 256
+     - 1
+     -
+     - 1
+     -
+
+Release 1.0 reports three losses of lock and release 1.1 one, at decimation
+8, where ``|y|`` passes ``U``. At decimation 9 the 1.1 circuit stays unlocked
+at 300, because an unlocked circuit is tested against ``L``, and at 10 it
+locks again at exactly ``L``. With ``U`` = 128 instead (0x0080_0100) this run
+gives the same three events as release 1.0, and a loop that holds ``|y|`` at
+200 loses lock at every second decimation.
+
+In ``dpll`` the unlock test is a second copy of the two-step threshold test,
+against ``U'``, and it reuses the lock test's check of the upper 12 bits of
+``y``. The circuit's lock bit selects which result the comb job applies at
+its end. Release 1.1 adds 16 ``hclk`` flops for ``LOCK_THRESH[31:16]`` in
+``ahb_regs``, 16 bits of the configuration word in ``cfg_link`` (``U`` in
+[462:447]) and three flops of the unlock test in the engine.
 
 Row map
 -------
@@ -852,6 +987,13 @@ Both modes are fixed by case analysis on ``test_mode`` and ``scan_en``. Full
 scan uses 16 chains, stitched by placement. Each chain stays inside one clock
 domain and needs no lockup latch.
 
+From release 1.1 the ECO stitches its 16 new ``hclk`` flops and 19 new
+``core_clk`` flops into chains of their own domain. The ``hclk`` chain grows
+by 16 and one or more ``core_clk`` chains grow, so patterns of release 1.0 do
+not apply to 1.1 unchanged. The equality of release 1.1 with 1.0 at
+``U`` = 0 holds in ``func`` only. The chain lengths of both releases are
+listed under Scan in the integration notes.
+
 
 Clock-domain crossings
 ======================
@@ -872,7 +1014,7 @@ No crossing uses a blanket false path.
      - Content
      - Qualified by
    * - hclk to core_clk
-     - Configuration bus (447 bits)
+     - Configuration bus (463 bits from release 1.1, 447 before)
      - ``cfg_req`` toggle, ``cfg_ack`` toggle back
    * - hclk to core_clk
      - Register read address (12 bits)

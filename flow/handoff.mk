@@ -62,7 +62,7 @@ $(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN).func.sdc $(HANDOFF)/$(DESIGN)_%
 $(HANDOFF)/offsets.rst: $(BUILD)/6_final.odb scripts/clock_report.tcl scripts/offset_table.py
 	@mkdir -p $(HANDOFF) $(LOGS)
 	$(views)
-	ODB=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final openroad -no_init -exit \
+	ODB=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final REPORT_DIR=$(BUILD)/reports openroad -no_init -exit \
 		-log $(LOGS)/clock_report_handoff.log scripts/clock_report.tcl > /dev/null 2>&1 || true
 	$(PYTHON_EXE) scripts/offset_table.py --report $(BUILD)/reports/clock_6_final.txt \
 		--log $(LOGS)/clock_report_handoff.log --run $(HANDOFF_RUN) --out $@

@@ -4,6 +4,9 @@ source flow/lib.tcl
 source flow/$::env(DESIGN)/setup.tcl
 source flow/$::env(DESIGN)/clock.tcl
 source flow/clock_sinks.tcl
+if {[info exists ::env(REPORT_DIR)]} {
+    set report_dir $::env(REPORT_DIR)
+}
 
 # The table goes to the log and to a report beside the stage reports
 set failures 0

@@ -4,8 +4,14 @@ import struct
 import sys
 import zlib
 
-dump_path, png_path = sys.argv[1], sys.argv[2]
-congestion_path = sys.argv[3] if len(sys.argv) > 3 else None
+arguments = sys.argv[1:]
+mark_path = None
+if "--mark" in arguments:
+    index = arguments.index("--mark")
+    mark_path = arguments[index + 1]
+    del arguments[index:index + 2]
+dump_path, png_path = arguments[0], arguments[1]
+congestion_path = arguments[2] if len(arguments) > 2 else None
 width = 900
 
 units = [
@@ -75,6 +81,25 @@ if congestion_path:
                 box = [round(float(value) * units_per_micron) for value in found.groups()]
                 level = min(overflow, 4)
                 paint(box, (255, 200 - 45 * level, 200 - 45 * level))
+
+# Marked cells (an ECO's), as black squares of at least 5 pixels
+if mark_path:
+    with open(mark_path) as handle:
+        marked = set(line.strip() for line in handle if line.strip())
+    found = set()
+    for line in lines[1:]:
+        if not line:
+            continue
+        name, kind, *box = line.split()
+        if name in marked:
+            found.add(name)
+            box = [int(value) for value in box]
+            middle_x = (box[0] + box[2]) / 2
+            middle_y = (box[1] + box[3]) / 2
+            half = 2.5 / scale
+            paint([middle_x - half, middle_y - half, middle_x + half, middle_y + half], (0, 0, 0))
+    if marked - found:
+        sys.exit(f"layout_picture: {len(marked - found)} marked cells not in the dump, e.g. {sorted(marked - found)[0]}")
 
 raw = b"".join(b"\x00" + bytes(value for pixel in row for value in pixel) for row in pixels)
 

@@ -11,45 +11,61 @@ one flat block in sky130hd at 83.33 MHz with seven SRAM macros.
 
 ![ces_top after routing, cells coloured by unit, macros dark](runs/r16-release.png)
 
-The design is **signed off** as release 1.0 (see `doc/release.rst`). Run
-r16, `make signoff` on a clean checkout of commit ce6bb38 from an empty
-build folder with eight threads, ends in SIGNOFF PASS: all 29 checks of the
-sign-off command pass, and so do the project's clock report, its own checks
-(scan shift, reset simulation, hold-buffer area, outline) and the hand-off
-check. `signoff/pending` is empty. Run r16 rebuilt every database of run
-r15 byte for byte; r15 was the first run with the ECO stage's electrical
-rounds sizing an early clock group again (commit 6345299), which put the
-OFS-1 offsets within 0.093 ns of plan.
+Release 1.0 is **signed off** (see `doc/release.rst`). Run r16, `make
+signoff` on a clean checkout of commit ce6bb38 from an empty build folder
+with eight threads, ended in SIGNOFF PASS with all 29 checks of the sign-off
+command, and the project's clock report, its own checks (scan shift, reset
+simulation, hold-buffer area, outline) and the hand-off check passed. Run
+r17 rebuilt it on a new machine from a clean clone of the tag with the same
+figures (record r17).
+
+Release 1.1 adds hysteresis to each circuit's lock bit (`LOCK_THRESH[31:16]`
+is the unlock threshold), built as a functional ECO on release 1.0's final
+database from the patches in `eco/lock_hysteresis/`. It is **not signed off
+yet**. Its first run, r18, passes 27 checks of the sign-off command on
+`signoff/ces_top_lock_hysteresis.toml`, among them `equiv` and `rtl` on the
+ECO netlist, slack at every corner in both modes, DRC, LVS and antennas, and
+the clock report, the own checks and the hand-off check pass on the ECO
+database. It fails `electrical` (50 pins over the slew limit at ss), `clocks`
+(29 clock pins of new flops over 150 ps at tt), `frozen` (an `except` list
+that the check does not need, since removed) and `record` (no row yet). The
+open items are in `signoff/pending` with their causes.
 
 ## Targets and results
 
-Every figure is from run r16 (commit ce6bb38) unless the row names another.
+Release 1.0 figures are from run r17 (commit 7a91daa, equal to r16's),
+release 1.1 figures from run r18 (development run of the ECO on r17's
+database).
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Release 1.0 (r17) | Release 1.1 ECO (r18) |
 |---|---|---|---|
-| GEM ingress throughput | 1000 words per kcycle | 1000 | bench `workload`, sign-off bench check, r16 |
-| Setup at ss, func and shift | core_clk 12.0 ns, tdm_ref 15.258 ns, hclk 20.0 ns | met at ss, tt and ff in both modes (sign-off slack check, extracted) | r16 |
-| Half-cycle state read | met with OFS-1 | met within sign-off setup (estimate, typical SRAM view) | r16 |
-| Hold at ss, tt and ff, 50 ps | met in both modes | met (sign-off): func +0.295/+0.186/+0.087 ns, shift +0.271/+0.088/+0.059 ns at ss/tt/ff | r16 |
-| Recovery and removal | met | met (sign-off) | r16 |
-| core_clk insertion | 3.5 ns at most | met: latest flop 3.477 ns, latest SRAM pin 3.243 ns, mean 3.209 ns at ss (extracted) | r16 |
-| core_clk skew | 0.7 ns | met: 0.652 ns at ss, 0.228 ns at ff | r16 |
-| Scheduled offsets | within 0.15 ns of plan | met: OFS-1 `st_a` 1.043 to 1.055 ns and `st_b` 1.081 to 1.093 ns against 1.0 ns at ss; 0.440 to 0.456 ns against 0.379 ns at ff (`doc/offsets.rst`) | r16 |
-| tdm_ref insertion and skew | 4.0 ns, 0.6 ns | latest 3.257 ns, skew 0.284 ns at ss | r16 |
-| Clock slew (sign-off) | 150 ps at tt | met, no pin over | r16 |
-| Slew and capacitance (sign-off) | Liberty and SDC limits | met, no pin over | r16 |
-| Hold buffers | under 8% of cell area | 1,413 cells, 14,143.6 um2, 2.22% of 636,296.5 um2 (own check on the final database) | r16 |
-| Outline | 1.4:1 at 46% starting utilization, die at most 4,965,000 um2 | die 2635.3 x 1882.2 um (1.4001, 4,960,300 um2), 46.82% at the floorplan, 49.27% final (own check) | r16 |
-| Layers | met1 to met5, grid on met4 and met5 | routed on met1 to met5, grid check passes | r16 |
-| Static IR drop | 3% per rail, macros at 3 mW | passes, 0.812 mV on VPWR and 0.794 mV on VGND (sign-off ir check, macro power an estimate) | r16 |
-| Antennas | none | met, no net over the rule (sign-off antenna check) | r16 |
-| DRC and LVS | clean | DRC passes (density not checked), LVS passes | r16 |
-| Power | reported | 82.58 mW (estimate, typical SRAM view; macros 49.11 mW, clock 21.06 mW) | r16 |
-| Size | about 37,000 instances | 48,071 synthesized cells at `PERF_COUNTERS` = 3, the nearest allowed value | r01, r16 |
-| Coverage | 90% of lines and branches | 98.84% of lines, 98.47% of branches (sign-off coverage check) | r16 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 caught, two set aside by the command's rule (sign-off mutants check); the two that survived on the first live-flag RTL are caught by run `queue_entries` | r16 |
+| GEM ingress throughput | 1000 words per kcycle | 1000 (bench `workload`) | 1000 |
+| Setup, registers (sign-off timing report) | met at ss, tt, ff in func and shift | worst core_clk register 0.020 ns at ss (clock-gating check at `u_tdu.u_push_icg`), hclk 3.942, tdm_ref 5.524; shift (scan_clk) 14.006; every corner in `runs/r17-rebuild.rst` | met (sign-off slack check passes); the table of r18 is in its record |
+| Setup, ports | met | core_clk 3.456 ns (`gem_ready`), hclk 6.775, tdm_ref 9.146 at ss | met |
+| Half-cycle state read (OFS-1) | met with OFS-1 | latch borrow up to 0.967 ns, read slack 0.155 ns at ss (estimate, typical SRAM view) | met |
+| Hold at ss, tt and ff | met in both modes | func +0.295/+0.186/+0.087 ns, shift +0.271/+0.088/+0.059 ns | func +0.313/+0.191/+0.094 ns, shift +0.254/+0.097/+0.059 ns |
+| Recovery and removal | met | met | met |
+| core_clk insertion | 3.5 ns at most | latest flop 3.477 ns, SRAM pin 3.243 ns, mean 3.209 ns at ss | latest flop 3.476 ns, SRAM pin 3.249 ns, mean 3.211 ns; new flops 3.274 to 3.344 ns |
+| core_clk skew | 0.7 ns | 0.652 ns at ss, 0.228 ns at ff | 0.651 ns, 0.227 ns |
+| Scheduled offsets | within 0.15 ns of plan | OFS-1 within 0.093 ns at ss, 0.077 ns at ff | within 0.095 ns at ss, 0.078 ns at ff |
+| tdm_ref insertion and skew | 4.0 ns, 0.6 ns | 3.257 ns, 0.284 ns at ss | 3.258 ns, 0.280 ns |
+| hclk insertion (no limit) | reported | latest 2.497 ns, skew 0.226 ns at ss | latest 2.670 ns, skew 0.356 ns (new AHB flops) |
+| Clock slew (sign-off) | 150 ps at tt | met, 141.3 ps worst | **missed**: 209.7 ps at `lock_thresh[20]`, 29 pins over |
+| Slew and capacitance (sign-off) | Liberty and SDC limits | met | **missed**: 50 pins over slew, 5 over capacitance at ss |
+| ECO netlist | new logic alone | - | 282 logic cells (35 flops) and 7 clock cells; `equiv` and `rtl` pass |
+| ECO changes (sign-off `frozen`) | goals of `signoff/ces_top_lock_hysteresis.toml` | - | 340 cells added (1,589 allowed), 0 removed, moved or resized, 997 nets rerouted (1,000 allowed); ports, pins, pin order, outline and placement kept |
+| Hold buffers | under 8% of cell area | 1,413 cells, 2.22% | 1,429 cells (own check passes) |
+| Outline | 1.4:1 at 46%, die at most 4,965,000 um2 | 46.82% at the floorplan, 49.27% final | same die, own check passes |
+| Static IR drop | 3% per rail | 0.812 mV (estimate) | 0.812 mV (estimate) |
+| Antennas | none | met | met (86 diodes added, none on a clock net) |
+| DRC and LVS | clean | DRC passes (density not checked), LVS passes | same |
+| Power | reported | 82.58 mW (estimate) | 82.66 mW (estimate) |
+| Cells and wire | reported | 636,297 um2, 3.572 m | 639,511 um2, 3.640 m |
+| Coverage | 90% of lines and branches | 98.84% / 98.47% | 98.85% / 98.48% (patched copy) |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | 29 of 30, 19 of 20, drawn from the four patched modules |
+| Scan chains | one domain a chain | 16 chains, 10,800 flops, longest 786 | chain 11 647 to 666, chain 12 614 to 630, 10,835 flops; scan shift passes |
 
-Clock figures are from the project's clock report on r16's final database
+Clock figures are from the project's clock report on each final database
 with extracted parasitics. Figures that rest on the SRAMs' typical-only view
 are estimates. `runs/` holds the table of runs and a record of each.
 
@@ -57,17 +73,24 @@ Known weaknesses:
 
 - In the testbench, the `resets` and `ahb` runs fill the AHB master's
   transfer list outside its bus lock, which is safe only because no other
-  process uses the bus then.
-- The latest core_clk flop is 23 ps inside the 3.5 ns cap. The ECO stage
-  sized `st_a`'s early tap up to clkbuf_16 for its offset, and that tap
-  shares the root mux output with the trunk: every core_clk sink came 43 ps
-  later than in r14 (record r15). The tap's choice does not weigh the cap.
-- The ECO stage's shift-mode hold repair adds 1,279 buffers, twice r12's
-  596. Their chains end on 1,280 pins, 1,272 of them on clock crossings,
-  which are paths of one clock only in test mode, where `scan_clk` drives
-  every tree (record r16).
+  process uses the bus then. The 1.0 `resets` run's access "in the first
+  cycle after hresetn" takes its address phase at the third hclk edge.
+- The latest core_clk flop is 23 ps inside the 3.5 ns cap in both releases.
+  The ECO stage sized `st_a`'s early tap up to clkbuf_16 for its offset, and
+  that tap shares the root mux output with the trunk (record r15).
+- In release 1.0 the worst core_clk register setup slack at ss is 20 ps, at
+  the clock-gating check of `u_tdu.u_push_icg` from
+  `u_cfg_link.enable_applied[15]`; the sign-off figure shows 0.0 because the
+  OFS-1 latches borrow to zero slack.
+- The ECO shift-mode hold repair of release 1.0 adds 1,279 buffers, twice
+  r12's 596, on clock crossings that are one-clock paths only in test mode.
 - DRC did not check density, and the SRAM macros are checked as the kit's
   black boxes in DRC and LVS.
+- Release 1.1: the mutants are drawn from the four patched modules only; two
+  survive (`lock_high_zero` stuck at 1, reachable only in differential mode,
+  and an `arriving_count` inversion that is probably equivalent). Run
+  `lock_word` catches a mixed threshold word statistically. The hand-off
+  SDC of the ECO database names other reference registers than 1.0's.
 
 ## RTL freeze
 
@@ -95,9 +118,11 @@ The test command, which CI runs on every landing:
     make ci
 
 It runs the sign-off command's function checks (lock, design, bench,
-coverage, mutants) beside the flow through global placement and scan
-stitching, then the project's floorplan check and the early sign-off on that
-database. It takes about 16 minutes.
+coverage, mutants) of release 1.0 and of the release 1.1 patched copy
+(`signoff/ces_top_lock_hysteresis.toml`) beside the flow through global
+placement and scan stitching, then the project's floorplan check and the
+early sign-off on that database. Release 1.0's dry runs on clean clones took
+19.0 and 20.0 minutes.
 
 `make signoff` rebuilds from a clean checkout to the GDS, then runs the
 sign-off command on the final database, the clock report, the project's own
@@ -114,6 +139,18 @@ hold, or off an offset's plan), `finish`, `gds`, `handoff`, and
 `picture`, `clock-report`, `check-floorplan`, `correlation` (global-route
 estimate against extraction). A stage reruns only when the content of its
 inputs changes. Build results go to `build/`.
+
+Release 1.1 is built on release 1.0's final database by `make
+eco-lock-hysteresis` (folder `build/ces_top_lock_hysteresis`): the patched
+copy of the released tree (`make eco-tree`), its full synthesis, which the
+sign-off proves the ECO netlist against, the new logic synthesized alone,
+its insertion with repair and legalization, shift-mode hold, routes of the
+changed nets with antenna repair, repair rounds on each new extraction, fill,
+GDS, the ECO's cell report and its layout picture. Each step saves its
+database and reruns only when the content of its inputs changes. `make
+signoff` ends with `make eco-lock-hysteresis-signoff`: the sign-off command
+on `signoff/ces_top_lock_hysteresis.toml`, the clock report, the own checks
+and the hand-off views of the ECO database.
 
 Testbench runs too long for CI have targets of their own:
 `make long-differential` (one decimation at R = 32 and 64 in differential
@@ -133,11 +170,12 @@ macros.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | the RTL, one module per file |
+| `rtl/` | the RTL of release 1.0, one module per file |
+| `eco/lock_hysteresis/` | release 1.1: RTL, model and testbench patches, the design file of the patched copy, the new logic alone, and the ECO's scripts |
 | `model/`, `tb/` | reference model and self-checking testbench |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | the Tcl flow: shared procedures, stage scripts, `flow/ces_top/` settings |
-| `scripts/` | floorplan and flow checks, clock report, own sign-off checks, hand-off checks and tables, hold-buffer classes (`hold_classes.tcl`), wire correlation, GDS stream, timing summary, layout picture |
-| `signoff/` | sign-off configuration and the specification's limits |
+| `flow/` | the Tcl flow: shared procedures, stage scripts, `flow/ces_top/` settings, `flow/ces_top_lock_hysteresis/` the ECO's build folder and hold margin |
+| `scripts/` | floorplan and flow checks, clock report, own sign-off checks, hand-off checks and tables, hold-buffer classes (`hold_classes.tcl`), setup margin from a sign-off run (`setup_margin.py`), hand-off reference pins (`reference_pins.tcl`), wire correlation, GDS stream, timing summary, layout picture |
+| `signoff/` | sign-off configurations of release 1.0 and 1.1, their shared part, the ECO's frozen table (generated) and the specification's limits |
 | `doc/` | specification, interface, design review, integration notes, offset table, release note |
 | `runs/` | run table and records |
