@@ -35,3 +35,15 @@ Contents of the hand-off folder (``make handoff``, ``build/ces_top/handoff``):
 the GDS with the SRAM layouts merged, the LEF abstract, the netlist plain and
 with power pins, Liberty models at ss, ff and tt, SPEF at ss, ff and tt, the
 func and shift SDC, the offset table and the pin table.
+
+Release 1.1
+===========
+
+Release 1.1 adds hysteresis to the lock bit of every circuit
+(``LOCK_THRESH[31:16]`` is the unlock threshold), built as a functional ECO
+on release 1.0's final database from the patches in ``eco/lock_hysteresis/``.
+It is not released. Its first run, r18, fails the sign-off command's
+``electrical`` and ``clocks`` checks on the ECO database, and the rows of
+``signoff/pending`` give the causes and what has been tried. Release 1.0
+stays as tagged, and run r17 rebuilt it on a new machine with every figure of
+r16.

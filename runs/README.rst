@@ -174,10 +174,29 @@ on that view are estimates.
      - 0
      - 0; DRC and LVS pass
      - databases equal to r15's; 636,297 um2 of cells; core_clk latest flop 3.477 ns, skew 0.652 ns; OFS-1 within 0.093 ns
+   * - r17
+     - 7a91daa (tag v1.0), empty build folder on a new machine
+     - every stage to GDS, full sign-off (SIGNOFF PASS, 29 checks), clock report, own checks, hand-off (all pass)
+     - worst register 0.020 ns (core_clk, ss), half-cycle read 0.155 ns
+     - 0
+     - +0.059 ns (shift), +0.087 ns (func)
+     - 0
+     - 0; DRC and LVS pass
+     - every figure of r16; MD5 sums of its databases kept in the record; setup margin by clock, mode and corner
+   * - r18
+     - working tree before a93f966, on r17's final database (release 1.1 ECO)
+     - ECO steps, sign-off of ``ces_top_lock_hysteresis`` (second run 28 pass; electrical and clocks fail), clock report, own checks, hand-off (pass)
+     - met (extracted)
+     - 0
+     - +0.059 ns (shift), +0.094 ns (func)
+     - 0
+     - 0; DRC and LVS pass
+     - 282 logic and 7 clock cells inserted, 340 cells added in all, no start cell moved; core_clk latest flop 3.476 ns; 50 pins over slew and 5 over capacitance at ss; 29 new clock pins over 150 ps at tt
 
-``signoff.csv`` holds the main figures of the last full sign-off run, written
-by ``signoff run signoff/ces_top.toml --record`` (run r16); the sign-off
-command holds later runs to them within 2%.
+``signoff.csv`` holds the main figures of the last full sign-off run of each
+configuration, written with ``--record``: ``ces_top`` by run r16 (run r17
+wrote the same figures) and ``ces_top_lock_hysteresis`` by run r18; the
+sign-off command holds later runs to them within 2%.
 
 Records: ``r01-first-synthesis.rst``, ``r02-trial-place.rst``,
 ``r03-first-full-pass.rst``, ``r04-edge-rows.rst``,
@@ -186,4 +205,5 @@ Records: ``r01-first-synthesis.rst``, ``r02-trial-place.rst``,
 ``r08-read-leaf.rst``, ``r10-gate-copies.rst`` (r09 and r10),
 ``r11-electrical-rounds.rst`` (with the trees without a leaf stage at the
 clock stage), ``r12-leafless-trees.rst``, ``r13-matching-cells.rst``, ``r14-balanced-trees.rst``,
-``r15-offset-rounds.rst``, ``r16-release.rst``.
+``r15-offset-rounds.rst``, ``r16-release.rst``, ``r17-rebuild.rst``,
+``r18-lock-hysteresis.rst``.

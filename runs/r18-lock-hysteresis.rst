@@ -179,3 +179,109 @@ and the legalizer moved left its old sites empty, and the finishing stage's
 fill put 7 fill cells there under the names of removed start fillers
 (``FILLER_493_922`` and six more). Legalization now refills such sites
 itself.
+
+Results
+=======
+
+The sign-off command on ``signoff/ces_top_lock_hysteresis.toml`` (without
+``--record``) passed 27 checks, among them ``equiv`` (6 of 6) and ``rtl``
+(7 of 7) on the ECO netlist against the patched copy's full synthesis,
+``crossings``, ``slack`` (42 of 42), ``antenna``, ``bench`` (18 of 18),
+``coverage``, ``mutants``, ``gatesim``, ``lvs`` and ``drc``, and the goals
+(6 of 6). It failed:
+
+::
+
+   FAIL  frozen       5 of 6 items passed
+         fail listed: 679 frozen.except names that match no change: FILLER_2_592, ...
+   FAIL  electrical   11 of 19 items passed
+         fail slew/func/ss_100C_1v60: 50 pins over; worst _54863_/Y 3.365 ns (at most 1.491)
+         fail capacitance/func/ss_100C_1v60: 5 pins over; worst _54863_/Y 62.91 fF (at most 26.56)
+   FAIL  clocks       14 of 16 items passed
+         fail slew/func/tt_025C_1v80: 209.66 ps (at most 150), u_ahb_regs.lock_thresh[20]$_DFF_PN0_/CLK; 29 of 10899 pins over
+   ERROR record       runs/signoff.csv has no row for ces_top_lock_hysteresis
+
+The placement keep does not judge filler cells, so the ``except`` list of
+removed fillers matched nothing. With the list removed, a second sign-off
+run with ``--record`` passed 28 checks, ``frozen`` (5 of 5) among them, and
+failed only ``electrical`` and ``clocks`` with the same items; it wrote the
+ECO's 17 figures to ``runs/signoff.csv``. The
+ECO's sign-off target now runs with ``--record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (r17)
+     - ECO (r18)
+   * - Hold, func ss / tt / ff (ns)
+     - +0.295 / +0.186 / +0.087
+     - +0.313 / +0.191 / +0.094
+   * - Hold, shift ss / tt / ff (ns)
+     - +0.271 / +0.088 / +0.059
+     - +0.254 / +0.097 / +0.059
+   * - Worst core_clk register setup at ss (ns)
+     - 0.020
+     - 0.011
+   * - Half-cycle read at ss, latch borrow (ns)
+     - 0.155, 0.967
+     - 0.154, 0.967
+   * - core_clk latest flop, SRAM pin, mean at ss (ns)
+     - 3.477, 3.243, 3.209
+     - 3.476, 3.249, 3.211
+   * - core_clk skew at ss / ff (ns)
+     - 0.652 / 0.228
+     - 0.651 / 0.227
+   * - OFS-1 largest error at ss / ff (ns)
+     - +0.093 / +0.077
+     - +0.095 / +0.078
+   * - tdm_ref latest, skew at ss (ns)
+     - 3.257, 0.284
+     - 3.258, 0.280
+   * - hclk latest, skew at ss (ns)
+     - 2.497, 0.226
+     - 2.670, 0.356
+   * - Clock-pin slew at tt, worst (ps)
+     - 141.3
+     - 209.7
+   * - Cell area (um2), wire (m)
+     - 636,297, 3.572
+     - 639,511, 3.640
+   * - Power (mW, estimate)
+     - 82.58
+     - 82.66
+   * - Hold buffers
+     - 1,413
+     - 1,429
+   * - Scan flops, chains 11 and 12
+     - 10,800; 647, 614
+     - 10,835; 666, 630
+
+The clock report passes on the ECO database (CLOCK REPORT PASS), and so do
+the own checks (scan shift through all 16 chains, reset simulation, hold
+area, outline) and the hand-off check (+8.2, +5.4 and +6.7 ps at ss, ff and
+tt). The ECO's hand-off SDC names other reference registers than release
+1.0's, because the new flops move each clock's mean (``core_clk`` 3.201 to
+3.203 ns, ``hclk`` 2.403 to 2.453 ns at ss); the integration notes list
+both.
+
+Setup margin of the ECO database from its sign-off timing folder
+(``scripts/setup_margin.py``, which stops on a folder without ``sta.tsv``
+and on an unread line), worst slack in ns:
+
+::
+
+   mode   corner  clock     register  port
+   func   ss      core_clk  0.011     3.457
+   func   ss      hclk      3.943     6.779
+   func   ss      tdm_ref   5.500     9.135
+   func   tt      core_clk  2.755     4.788
+   func   ff      core_clk  3.839     5.341
+   shift  ss      scan_clk  14.005    28.142
+   OFS-1 latches at ss: 0.967 ns borrowed, half-cycle read 0.154 ns
+
+A third repair round with the committed fix for the electrical misses ran on
+a copy of r18's database, with four threads as a trial: repair sized the same
+five start cells, the ECO put them back and placed a buffer beside each
+ahead of its new loads, and the extraction after that round's route showed
+0 pins over the slew or capacitance limit. It was not signed off.

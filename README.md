@@ -22,14 +22,18 @@ figures (record r17).
 Release 1.1 adds hysteresis to each circuit's lock bit (`LOCK_THRESH[31:16]`
 is the unlock threshold), built as a functional ECO on release 1.0's final
 database from the patches in `eco/lock_hysteresis/`. It is **not signed off
-yet**. Its first run, r18, passes 27 checks of the sign-off command on
-`signoff/ces_top_lock_hysteresis.toml`, among them `equiv` and `rtl` on the
+yet**. Its first run, r18, is a development run whose steps were restarted
+by hand after fixes (record r18), so the ECO must still be rebuilt as one
+make from a clean checkout. r18 passes 28 checks of the sign-off command on
+`signoff/ces_top_lock_hysteresis.toml` (second sign-off run, with
+`--record`), among them `equiv` and `rtl` on the
 ECO netlist, slack at every corner in both modes, DRC, LVS and antennas, and
 the clock report, the own checks and the hand-off check pass on the ECO
-database. It fails `electrical` (50 pins over the slew limit at ss), `clocks`
-(29 clock pins of new flops over 150 ps at tt), `frozen` (an `except` list
-that the check does not need, since removed) and `record` (no row yet). The
-open items are in `signoff/pending` with their causes.
+database. It fails `electrical` (50 pins over the slew limit at ss) and `clocks`
+(29 clock pins of new flops over 150 ps at tt), both listed in
+`signoff/pending` with their causes. The `frozen` check passes there, once
+the `except` list of removed fillers, which the check does not judge, was
+taken out after the first sign-off run.
 
 ## Targets and results
 
@@ -40,9 +44,9 @@ database).
 | Target | Specification | Release 1.0 (r17) | Release 1.1 ECO (r18) |
 |---|---|---|---|
 | GEM ingress throughput | 1000 words per kcycle | 1000 (bench `workload`) | 1000 |
-| Setup, registers (sign-off timing report) | met at ss, tt, ff in func and shift | worst core_clk register 0.020 ns at ss (clock-gating check at `u_tdu.u_push_icg`), hclk 3.942, tdm_ref 5.524; shift (scan_clk) 14.006; every corner in `runs/r17-rebuild.rst` | met (sign-off slack check passes); the table of r18 is in its record |
-| Setup, ports | met | core_clk 3.456 ns (`gem_ready`), hclk 6.775, tdm_ref 9.146 at ss | met |
-| Half-cycle state read (OFS-1) | met with OFS-1 | latch borrow up to 0.967 ns, read slack 0.155 ns at ss (estimate, typical SRAM view) | met |
+| Setup, registers (sign-off timing report) | met at ss, tt, ff in func and shift | worst core_clk register 0.020 ns at ss (clock-gating check at `u_tdu.u_push_icg`), hclk 3.942, tdm_ref 5.524; shift (scan_clk) 14.006; every corner in `runs/r17-rebuild.rst` | core_clk 0.011 ns at ss (the same gating check), hclk 3.943, tdm_ref 5.500; shift 14.005; table in `runs/r18-lock-hysteresis.rst` |
+| Setup, ports | met | core_clk 3.456 ns (`gem_ready`), hclk 6.775, tdm_ref 9.146 at ss | core_clk 3.457, hclk 6.779, tdm_ref 9.135 |
+| Half-cycle state read (OFS-1) | met with OFS-1 | latch borrow up to 0.967 ns, read slack 0.155 ns at ss (estimate, typical SRAM view) | borrow up to 0.967 ns, read slack 0.154 ns (estimate) |
 | Hold at ss, tt and ff | met in both modes | func +0.295/+0.186/+0.087 ns, shift +0.271/+0.088/+0.059 ns | func +0.313/+0.191/+0.094 ns, shift +0.254/+0.097/+0.059 ns |
 | Recovery and removal | met | met | met |
 | core_clk insertion | 3.5 ns at most | latest flop 3.477 ns, SRAM pin 3.243 ns, mean 3.209 ns at ss | latest flop 3.476 ns, SRAM pin 3.249 ns, mean 3.211 ns; new flops 3.274 to 3.344 ns |
@@ -78,10 +82,10 @@ Known weaknesses:
 - The latest core_clk flop is 23 ps inside the 3.5 ns cap in both releases.
   The ECO stage sized `st_a`'s early tap up to clkbuf_16 for its offset, and
   that tap shares the root mux output with the trunk (record r15).
-- In release 1.0 the worst core_clk register setup slack at ss is 20 ps, at
-  the clock-gating check of `u_tdu.u_push_icg` from
-  `u_cfg_link.enable_applied[15]`; the sign-off figure shows 0.0 because the
-  OFS-1 latches borrow to zero slack.
+- The worst core_clk register setup slack at ss is 20 ps in release 1.0 and
+  11 ps in the ECO database, at the clock-gating check of `u_tdu.u_push_icg`
+  from `u_cfg_link.enable_applied[15]`; the sign-off figure shows 0.0
+  because the OFS-1 latches borrow to zero slack.
 - The ECO shift-mode hold repair of release 1.0 adds 1,279 buffers, twice
   r12's 596, on clock crossings that are one-clock paths only in test mode.
 - DRC did not check density, and the SRAM macros are checked as the kit's
@@ -121,16 +125,20 @@ It runs the sign-off command's function checks (lock, design, bench,
 coverage, mutants) of release 1.0 and of the release 1.1 patched copy
 (`signoff/ces_top_lock_hysteresis.toml`) beside the flow through global
 placement and scan stitching, then the project's floorplan check and the
-early sign-off on that database. Release 1.0's dry runs on clean clones took
-19.0 and 20.0 minutes.
+early sign-off on that database. A dry run on a clean clone with an empty
+HOME took 14.9 minutes on this machine (5 passed, 0 failed, commit a93f966,
+while a sign-off run shared the machine); release 1.0's two dry runs on the
+previous machine took 19.0 and 20.0 minutes.
 
 `make signoff` rebuilds from a clean checkout to the GDS, then runs the
 sign-off command on the final database, the clock report, the project's own
 checks (`make own-checks`: scan shift through every chain on the final
 netlist, the four-state reset simulation in Icarus, the hold-buffer area and
-the outline) and the hand-off views with their check (`make handoff`). It
-takes about four hours with eight threads (run r16: 4 h 3 min from an empty
-build folder) and runs outside CI. Stage targets: `synth`, `floorplan`,
+the outline) and the hand-off views with their check (`make handoff`), and
+then the same for the release 1.1 ECO. Release 1.0's part took 2 h 13 min
+with eight threads on this machine (run r17, from an empty build folder) and
+4 h 3 min on the previous one (r16); the ECO's part has not yet run as one
+make. It runs outside CI. Stage targets: `synth`, `floorplan`,
 `global_place`, `scan`, `place`, `cts`, `global_route`, `detail_route`,
 `eco` (repair on extracted parasitics, shift-mode hold, antenna diodes and
 incremental routes on the routed database, then rounds that repair what each
