@@ -285,3 +285,13 @@ a copy of r18's database, with four threads as a trial: repair sized the same
 five start cells, the ECO put them back and placed a buffer beside each
 ahead of its new loads, and the extraction after that round's route showed
 0 pins over the slew or capacitance limit. It was not signed off.
+
+A fix for the clock-slew miss, also committed and not signed off: the gate
+copies are formed again after legalization from the flops' legal places (at
+most six within 120 um), and legalization takes a wider filler window while
+any new cell lands more than 40 um from its place. Its insertion step alone,
+as a trial with four threads on r17's database, gave five ``hclk`` and four
+configuration copies, the farthest cell 69.8 um from its place in place of
+170.5 um, and a clock-pin slew of the 32 new gated flops of 0.124 ns worst
+and 0.117 ns mean at ss by placement estimate, against 0.243 and 0.219 ns
+for r18's insertion by the same estimate.

@@ -4,6 +4,7 @@ source flow/lib.tcl
 source flow/ces_top_lock_hysteresis/setup.tcl
 source flow/ces_top/clock.tcl
 source flow/ces_top/eco.tcl
+source flow/clock_tree.tcl
 source eco/lock_hysteresis/procs.tcl
 
 # Fewer threads for a trial beside other runs; the flow's count otherwise
@@ -348,13 +349,50 @@ foreach inst $added {
     }
 }
 
-# Clock cells again, to the middle of their flops' legal places and on the
-# tree node nearest there
+# Gate copies again, for groups of at most six flops within the gate span
+# of their legal places. Groups by bit index put flops up to 170 um apart
+# under one copy in run r18, and 29 clock pins over 150 ps at tt.
 set state [instance_state]
 set vacated {}
+foreach {module gate} {
+    lh_ahb_regs u_ahb_regs.u_lock_thresh_gate.u_gate
+    lh_cfg_link u_cfg_link.u_cfg_gate.u_gate
+} {
+    set items {}
+    dict for {name info} $clock_cells {
+        if {[lindex $info 0] ne $module} {
+            continue
+        }
+        set copy [find_inst $name]
+        set output [[$copy findITerm GCLK] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend items [list $iterm {*}[inst_centre [$iterm getInst]] 1]
+            }
+        }
+        lappend vacated [list $name [[$copy getMaster] getName] {*}[$copy getLocation] [$copy getOrient]]
+        dict unset clock_cells $name
+        odb::dbInst_destroy $copy
+        odb::dbNet_destroy $output
+    }
+    set index 0
+    foreach group [group_items $items $gate_flops $gate_flop_span] {
+        set copy [copy_of_gate $gate [incr index]]
+        set output [[$copy findITerm GCLK] getNet]
+        foreach item $group {
+            [lindex $item 0] disconnect
+            [lindex $item 0] connect $output
+        }
+        [$copy findITerm CLK] connect [[[find_inst $gate] findITerm CLK] getNet]
+        dict set clock_cells [$copy getName] [list $module gate $gate]
+    }
+    note "$module: [llength $items] flops in $index groups of at most $gate_flops within $gate_flop_span um"
+}
+
+# Clock cells again, to the middle of their flops' legal places and on the
+# tree node nearest there
 dict for {name info} $clock_cells {
     set inst [find_inst $name]
-    lappend vacated [list $name [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
     set output [expr {[lindex $info 1] eq "gate" ? "GCLK" : "X"}]
     set input [expr {[lindex $info 1] eq "gate" ? "CLK" : "A"}]
     set points {}

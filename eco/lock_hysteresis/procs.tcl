@@ -459,10 +459,24 @@ proc legalize_added {instances_before {vacated {}}} {
         set locked [lock_unchanged $instances_before]
         set failed [catch {detailed_placement} message]
         unlock $locked
-        note "[llength $removed] filler cells removed within $half um and $rows rows of [llength $added] new or changed cells, legalization [expr {$failed ? "failed" : "done"}]"
+
+        # A cell pushed far from its place counts as a failure while wider
+        # windows remain: in run r18 configuration flops landed 170 um away
+        set farthest 0.0
         if {!$failed} {
+            foreach inst $added {
+                set moved [distance [inst_centre $inst] $place([$inst getName])]
+                set farthest [expr {max($farthest, $moved)}]
+            }
+        }
+        note [format "%d filler cells removed within %s um and %s rows of %d new or changed cells, legalization %s, farthest %.1f um" \
+            [llength $removed] $half $rows [llength $added] [expr {$failed ? "failed" : "done"}] $farthest]
+        if {!$failed && ($farthest <= $::lh_displacement || $half == 160)} {
             set placed 1
             break
+        }
+        if {!$failed} {
+            set message "cells up to $farthest um from their places"
         }
     }
     if {!$placed} {
@@ -470,7 +484,7 @@ proc legalize_added {instances_before {vacated {}}} {
     }
     set restored [restore_fillers $removed $added]
     note "[llength $restored] filler cells put back where the new cells left their sites free"
-    note "[refill [concat $removed $vacated] $restored $added] fill cells in the rest of the freed sites"
+    note "[refill [concat $removed [lsort -unique $vacated]] $restored $added] fill cells in the rest of the freed sites"
     set handle [open $::report_dir/removed_fillers.txt a]
     foreach entry $removed {
         if {[lsearch -exact $restored [lindex $entry 0]] < 0} {

@@ -9,3 +9,7 @@ set report_dir $build_dir/reports
 # leaves every start endpoint out of the repair and gives the new ones room
 # for the difference between the flow's extraction and sign-off's.
 set lh_hold_margin 0.05
+
+# Farthest that legalization may take a new cell from its place (um) before
+# the filler window around the new cells is widened
+set lh_displacement 40.0
