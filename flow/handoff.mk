@@ -47,10 +47,13 @@ $(HANDOFF)/$(DESIGN)_%.spef: $(BUILD)/6_final.odb
 	@mkdir -p $(HANDOFF)
 	cp $(BUILD)/6_final_$*.spef $@
 
-# Constraints by mode, then each Liberty model from a session of its own corner
-$(HANDOFF)/$(DESIGN).%.sdc: $(STAMPS)/views
+# Constraints by mode, then each Liberty model from a session of its own corner.
+# A changed database of a released block keeps the release's reference pins:
+# HANDOFF_KEEP names the release's hand-off folder.
+HANDOFF_KEEP ?=
+$(HANDOFF)/$(DESIGN).%.sdc: $(STAMPS)/views $(if $(HANDOFF_KEEP),$(HANDOFF_KEEP)/$(DESIGN).%.sdc)
 	$(views)
-	$(call handoff_view,$*)
+	KEEP_REFERENCE=$(if $(HANDOFF_KEEP),$(HANDOFF_KEEP)/$(DESIGN).$*.sdc) $(call handoff_view,$*)
 
 $(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN).func.sdc $(HANDOFF)/$(DESIGN)_%.spef
 	$(views)

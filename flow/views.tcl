@@ -37,6 +37,51 @@ if {$view eq "typical_parasitics"} {
     exit
 }
 
+# Clock name to reference pin, from a resolved constraints file; a clock
+# with two pins, or a file with none, stops the view.
+proc kept_reference_pins {path} {
+    set handle [open $path]
+    set kept {}
+    while {[gets $handle line] >= 0} {
+        if {[string match "#*" [string trim $line]] || ![string match "*-reference_pin*" $line]} {
+            continue
+        }
+        if {![regexp {\-clock \[get_clocks \{([^\}]+)\}\].*\-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+            error "views: unparsed reference pin line in $path: $line"
+        }
+        if {[dict exists $kept $clock] && [dict get $kept $clock] ne $pin} {
+            error "views: $clock has two reference pins in $path"
+        }
+        dict set kept $clock $pin
+    }
+    close $handle
+    if {![dict size $kept]} {
+        error "views: no reference pin in $path"
+    }
+    dict for {clock pin} $kept {
+        if {[get_pins -quiet $pin] eq ""} {
+            error "views: reference pin $pin of $clock is not in this database"
+        }
+    }
+    return $kept
+}
+
+# One written statement with its reference pin replaced by the kept one
+proc keep_reference_pin {line kept} {
+    if {![string match "*-reference_pin*" $line]} {
+        return $line
+    }
+    if {![regexp {\-clock \[get_clocks \{([^\}]+)\}\]} $line -> clock] || ![dict exists $kept $clock]} {
+        error "views: no kept reference pin for: $line"
+    }
+    set pin [dict get $kept $clock]
+    set count [regsub {\-reference_pin \[get_pins \{[^\}]+\}\]} $line "-reference_pin \[get_pins {$pin}\]" line]
+    if {$count != 1} {
+        error "views: unparsed reference pin in: $line"
+    }
+    return $line
+}
+
 # Constraints of one mode with the port budgets resolved. The mode's SDC
 # places each budget against the register nearest the mean clock arrival,
 # which write_sdc names as a reference pin, so the file holds at every corner.
@@ -60,6 +105,17 @@ if {$view in {func shift}} {
         "# insertion, in ns at ss 1.60 V 100 C (slow) and ff 1.95 V -40 C (fast):" \
         "#" \
         [format "# %-10s %8s %8s" clock {*}$corners]]
+    # A later database of the same block (an ECO) keeps the reference pins
+    # of the release it started from, so that the neighbours' budgets stay
+    # as they were handed off: KEEP_REFERENCE names that release's file.
+    set kept {}
+    if {[info exists ::env(KEEP_REFERENCE)] && $::env(KEEP_REFERENCE) ne ""} {
+        set kept [kept_reference_pins $::env(KEEP_REFERENCE)]
+        set header [lreplace $header 2 4 \
+            "# Each budget counts from the clock pin named by its -reference_pin, kept" \
+            "# from the release that this database was changed from. Mean insertion of" \
+            "# each clock, in ns at ss 1.60 V 100 C (slow) and ff 1.95 V -40 C (fast):"]
+    }
     set names {}
     foreach clock [all_clocks] {
         if {![get_property $clock is_generated]} {
@@ -88,9 +144,15 @@ if {$view in {func shift}} {
             }
             dict set seen $line 1
         }
+        if {[dict size $kept]} {
+            set line [keep_reference_pin $line $kept]
+        }
         lappend lines $line
     }
     close $body_handle
+    if {[dict size $kept] && ![string match "*-reference_pin*" [join $lines]]} {
+        error "views: no reference pin in the constraints to keep"
+    }
     file delete $resolved.body
     set handle [open $resolved w]
     puts $handle [join [concat $header $lines] \n]
