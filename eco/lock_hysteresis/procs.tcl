@@ -638,3 +638,77 @@ proc buffer_new_loads {inst instances_before cell} {
     }
     return $buffers
 }
+
+# Setup paths that still miss on the extracted wires. Each gets the start
+# cell on it that drives the most wire with the least drive: a logic cell
+# or flop of drive strength 0 to 2, not a buffer, with at least
+# min_wire fF of wire. New wires beside start nets add coupling that a start
+# cell, never sized, cannot answer; a buffer beside it takes the wire over.
+# Returns the output pins, at most one a path.
+proc slow_start_drivers {count min_wire} {
+    global start_instances
+    set scene [sta::find_scene slow]
+    set drivers {}
+    foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0.0 \
+        -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+        if {[get_property $path slack] >= 0.0} {
+            continue
+        }
+        set best {}
+        set best_wire 0.0
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} {
+                continue
+            }
+            set cell [get_cells -of_objects $pin]
+            set master [get_property $cell ref_name]
+            if {![dict exists $start_instances [db_name [get_full_name $cell]]]
+                || ![regexp {_[012]$} $master] || [regexp {__(buf|clkbuf|clkdlybuf|dlygate|dlymetal)} $master]} {
+                continue
+            }
+            set net [get_nets -of_objects $pin]
+            set wire [expr {[$net wire_capacitance $scene max] * 1e15}]
+            if {$wire >= $min_wire && $wire > $best_wire} {
+                set best [get_full_name $pin]
+                set best_wire $wire
+            }
+        }
+        if {$best eq {}} {
+            note [format "setup path to %s (%.3f ns) has no start cell driving %.0f fF of wire or more" \
+                [get_full_name [get_property $path endpoint]] [get_property $path slack] $min_wire]
+        } elseif {$best ni $drivers} {
+            note [format "setup path to %s (%.3f ns): %s drives %.1f fF of wire" \
+                [get_full_name [get_property $path endpoint]] [get_property $path slack] $best $best_wire]
+            lappend drivers $best
+        }
+    }
+    return $drivers
+}
+
+# A buffer beside each of those start cells, ahead of all the loads of its
+# output net
+set setup_index 0
+proc buffer_drivers {pins cell} {
+    set buffers 0
+    foreach name $pins {
+        set pin [sta_pin $name]
+        set net [get_nets -of_objects $pin]
+        set loads {}
+        foreach load [get_pins -of_objects $net -filter "direction == input"] {
+            lappend loads $load
+        }
+        set separator [string last / $name]
+        set inst [find_inst [string range $name 0 [expr {$separator - 1}]]]
+        lassign [inst_centre $inst] x y
+        set buffer lh_setup_[incr ::setup_index]
+        while {[[ord::get_db_block] findInst $buffer] ne "NULL"} {
+            set buffer lh_setup_[incr ::setup_index]
+        }
+        insert_buffer -buffer_cell $cell -net $net -load_pins $loads -location [list $x $y] \
+            -buffer_name $buffer -net_name ${buffer}_net
+        note "setup buffer $buffer ahead of [llength $loads] loads of $name"
+        incr buffers
+    }
+    return $buffers
+}

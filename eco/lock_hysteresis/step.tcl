@@ -228,6 +228,12 @@ if {$step eq "round"} {
     if {$slews == 0 && $caps == 0 && $setup >= 0.0 && $hold >= 0.0} {
         exit
     }
+    # Start cells that slow the paths still under setup, found on these
+    # wires before repair changes the timing
+    set slow_drivers {}
+    if {$setup < 0.0} {
+        set slow_drivers [slow_start_drivers $lh_setup_paths $lh_setup_wire]
+    }
     global_route -start_incremental
     set before [instance_state]
     set nets_before [net_state]
@@ -254,6 +260,7 @@ if {$step eq "round"} {
     set handle [open $report_dir/hold_buffers_round_$round.txt w]
     puts $handle [join [dict keys [changed_instances $before_hold]] \n]
     close $handle
+    buffer_drivers $slow_drivers sky130_fd_sc_hd__buf_4
     legalize_added $before
     note "round $round: wires removed from [destroy_changed_wires $before $nets_before] nets"
     global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/round_congestion.rpt

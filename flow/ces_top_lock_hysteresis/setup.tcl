@@ -13,3 +13,10 @@ set lh_hold_margin 0.05
 # Farthest that legalization may take a new cell from its place (um) before
 # the filler window around the new cells is widened
 set lh_displacement 40.0
+
+# Setup paths under 0 ns on the extracted wires that a round looks at, and
+# the wire (fF) a start cell on such a path must drive to get a buffer. New
+# wires beside release 1.0's tightest path (20 ps at ss) add coupling to its
+# launch clock and data nets, which start cells, never sized, cannot answer.
+set lh_setup_paths 20
+set lh_setup_wire 15.0
