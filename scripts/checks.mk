@@ -38,11 +38,14 @@ outline: $(OUTLINE_START_ODB) $(OUTLINE_ODB)
 	@mkdir -p $(LOGS)
 	@START_ODB=$(OUTLINE_START_ODB) ODB=$(OUTLINE_ODB) $(call own_check,outline,scripts/outline.tcl,OUTLINE)
 
-# All four, each one run whatever the others give
+# All four, each one run whatever the others give. Make passes no -o to a
+# sub-make, so a caller whose databases must not be remade names them in
+# OWN_CHECK_FLAGS (-o FILE ...), as the ECO's sign-off does.
+OWN_CHECK_FLAGS ?=
 own-checks:
 	@failed=""; \
 	for check in scan-sim reset-sim hold-area outline; do \
-		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(OWN_CHECK_FLAGS) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
 	echo "OWN CHECKS PASS"

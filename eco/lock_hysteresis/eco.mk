@@ -155,7 +155,8 @@ eco-lock-hysteresis-signoff: eco-lock-hysteresis
 	@status=0; \
 	signoff run signoff/$(DESIGN)_lock_hysteresis.toml --record --out $(SIGNOFF_OUT)/$(DESIGN)_lock_hysteresis || status=1; \
 	$(MAKE) --no-print-directory $(LH_KEEP) clock-report BUILD=$(LH_BUILD) CLOCK_ODB=$(LH_BUILD)/6_final.odb CLOCK_SPEF=$(LH_BUILD)/6_final || status=1; \
-	$(MAKE) --no-print-directory $(LH_KEEP) own-checks BUILD=$(LH_BUILD) OUTLINE_START_ODB=$(BUILD)/2_floorplan.odb || status=1; \
+	$(MAKE) --no-print-directory $(LH_KEEP) own-checks BUILD=$(LH_BUILD) OUTLINE_START_ODB=$(BUILD)/2_floorplan.odb \
+		OWN_CHECK_FLAGS="$(LH_KEEP)" || status=1; \
 	$(MAKE) --no-print-directory $(LH_KEEP) handoff BUILD=$(LH_BUILD) HANDOFF_KEEP=$(BUILD)/handoff || status=1; \
 	exit $$status
 
