@@ -42,8 +42,13 @@ Release 1.1
 Release 1.1 adds hysteresis to the lock bit of every circuit
 (``LOCK_THRESH[31:16]`` is the unlock threshold), built as a functional ECO
 on release 1.0's final database from the patches in ``eco/lock_hysteresis/``.
-It is not released. Its first run, r18, fails the sign-off command's
-``electrical`` and ``clocks`` checks on the ECO database, and the rows of
-``signoff/pending`` give the causes and what has been tried. Release 1.0
-stays as tagged, and run r17 rebuilt it on a new machine with every figure of
-r16.
+It is not released. Run r19, ``make signoff`` on a clean clone from an empty
+build folder, rebuilt release 1.0 with every database equal to run r17's
+(SIGNOFF PASS with 29 checks, and every own check) and built the ECO on it in
+the same make. The ECO's sign-off passed every check but ``goals``, where
+1,008 nets rerouted exceed the ECO's own goal of 1,000, and two checks that
+failed only on pending rows left from run r18; its clock report, own checks
+and hand-off check pass. The goal miss is the one row of
+``signoff/pending``. A fix that cuts the ECO's second repair round and its
+repeated antenna sessions is committed and has not run to the end. Release
+1.0 stays as tagged.

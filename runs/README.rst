@@ -193,9 +193,19 @@ on that view are estimates.
      - 0; DRC and LVS pass
      - 282 logic and 7 clock cells inserted, 340 cells added in all, no start cell moved; core_clk latest flop 3.476 ns; 50 pins over slew and 5 over capacitance at ss; 29 new clock pins over 150 ps at tt
 
+   * - r19
+     - clean clone of 2f36f67 from an empty build folder, moved to 9aa17a7 before the ECO (release run)
+     - release 1.0 to GDS with its sign-off (SIGNOFF PASS, 29 checks), clock report, own checks, hand-off (pass); the ECO steps, its sign-off (27 pass; goals, and electrical and clocks on stale pending rows, fail), clock report, own checks (run again by hand), hand-off (pass)
+     - worst register 0.154 ns (core_clk, ss, ECO), half-cycle read 0.154 ns
+     - 0
+     - +0.059 ns (shift), +0.093 ns (func)
+     - 0
+     - 0; DRC and LVS pass
+     - release 1.0 databases equal to r17's by MD5, GDS and SPEF equal up to time stamps; ECO: 338 cells added, no start cell moved or resized, 1,008 nets rerouted (goal 1,000); no pin over slew or capacitance; clock slew 148.3 ps worst at tt
+
 ``signoff.csv`` holds the main figures of the last full sign-off run of each
 configuration, written with ``--record``: ``ces_top`` by run r16 (run r17
-wrote the same figures) and ``ces_top_lock_hysteresis`` by run r18; the
+and r19 wrote the same figures) and ``ces_top_lock_hysteresis`` by run r19; the
 sign-off command holds later runs to them within 2%.
 
 Records: ``r01-first-synthesis.rst``, ``r02-trial-place.rst``,
@@ -206,4 +216,4 @@ Records: ``r01-first-synthesis.rst``, ``r02-trial-place.rst``,
 ``r11-electrical-rounds.rst`` (with the trees without a leaf stage at the
 clock stage), ``r12-leafless-trees.rst``, ``r13-matching-cells.rst``, ``r14-balanced-trees.rst``,
 ``r15-offset-rounds.rst``, ``r16-release.rst``, ``r17-rebuild.rst``,
-``r18-lock-hysteresis.rst``.
+``r18-lock-hysteresis.rst``, ``r19-release-run.rst``.
