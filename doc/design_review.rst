@@ -357,7 +357,7 @@ open until its test or run has passed.
        pin, skew, OFS-1). Sign-off crossing check on the ECO netlist. A
        bench write of ``LOCK_THRESH`` that changes both halves, read back
        and applied at one decimation.
-     - closed by run r19: in run r18 29 clock pins of the new flops were
+     - open: in run r18 29 clock pins of the new flops were
        over 150 ps at tt (209.7 ps), because their groups were legalized
        spread out. The gate copies are now formed again from the flops'
        legal places (four ``hclk`` and four ``core_clk`` copies of four flops
@@ -365,7 +365,10 @@ open until its test or run has passed.
        on the matching cell of the three engine flops), the clock report
        passes on the ECO database (latest core_clk flop 3.476 ns, SRAM pin
        3.247 ns, skew 0.651 ns at ss, OFS-1 within 0.095 ns), the crossing
-       check passes and bench run ``lock_word`` passes
+       check passes and bench run ``lock_word`` passes. Run r20, with
+       the same insertion and other routes, put the three engine flops on
+       the matching cell at 156.1 ps: legalization placed that cell 55 um
+       from its place, so its slew rests on the router
    * - E-3
      - The keep list of the ECO's ``frozen`` check. ``logic``,
        ``clock_tree``, ``netlist`` and ``base_layers`` fail by definition

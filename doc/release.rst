@@ -49,6 +49,6 @@ the same make. The ECO's sign-off passed every check but ``goals``, where
 1,008 nets rerouted exceed the ECO's own goal of 1,000, and two checks that
 failed only on pending rows left from run r18; its clock report, own checks
 and hand-off check pass. The goal miss is the one row of
-``signoff/pending``. A fix that cuts the ECO's second repair round and its
-repeated antenna sessions is committed and has not run to the end. Release
-1.0 stays as tagged.
+``signoff/pending``. A first attempt at it, run r20, left the count at
+1,005 and put the clock slew of the three new engine flops over the limit
+(156.1 ps at tt), and was taken back. Release 1.0 stays as tagged.

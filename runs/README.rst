@@ -203,6 +203,16 @@ on that view are estimates.
      - 0; DRC and LVS pass
      - release 1.0 databases equal to r17's by MD5, GDS and SPEF equal up to time stamps; ECO: 338 cells added, no start cell moved or resized, 1,008 nets rerouted (goal 1,000); no pin over slew or capacitance; clock slew 148.3 ps worst at tt
 
+   * - r20
+     - clean clone of bd758cc in a copy of r19's build folder (ECO from its shift step)
+     - ECO steps and sign-off (28 pass; goals and clocks fail); taken back
+     - worst register as r19
+     - 0
+     - +0.059 ns (shift)
+     - 0
+     - 0; DRC and LVS pass
+     - 1,005 nets rerouted; three clock pins of the new engine flops at 156.1 ps at tt
+
 ``signoff.csv`` holds the main figures of the last full sign-off run of each
 configuration, written with ``--record``: ``ces_top`` by run r16 (run r17
 and r19 wrote the same figures) and ``ces_top_lock_hysteresis`` by run r19; the

@@ -311,3 +311,37 @@ and 1.212 ns, ``tdm_ref`` ``g_trib[2].u_nco.shift[5]$_DFF_P_/CLK`` 3.139
 and 1.145 ns, both as in release 1.0, and ``hclk``
 ``u_ahb_regs.circuit[5].fields[7]$_DFF_PN0_/CLK`` 2.443 and 0.891 ns, 40
 and 13 ps later than in release 1.0 with the whole ``hclk`` tree.
+
+Run r20: a first attempt at the rerouted nets
+=============================================
+
+Commits 021c561 and bd758cc changed two things that route nets again: the
+buffers that a round places beside start cells are repaired in that round
+(a second ``repair_design`` after them), and a pin still over the antenna
+rule after its diode gets one diode more in each further session. Run r20
+was ``make eco-lock-hysteresis-signoff HANDOFF_RUN=r20`` on a clean clone of
+bd758cc, in a copy of r19's build folder: the ECO reran from its shift step
+(its step script had changed), release 1.0's stages and the ECO's insertion
+stayed as built, by their content stamps.
+
+Neither change cut the count. The second repair in round 1 found 17 slew
+and 13 capacitance misses by placement estimate and
+resized four cells, but the routed wires still left 76 pins over slew and 21
+over capacitance, so round 2 ran as in r19: round 1's repair judges new nets
+by estimate, and the routes in the dense AHB and configuration rows are
+longer. The route step needed one antenna session less (the pin on
+``hwdata[26]``'s buffer net took one, two and three diodes), and round 1 one
+more. By the one-off wire comparison, r20's final database has 338 new nets
+and 689 start nets with other wires, the same counts as r19's.
+
+Its sign-off passed 28 checks and failed two. ``goals``: 1,005 nets
+rerouted. ``clocks``: the three engine flops on the new matching cell
+``core_clk_free_match_lh_1`` reached 156.12 ps of clock slew at tt
+(``u_dpll.unlock_next``, 3 pins over 150 ps), against 148.31 ps on the same
+pins in r19. Legalization put that cell 55.1 um from its place and the
+flops up to 43 um from theirs, so its net is long and its slew rests on how
+the router draws it. ``electrical`` and ``slack`` passed, as in r19.
+Its clock report passed, and so did the own checks, this time through make
+with the ECO's ``-o`` flags (``OWN_CHECK_FLAGS``), which remade nothing. Both changes were taken back afterwards, so that the
+committed flow rebuilds r19's ECO database; the matching cell's place is an
+open weakness (design-review row E-2).

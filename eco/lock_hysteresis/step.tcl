@@ -129,7 +129,6 @@ proc violating_pins {report} {
 # start cell is sized. A clock net never gets a diode: one over the rule
 # stops the step.
 set diode_index 0
-set diode_pins {}
 proc antenna_repair {name} {
     global report_dir start_instances start_nets eco_antenna_margin eco_antenna_rounds diode_cell
     set violations 0
@@ -154,26 +153,19 @@ proc antenna_repair {name} {
         set nets_before [net_state]
         set master [[ord::get_db] findMaster $diode_cell]
         set block [ord::get_db_block]
-        # A pin still over the rule after a diode of its own gets one more
-        # than it had, since each further session reroutes its whole net
-        # and the neighbours beside it
         foreach pin [violating_pins $report] {
             set separator [string last / $pin]
             set inst [find_inst [string range $pin 0 [expr {$separator - 1}]]]
             set iterm [$inst findITerm [string range $pin [expr {$separator + 1}] end]]
             set net [$iterm getNet]
-            set count [expr {[dict exists $::diode_pins $pin] ? [dict get $::diode_pins $pin] + 1 : 1}]
-            dict set ::diode_pins $pin $count
-            for {set copy 0} {$copy < $count} {incr copy} {
+            set diode [odb::dbInst_create $block $master ANTENNA_LH_[incr ::diode_index]]
+            while {$diode eq "NULL"} {
                 set diode [odb::dbInst_create $block $master ANTENNA_LH_[incr ::diode_index]]
-                while {$diode eq "NULL"} {
-                    set diode [odb::dbInst_create $block $master ANTENNA_LH_[incr ::diode_index]]
-                }
-                $diode setLocation {*}[$inst getLocation]
-                $diode setPlacementStatus PLACED
-                [$diode findITerm DIODE] connect $net
-                note "diode [$diode getName] beside $pin on [$net getName]"
             }
+            $diode setLocation {*}[$inst getLocation]
+            $diode setPlacementStatus PLACED
+            [$diode findITerm DIODE] connect $net
+            note "diode [$diode getName] beside $pin on [$net getName]"
         }
         legalize_added $before
         destroy_changed_wires $before $nets_before
@@ -251,19 +243,8 @@ if {$step eq "round"} {
     unset_case_analysis [get_ports test_mode]
     repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
     set_case_analysis 0 [get_ports test_mode]
-    set drive_buffers 0
     foreach inst [restore_start_masters $start_instances] {
-        incr drive_buffers [buffer_new_loads $inst $start_instances sky130_fd_sc_hd__buf_4]
-    }
-    # The buffers beside start cells drive the long wires to the new loads:
-    # repair them in this round, or the next round only resizes them and
-    # routes their nets and neighbours again (run r19: its second round found
-    # 26 slew misses, resized 24 cells and routed 50 nets again)
-    if {$drive_buffers > 0} {
-        unset_case_analysis [get_ports test_mode]
-        repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
-        set_case_analysis 0 [get_ports test_mode]
-        restore_start_masters $start_instances
+        buffer_new_loads $inst $start_instances sky130_fd_sc_hd__buf_4
     }
     if {$setup < 0.0} {
         repair_timing -setup -setup_margin $setup_margin -max_iterations $eco_setup_iterations \

@@ -32,8 +32,9 @@ DRC, LVS and antennas, and the electrical and clock-slew items that run r18
 missed; the clock report, the own checks and the hand-off check pass on the
 ECO database. It failed one goal of its own, 1,008 nets rerouted against
 1,000 (listed in `signoff/pending`), and two checks on pending rows of r18
-that had nothing left under them. A fix for the goal is
-committed and has not run to the end.
+that had nothing left under them. A first attempt at the goal, run r20,
+left the count at 1,005 and put three clock pins of the new engine flops
+over the clock-slew limit, and was taken back (record r19).
 
 ## Targets and results
 
@@ -99,7 +100,8 @@ Known weaknesses:
 - Release 1.1: the ECO's route and repair rounds reroute 2.2 nets beside
   each new or changed one (1,008 in r19, goal 1,000), 14 clock nets among
   them, and the worst clock pin at tt is 148.3 ps against 150 ps, on the
-  matching cell that legalization put 55 um from its place.
+  matching cell that legalization put 55 um from its place. Run r20, with
+  other routes, put those three pins at 156.1 ps.
 
 ## RTL freeze
 
