@@ -345,3 +345,9 @@ Its clock report passed, and so did the own checks, this time through make
 with the ECO's ``-o`` flags (``OWN_CHECK_FLAGS``), which remade nothing. Both changes were taken back afterwards, so that the
 committed flow rebuilds r19's ECO database; the matching cell's place is an
 open weakness (design-review row E-2).
+
+With both changes taken back, ``make eco-lock-hysteresis`` on a67950b in
+r19's build folder found every ECO step up to date. It ran the patched
+copy's full synthesis once more, to the same MD5 as r20's, because the
+stopped own check of r19 had rewritten that step's stamp with release
+1.0's inputs.
