@@ -28,11 +28,12 @@ rebuilt release 1.0 with every database equal to r17's and built the ECO on
 it in the same make (record r19). The ECO's sign-off on
 `signoff/ces_top_lock_hysteresis.toml` passed 27 checks, among them `equiv`
 and `rtl` on the ECO netlist, `frozen`, slack at every corner in both modes,
-DRC, LVS and antennas, and the electrical and clock-slew items that run r18
-missed; the clock report, the own checks and the hand-off check pass on the
-ECO database. It failed one goal of its own, 1,008 nets rerouted against
-1,000 (listed in `signoff/pending`), and two checks on pending rows of r18
-that had nothing left under them. A first attempt at the goal, run r20,
+DRC, LVS and antennas; the clock report, the own checks and the hand-off
+check pass on the ECO database. It failed one goal of its own, 1,008 nets
+rerouted against 1,000 (listed in `signoff/pending`). `electrical` and
+`clocks` failed only on the pending rows of r18, which had nothing left
+under them: no pin is over a slew or capacitance limit, and no clock pin over
+150 ps. A first attempt at the goal, run r20,
 left the count at 1,005 and put three clock pins of the new engine flops
 over the clock-slew limit, and was taken back (record r19).
 
@@ -97,9 +98,9 @@ Known weaknesses:
   survive (`lock_high_zero` stuck at 1, reachable only in differential mode,
   and an `arriving_count` inversion that is probably equivalent). Run
   `lock_word` catches a mixed threshold word statistically.
-- Release 1.1: the ECO's route and repair rounds reroute 2.2 nets beside
-  each new or changed one (1,008 in r19, goal 1,000), 14 clock nets among
-  them, and the worst clock pin at tt is 148.3 ps against 150 ps, on the
+- Release 1.1: the ECO's route and repair rounds reroute 567 start nets
+  beside its 460 new and rewired ones (1,008 rerouted by the sign-off count
+  in r19, goal 1,000), 14 clock nets among them, and the worst clock pin at tt is 148.3 ps against 150 ps, on the
   matching cell that legalization put 55 um from its place. Run r20, with
   other routes, put those three pins at 156.1 ps.
 
