@@ -134,9 +134,10 @@ coverage, mutants) of release 1.0 and of the release 1.1 patched copy
 (`signoff/ces_top_lock_hysteresis.toml`) beside the flow through global
 placement and scan stitching, then the project's floorplan check and the
 early sign-off on that database. A dry run on a clean clone with an empty
-HOME took 11.6 minutes on this machine (5 passed, 0 failed, commit 397c741,
-while an ECO run shared the machine; 11.9 minutes on 9aa17a7); release 1.0's two dry
-runs on the previous machine took 19.0 and 20.0 minutes.
+HOME took 8.4 minutes on this machine (5 passed, 0 failed, commit a67950b,
+with the hand-off views of run r20 beside it; 11.6 and 11.9 minutes on
+397c741 and 9aa17a7 beside ECO runs); release 1.0's two dry runs on the
+previous machine took 19.0 and 20.0 minutes.
 
 `make signoff` rebuilds from a clean checkout to the GDS, then runs the
 sign-off command on the final database, the clock report, the project's own
