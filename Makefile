@@ -30,7 +30,6 @@ include flow/finish.mk
 include scripts/checks.mk
 include scripts/correlation.mk
 include tb/long.mk
-include eco/lock_hysteresis/eco.mk
 
 # Stage inputs are judged by content: each stamp changes only with its hash
 $(STAMPS)/synth: FORCE
@@ -126,17 +125,16 @@ check-floorplan: $(CHECK_ODB) $(BUILD)/2_floorplan.odb
 	ODB=$(CHECK_ODB) LEGALIZED=$(LEGALIZED) $(call run_openroad,check_floorplan,scripts/check_floorplan.tcl)
 	@tail -1 $(LOGS)/check_floorplan.log | grep -q '^FLOORPLAN CHECK PASS$$'
 
-# The test command: function sign-off of release 1.0 and of the lock
-# hysteresis ECO and the flow through global placement side by side, then the
-# floorplan and early sign-off checks on that database
+# The test command: function sign-off and the flow through global placement
+# side by side, then the floorplan and early sign-off checks on that database
 SIGNOFF_OUT := build/signoff
 SCAN_ODB := $(BUILD)/3_2_scan.odb
 
 ci: check-tools
-	$(MAKE) -j3 ci-function ci-eco-function ci-flow
+	$(MAKE) -j2 ci-function ci-flow
 	$(MAKE) check-floorplan CHECK_ODB=$(SCAN_ODB)
 	$(MAKE) ci-early
-	@echo "5 passed, 0 failed"
+	@echo "4 passed, 0 failed"
 
 check-tools:
 	@for tool in yosys openroad sta verilator signoff python3; do \
@@ -156,9 +154,8 @@ picture: $(PICTURE_ODB)
 	ODB=$(PICTURE_ODB) DUMP=$(BUILD)/layout_dump.txt openroad -no_init -exit scripts/layout_dump.tcl > $(LOGS)/picture.log
 	python3 scripts/layout_picture.py $(BUILD)/layout_dump.txt $(PICTURE)
 
-# Sign-off from a clean checkout: release 1.0's flow to GDS, the command,
-# the clock report on the final database, the own checks and the hand-off
-# views, then the same for the release 1.1 ECO on that database. The 1.0
+# Sign-off from a clean checkout: the flow to GDS, the command, the clock
+# report on the final database, the own checks and the hand-off views. The
 # command's figures go to runs/signoff.csv.
 signoff: gds
 	@status=0; \
@@ -166,7 +163,6 @@ signoff: gds
 	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(BUILD)/6_final.odb CLOCK_SPEF=$(BUILD)/6_final || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
-	$(MAKE) --no-print-directory eco-lock-hysteresis-signoff || status=1; \
 	exit $$status
 
 clean:

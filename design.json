@@ -83,7 +83,11 @@
       "+test=dpll",
       "+test=ahb",
       "+test=queue_restart",
-      "+test=queue_entries"
+      "+test=queue_entries",
+      "+test=lock_hysteresis",
+      "+test=lock_word",
+      "+test=lock_limits",
+      "+test=lock_resets"
     ]
   },
   "spec": "doc/spec.rst",

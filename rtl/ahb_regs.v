@@ -23,7 +23,7 @@ module ahb_regs (
     output reg          hresp,
     output reg          irq,
 
-    output wire [446:0] cfg_bus,
+    output wire [462:0] cfg_bus,
     output reg          cfg_req,
     input  wire         cfg_ack,
     output wire [11:0]  rd_addr,
@@ -232,7 +232,7 @@ module ahb_regs (
     reg         tod_armed;
     reg  [31:0] gain_adapt;
     reg  [31:0] gain_diff;
-    reg  [15:0] lock_thresh;
+    reg  [31:0] lock_thresh;
     wire [15:0] circuit_enable;
     wire [15:0] circuit_type;
     wire [15:0] circuit_mode;
@@ -330,9 +330,9 @@ module ahb_regs (
 
     always @(posedge lock_thresh_clk or negedge hresetn) begin
         if (!hresetn) begin
-            lock_thresh <= 16'd0;
+            lock_thresh <= 32'd0;
         end else begin
-            lock_thresh <= hwdata[15:0];
+            lock_thresh <= hwdata;
         end
     end
 
@@ -478,7 +478,7 @@ module ahb_regs (
             WORD_TOD_CTRL:    local_word = {31'd0, tod_armed};
             WORD_GAIN_ADAPT:  local_word = gain_adapt;
             WORD_GAIN_DIFF:   local_word = gain_diff;
-            WORD_LOCK_THRESH: local_word = {16'd0, lock_thresh};
+            WORD_LOCK_THRESH: local_word = lock_thresh;
             default: begin
                 if (phase_word[9:4] == PAGE_CIRCUIT) begin
                     local_word = {4'd0, circuit_port_id[12*read_circuit +: 12], 10'd0,

@@ -167,6 +167,7 @@ module ces_top #(
     wire [15:0]  cfg_kp_diff;
     wire [15:0]  cfg_ki_diff;
     wire [15:0]  cfg_lock_thresh;
+    wire [15:0]  cfg_unlock_thresh;
 
     // Fragments from ingress
     wire         frag_start;
@@ -446,6 +447,7 @@ module ces_top #(
         .cfg_kp_diff     (cfg_kp_diff),
         .cfg_ki_diff     (cfg_ki_diff),
         .cfg_lock_thresh (cfg_lock_thresh),
+        .cfg_unlock_thresh (cfg_unlock_thresh),
         .sample_valid    (sample_valid),
         .sample_circuit  (sample_circuit),
         .sample_value    (sample_value),
@@ -526,7 +528,7 @@ module ces_top #(
     );
 
     // hclk to core crossing, core side
-    wire [446:0] cfg_bus;
+    wire [462:0] cfg_bus;
     wire         cfg_req;
     wire         cfg_ack;
     wire [11:0]  ahb_rd_addr;
@@ -575,7 +577,8 @@ module ces_top #(
         .cfg_ki_adapt    (cfg_ki_adapt),
         .cfg_kp_diff     (cfg_kp_diff),
         .cfg_ki_diff     (cfg_ki_diff),
-        .cfg_lock_thresh (cfg_lock_thresh)
+        .cfg_lock_thresh (cfg_lock_thresh),
+        .cfg_unlock_thresh (cfg_unlock_thresh)
     );
 
     // AHB-Lite registers

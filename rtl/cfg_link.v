@@ -9,7 +9,7 @@ module cfg_link (
     input  wire         h_rst_core_n,
     input  wire         scan_en,
 
-    input  wire [446:0] cfg_bus,
+    input  wire [462:0] cfg_bus,
     input  wire         cfg_req,
     output reg          cfg_ack,
     /* verilator lint_off UNUSEDSIGNAL */
@@ -50,7 +50,8 @@ module cfg_link (
     output wire [15:0]  cfg_ki_adapt,
     output wire [15:0]  cfg_kp_diff,
     output wire [15:0]  cfg_ki_diff,
-    output wire [15:0]  cfg_lock_thresh
+    output wire [15:0]  cfg_lock_thresh,
+    output wire [15:0]  cfg_unlock_thresh
 );
 
     // Handshake reset
@@ -77,7 +78,7 @@ module cfg_link (
     // Configuration capture
     wire          cfg_take = cfg_req_sync ^ cfg_ack;
     wire          cfg_clk;
-    reg  [446:0]  cfg_word;
+    reg  [462:0]  cfg_word;
 
     always @(posedge clk or negedge link_rst_n) begin
         if (!link_rst_n) begin
@@ -96,7 +97,7 @@ module cfg_link (
 
     always @(posedge cfg_clk or negedge rst_n) begin
         if (!rst_n) begin
-            cfg_word <= 447'd0;
+            cfg_word <= 463'd0;
         end else begin
             cfg_word <= cfg_bus;
         end
@@ -167,6 +168,7 @@ module cfg_link (
     assign cfg_kp_diff     = cfg_word[414:399];
     assign cfg_ki_diff     = cfg_word[430:415];
     assign cfg_lock_thresh = cfg_word[446:431];
+    assign cfg_unlock_thresh = cfg_word[462:447];
 
     // Read request
     reg        rd_seen;

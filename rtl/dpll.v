@@ -17,6 +17,7 @@ module dpll (
     input  wire [15:0]  cfg_kp_diff,
     input  wire [15:0]  cfg_ki_diff,
     input  wire [15:0]  cfg_lock_thresh,
+    input  wire [15:0]  cfg_unlock_thresh,
     input  wire         sample_valid,
     input  wire [3:0]   sample_circuit,
     input  wire [27:0]  sample_value,
@@ -460,6 +461,19 @@ module dpll (
         lock_next       <= (lock_high_zero & lock_low_within) | (lock_high_ones & lock_low_carry);
     end
 
+    // Unlock test |y| <= U' in the same two steps, where U' is the unlock
+    // threshold, or the lock threshold while the unlock threshold is 0
+    wire [15:0] unlock_thresh = (cfg_unlock_thresh != 16'd0) ? cfg_unlock_thresh : cfg_lock_thresh;
+    reg unlock_low_within;
+    reg unlock_low_carry;
+    reg unlock_next;
+
+    always @(posedge clk) begin
+        unlock_low_within <= (filter_input[15:0] <= unlock_thresh);
+        unlock_low_carry  <= (filter_input[15:0] > ~unlock_thresh);
+        unlock_next       <= (lock_high_zero & unlock_low_within) | (lock_high_ones & unlock_low_carry);
+    end
+
     // Shared multiplier, integral gain in phase 5 and proportional gain in phase 6
     reg  [15:0] gain;
     wire [15:0] gain_integral     = comb_mode ? cfg_ki_diff : cfg_ki_adapt;
@@ -507,7 +521,9 @@ module dpll (
 
     // Job end, loss of lock
     wire comb_finish = comb_phase[10] & comb_live & ~restart[comb_circuit];
-    wire lock_lost   = comb_finish & lock[comb_circuit] & ~lock_next;
+    // A circuit without lock takes the lock test, a locked one the unlock test
+    wire lock_result = lock[comb_circuit] ? unlock_next : lock_next;
+    wire lock_lost   = comb_finish & lock[comb_circuit] & ~lock_result;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -570,7 +586,7 @@ module dpll (
                     if (!cfg_enable[c])
                         locked <= 1'b0;
                     else if (finish_select[c])
-                        locked <= lock_next;
+                        locked <= lock_result;
                 end
             end
 

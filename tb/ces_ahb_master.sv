@@ -292,6 +292,15 @@ module ces_ahb_master (
   integer reset_edges;
   initial reset_edges = 0;
 
+  // The slave loads hrdata only for the read that completes next, so it
+  // holds between reads
+  reg [31:0] hrdata_seen;
+  always @(posedge hclk) begin
+    if (hresetn && reset_edges == 0 && hrdata !== hrdata_seen && !(dp_active && !dp_write && hreadyout))
+      fail($sformatf("hrdata changed from %h to %h outside a read's last cycle", hrdata_seen, hrdata));
+    hrdata_seen <= hrdata;
+  end
+
   always @(posedge hclk) begin
     reset_edges <= hresetn ? 0 : reset_edges + 1;
     if (!hresetn) begin
