@@ -259,9 +259,16 @@ A word is transferred at a rising ``core_clk`` edge at which ``gem_valid`` and
 ``gem_err`` belong to the word transferred with them. ``gem_ready`` goes low
 when ``core_rst_n`` is asserted and stays low until the memory clear after its
 release is done (512 cycles). It then stays high, so the framer may send a
-word in every cycle, except while the filler of a sequence gap is written:
+word in every cycle, except while the filler of a sequence gap is written.
 ``gem_ready`` is then low for exactly one cycle per filler word, in one run
-that starts five cycles after the gap's control word was taken.
+per gapped fragment. A run starts five cycles after its control word was
+taken, later by the length of any run of an earlier fragment that starts
+within those five cycles. A gapped fragment gets its whole run even if it is
+dropped before the run, unless it is dropped at the word taken in the cycle
+after its control word, or its circuit's configuration changes before the run
+ends. For example, when fragment A has 8 filler words and the ``gem_sof`` of
+fragment B is taken two cycles after A's control word, A's run starts five
+cycles after its control word and B's run 13 cycles after B's.
 
 Fragment format
 ---------------
@@ -316,14 +323,16 @@ counter, in any of these cases:
   that word lacks it, or because a new ``gem_sof`` comes first,
 * the sequence number is behind or a duplicate.
 
+A control word with ``gem_err`` or ``gem_eof`` drops its fragment at once,
+with no slip and no filler.
 A ``gem_sof`` that cuts a fragment short also starts the next fragment. After
 a drop, words are ignored up to the next ``gem_sof``. A fragment in progress
 for a circuit whose configuration changes is discarded and counted as dropped.
 
 The sequence number is checked against ``expected``, one more than the last
-committed number (modulo 2^16). The first fragment after the circuit is
-enabled is taken whatever its number. For every other fragment,
-``diff = (sequence - expected) mod 2^16``.
+committed number (modulo 2^16). Until a fragment has committed since the
+circuit was enabled, a fragment is taken whatever its number. For every other
+fragment, ``diff = (sequence - expected) mod 2^16``.
 
 .. list-table::
    :header-rows: 1
@@ -414,8 +423,7 @@ Transfers
 
 The slave takes a transfer in its address phase when ``hsel``, ``hready`` and
 ``htrans[1]`` are high (NONSEQ or SEQ). IDLE and BUSY get a zero-wait OKAY.
-``haddr[1:0]`` are ignored. Reads and writes are words, and any other
-``hsize`` gets ERROR.
+Reads and writes are aligned words, and any other transfer gets ERROR.
 
 .. list-table::
    :header-rows: 1
@@ -436,7 +444,7 @@ The slave takes a transfer in its address phase when ``hsel``, ``hready`` and
      - Zero wait states, OKAY, ignored.
    * - Any access to 0x200 to 0x7FF while ``STATUS.core_in_reset`` is 1
      - ERROR.
-   * - ``hsize`` other than 2
+   * - ``hsize`` other than 2, or ``haddr[1:0]`` not 0
      - ERROR, and a write is ignored.
    * - Unmapped address outside 0x200 to 0x7FF
      - Like an hclk register. Reads return 0 and writes are ignored.
@@ -459,10 +467,12 @@ The configuration registers (marked cfg below) are held in the hclk domain and
 read back from there. Every write to one marks the configuration dirty. The
 hclk side then sends the whole configuration to the core as one 463-bit word
 (447 bits before release 1.1), held stable and qualified by a toggle, and the
-core answers with a toggle when it has taken it. A configuration write that
-arrives while a transfer is in flight is held with wait states until the
-transfer ends, so the held word never changes during a transfer. The write
-then completes and a new transfer follows.
+core answers with a toggle when it has taken it. Once no transfer is in
+flight and the core is out of reset, the transfer starts at the first hclk
+edge that neither takes a write nor ends one, so writes in consecutive cycles
+complete without wait states and reach the core in one transfer. A configuration write that arrives while a transfer is in flight is
+held with wait states until the transfer ends, so the held word never changes
+during a transfer. The write then completes and a new transfer follows.
 
 ``STATUS.cfg_busy`` is 1 while a transfer is pending or in flight. A
 configuration is pending from a write until its transfer starts, and while
@@ -623,6 +633,10 @@ Here ``c`` is the circuit number (0 to 15) and ``k`` the counter index (0 to
 ``STATUS.cfg_busy`` is 1 after ``hresetn`` until the reset configuration has
 been taken by the core. ``STATUS.tod_armed`` is ``TOD_CTRL.arm``. ``FREQ[c]``
 reads the nominal word of the circuit's type while it is disabled.
+``FILL[c]`` reads 0 while the circuit is disabled. The one exception is a
+fragment that commits in the circuit's last enabled core cycle while a word
+request of the circuit is being served. The fill with that fragment then
+stays in ``FILL[c]`` until the circuit is enabled again.
 
 From release 1.1 ``LOCK_THRESH`` keeps and reads back all 32 bits. In release
 1.0, [31:16] read 0 and ignored writes. The lock rule with both thresholds,
@@ -767,6 +781,9 @@ Requests that meet
    * - A pending-timestamp push and a head read on one ``pts`` entry
      - Cannot happen. The entry is written before its fragment's first word
        can be played, and an empty ring is not read.
+   * - A pending-timestamp push to a full ring and a head read that pops it
+     - The push is kept, or dropped and counted as a pending-queue drop. The
+       order is free.
    * - An AHB counter read while that counter increments
      - The read returns the value before the increment. The increment shows
        in the next read.
@@ -814,13 +831,15 @@ and the master issues no transfer.
      - East
      - First access after it ends
    * - ``core_rst_n``
-     - ``gem_ready`` low until the memory clear ends. ``pon_*`` are ignored.
+     - ``gem_ready`` low until the memory clear ends. ``pon_*`` are ignored
+       during the reset.
      - Core registers answer ERROR while ``STATUS.core_in_reset`` is 1.
        hclk registers work, and configuration writes are kept and sent
        afterwards. No new core events.
-     - Tributaries keep their frequency words and send ones. After the
-       release they
-       stop, and enabled ones restart in AIS when the configuration arrives.
+     - Tributaries keep their frequency words. A word already in a
+       tributary's holding register is sent whole after the current word,
+       and ones follow. After the release the tributaries stop, and enabled
+       ones restart in AIS when the configuration arrives.
      - The first word is taken in the first cycle in which ``gem_ready`` is
        high. The first core read after ``STATUS.core_in_reset`` falls
        returns the register (counters 0).

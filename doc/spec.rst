@@ -186,7 +186,8 @@ written takes the filler with it, and the next good fragment fills the gap
 again.
 
 Overrun is handled when a fragment's control word passes the length and
-sequence checks, counting filler and payload together. If
+sequence checks and carries neither ``gem_err`` nor ``gem_eof``, counting
+filler and payload together. If
 ``fill + filler + length`` exceeds 128, the read pointer moves forward by
 ``k`` whole frames, with ``k = ceil((fill + filler + length - C) / F)``. The
 overrun counter and interrupt bit are set and the circuit's pending timestamps
@@ -214,8 +215,8 @@ word), registers the data, writes the tributary's mailbox
 disabled circuit, and every request while the ``tdm_ref`` domain is in reset,
 are not served.
 
-``jbuf`` reports to ``tdu`` the fill at each commit (after any slip, with the
-filler but before the new payload), the address of the fragment's first
+At each commit ``jbuf`` reports to ``tdu`` the fill at the fragment's control
+word (after any slip, with the filler), the address of the fragment's first
 payload word (after the filler) and its timestamp. It also reports each word played in PLAYING with its circuit and
 address, and each slip or underrun as a flush.
 
@@ -227,7 +228,8 @@ Time base
 ---------
 
 The local time ``T`` is a 32-bit ToD value in nanoseconds that advances by 12
-every core cycle, starting from zero after reset. It is aligned to the OLT at
+every core cycle. ``T`` counts from 0 at the release of the core reset and
+takes frame syncs during the memory clear. It is aligned to the OLT at
 downstream frame boundaries (``pon_frame_sync``) and compensated for the
 downstream delay by
 
@@ -259,6 +261,12 @@ therefore one step, and their order does not matter. An EqD update enters only
 as an offset and never as a phase step into the fill or the timing loops. The
 ToD load sets the "ToD load done" interrupt bit and disarms itself.
 
+The step is worked out over the cycles after the frame sync. ``TOD_NOW``
+shows a step from the twelfth core edge after the one that takes
+``pon_frame_sync``, with the value that the formulas above give, as if the
+step had been made at the sync. A read before then returns ``T`` without the
+step, and at the eleventh edge ``TOD_NOW`` keeps its value for one cycle.
+
 Adaptive samples
 ----------------
 
@@ -289,13 +297,18 @@ source.
    range -8,388,607 to 8,388,607 ns. A difference of exactly -8,388,608 ns
    therefore also saturates. Saturations are counted in ``SAT_COUNT`` and
    set an interrupt bit.
-#. Slips, overruns and underruns flush the ring (head := tail).
+#. Slips, overruns and underruns flush the ring (head := tail), and an
+   enable, a disable or a restart empties it.
 
 The entry is written at least one cycle before the committed pointer lets
 ``jbuf`` read the fragment's first word, and a head read never meets the push
 of its own entry. The played word is reported when ``jbuf`` reads it for the
-mailbox, which runs one word ahead of the serializer. That head start is
-constant and ends up in the reference.
+mailbox, which runs one word ahead of the serializer. Every word is read about
+one word time ahead (15.6 us for E1, 20.7 us for T1), and that head start ends
+up in the reference. The exception is the first word that a tributary requests
+after it starts (an enable, or the end of a tdm reset). That word is read
+less than a microsecond before it is played, so a sample or reference taken
+on it is off by up to one word time.
 
 Sample queue
 ------------
@@ -356,7 +369,7 @@ pipeline stages) forms ``y * KI`` and ``y * KP``, and the PI job computes
 ::
 
    pi    = (fresh_comb ? 0 : integral) + y * KI          48-bit, modulo 2^48
-   corr  = clamp((pi + y * KP) >>> 16, -2^19, 2^19 - 1)
+   corr  = clamp((pi + y * KP) >>> 16, -2^19, 2^19 - 1)  sum modulo 2^48
    freq  = nominal + corr                                integral := pi
 
 with ``nominal`` equal to 2^27 for E1 and 101,187,584 (193 x 2^19) for T1.
@@ -714,8 +727,11 @@ cycle.
 
 After a core reset ``ces_mem_clear`` writes zero to every address of all seven
 macros through port 0. It takes 512 cycles, and the 256-word macros see each
-address twice. ``gem_ready`` stays low and every unit stays idle until the
-clear is done.
+address twice. ``gem_ready`` stays low until the clear is done, so no payload
+write, playout read, timestamp or engine job reaches a macro before then. The
+other units do not wait for the clear. The time base runs, the configuration
+and register reads are taken, and enabled circuits can start and play AIS
+during it.
 
 
 Clocks
@@ -934,8 +950,9 @@ reset of one side.
      - Ingress, buffers, time base, engine, counters and the core copy of the
        configuration return to reset. Every circuit is disabled.
      - Configuration transfers and register reads stop, and core-side accesses
-       get ERROR. Tributaries keep their last frequency words and, with
-       no mailbox data, send ones.
+       get ERROR. Tributaries keep their last frequency words. A word already
+       in a tributary's holding register is sent whole after the current
+       word, and with no mailbox data the tributary then sends ones.
      - The macros are cleared (512 cycles) and ``gem_ready`` rises. The core
        sends every frequency word and ``ahb_regs`` sends the whole
        configuration again. The enabled circuits then start in FILLING and
