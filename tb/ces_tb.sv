@@ -1249,6 +1249,123 @@ module ces_tb;
     end
   endtask
 
+  // The disable of a restart shows as all three outputs low for longer than
+  // any E1 low phase of trib_clk (17 tdm_ref cycles at most). The first bit
+  // after it is launched at the tdm_ref edge where trib_clk first falls.
+  task automatic first_bit_after_disable(input integer c, output bit started, output bit pulse,
+                                         output integer idle_length, output real first_t);
+    integer idle;
+    integer n;
+    reg prev_clk;
+    started = 0;
+    pulse = 0;
+    idle = 0;
+    idle_length = 0;
+    first_t = $realtime;
+    prev_clk = 0;
+    n = 0;
+    while (!started && n < 400) begin
+      @(negedge tdm_ref);
+      n = n + 1;
+      if (!trib_clk[c] && !trib_data[c] && !trib_frame[c]) begin
+        idle = idle + 1;
+      end else begin
+        if (idle >= 20 && idle_length == 0)
+          idle_length = idle;
+        idle = 0;
+      end
+      if (idle_length > 0 && prev_clk && !trib_clk[c]) begin
+        started = 1;
+        pulse = trib_frame[c];
+        first_t = $realtime - 7.629;
+      end
+      prev_clk = trib_clk[c];
+    end
+  endtask
+
+  // Restarts of circuit c whose CIRCUIT_CFG write has its address phase 0 to
+  // 7 hclk cycles ahead of the first bit of an E1 word. A port-ID change
+  // comes after eight fragments at R = 8, whose decimation has moved the
+  // frequency word. A type change from E1 to T1 moves the word to the other
+  // nominal one, and a change back to E1 follows at once. Each restart must
+  // hold the outputs low for less than a microsecond and start with a frame
+  // pulse on its first bit.
+  localparam real E1_WORD_NS = 1024.0 * 15.258;
+
+  integer launch_restarts;
+  integer launch_misses;
+  integer launch_idle_most;
+  initial begin
+    launch_restarts = 0;
+    launch_misses = 0;
+    launch_idle_most = 0;
+  end
+
+  task automatic check_restart(input integer c, input real launch, output real first_t);
+    bit started;
+    bit pulse;
+    integer idle_length;
+    first_bit_after_disable(c, started, pulse, idle_length, first_t);
+    launch_restarts = launch_restarts + 1;
+    if (idle_length > launch_idle_most)
+      launch_idle_most = idle_length;
+    if (!started)
+      fail($sformatf("tributary %0d did not restart, address phase %0.1f ns from a word launch", c,
+                     ahb.x_t_req[0] - launch));
+    else if (!pulse) begin
+      launch_misses = launch_misses + 1;
+      fail($sformatf("tributary %0d restarted without a frame pulse on its first bit, address phase %0.1f ns from a word launch",
+                     c, ahb.x_t_req[0] - launch));
+    end else if (idle_length * 15.258 >= 1000.0)
+      fail($sformatf("tributary %0d outputs low for %0d tdm_ref cycles at a restart", c, idle_length));
+    wait_cfg_idle();
+  endtask
+
+  task automatic restart_at_launch(input integer c, input bit type_change, input integer trials);
+    real launch;
+    real first_t;
+    reg [31:0] freq;
+    integer n;
+    first_t = $realtime;
+    for (int i = 0; i < trials; i++) begin
+      if (type_change) begin
+        if (i > 0) begin
+          tr_t1[c] = 0;
+          set_circuit(c, 1, 0, 0, 0, tr_port[c]);
+          check_restart(c, $realtime, first_t);
+        end
+      end else begin
+        if (i == 0) begin
+          set_circuit(c, 1, 0, 0, 0, tr_port[c]);
+          check_restart(c, $realtime, first_t);
+        end
+        repeat (8)
+          next_fragment(c);
+        drain_source();
+        n = 0;
+        do begin
+          wait_ns(250.0);
+          reg_read(A_FREQ + 4 * c, freq);
+          n = n + 1;
+        end while (freq == model.nominal_word(0) && n < 40);
+        if (freq == model.nominal_word(0))
+          fail($sformatf("circuit %0d kept its nominal word after eight fragments", c));
+      end
+
+      // the address phase is sampled at the third hclk edge after the call
+      launch = first_t;
+      while (launch - 20.0 * (i % 8) - 60.0 < $realtime + 100.0)
+        launch = launch + E1_WORD_NS;
+      wait_ns(launch - 20.0 * (i % 8) - 60.0 - $realtime);
+      if (type_change)
+        tr_t1[c] = 1;
+      else
+        tr_port[c] = tr_port[c] ^ 12'h020;
+      set_circuit(c, 1, tr_t1[c], 0, 0, tr_port[c]);
+      check_restart(c, launch, first_t);
+    end
+  endtask
+
   task automatic test_errors();
     integer f;
     bring_up();
@@ -1384,6 +1501,15 @@ module ces_tb;
     // restarts while the frequency word of a decimation is on its way
     reg_write(A_GAIN_ADAPT, {16'h4000, 16'h4000});
     restart_sweep(12, 8, 260.0, 14.0);
+
+    // restarts at a word launch, by a port-ID change and by a type change
+    reg_write(A_GAIN_ADAPT, {16'h0000, 16'hFFFF});
+    tr_frames[14] = 1;
+    restart_at_launch(14, 0, 32);
+    reg_write(A_GAIN_ADAPT, 32'd0);
+    restart_at_launch(14, 1, 24);
+    $display("errors: %0d restarts, %0d without a frame pulse on the first bit, outputs low for %0d tdm_ref cycles at most",
+             launch_restarts, launch_misses, launch_idle_most);
     finish_run();
   endtask
 
