@@ -183,8 +183,9 @@ module nco_serializer (
     assign frame_bit_load = bit_strobe & word_empty & hold_full & frame_bit_due;
     assign word_load = bit_strobe & word_empty & hold_full & ~frame_bit_due;
 
-    // A word that arrives while disabled is dropped, so a later enable starts
-    // with a fresh request instead of a stale word.
+    // A word that arrives while disabled was served before the disable and is
+    // dropped. A request still open at the disable is answered after the next
+    // enable has been acknowledged.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             hold_full <= 1'b0;

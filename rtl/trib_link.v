@@ -70,12 +70,14 @@ module trib_link (
             reg         request;
             reg         resend;
             reg         stop_due;
+            reg         enable_taken;
 
             wire        enable_next;
             wire [33:0] current;
             wire [33:0] sent;
             wire        in_flight;
             wire        send;
+            wire        tributary_ready;
             wire        freq_gated_clk;
 
             // A restart lowers the enable for a few cycles only, which can
@@ -120,6 +122,22 @@ module trib_link (
                 end
             end
 
+            // Enable that the tributary has acknowledged
+            always @(posedge clk or negedge handshake_rst_n) begin
+                if (!handshake_rst_n) begin
+                    enable_taken <= 1'b0;
+                end else if (~in_flight & ~resend) begin
+                    enable_taken <= enable_value;
+                end
+            end
+
+            // A word request is served only while the tributary holds an
+            // enable that it has acknowledged and no disable is due. A request
+            // raised before a disable is then answered by the restarted circuit
+            // only once the tributary runs again, so no word of that circuit
+            // reaches a disabled tributary, which would drop it.
+            assign tributary_ready = enable_next & enable_value & enable_taken;
+
             assign freq_hold[32*c +: 32] = freq_value;
             assign type_hold[c] = type_value;
             assign enable_hold[c] = enable_value;
@@ -135,6 +153,8 @@ module trib_link (
 
             // Only a tributary that asked for a word takes a write, so the
             // held word never changes while the tributary may capture it.
+            // A write that finds the tributary not ready is dropped here and
+            // its request stays open.
             assign accept = mb_write & (mb_circuit == c) & word_wanted[c];
 
             ces_icg u_mailbox_gate (
@@ -157,7 +177,7 @@ module trib_link (
                 end
             end
 
-            assign word_wanted[c] = mb_req_sync[c] ^ acknowledge;
+            assign word_wanted[c] = (mb_req_sync[c] ^ acknowledge) & tributary_ready;
             assign mb_data_hold[32*c +: 32] = mailbox_data;
             assign mb_frame_hold[c] = mailbox_frame;
             assign mb_ack[c] = acknowledge;
