@@ -470,9 +470,10 @@ hclk side then sends the whole configuration to the core as one 463-bit word
 core answers with a toggle when it has taken it. Once no transfer is in
 flight and the core is out of reset, the transfer starts at the first hclk
 edge that neither takes a write nor ends one, so writes in consecutive cycles
-complete without wait states and reach the core in one transfer. A configuration write that arrives while a transfer is in flight is
-held with wait states until the transfer ends, so the held word never changes
-during a transfer. The write then completes and a new transfer follows.
+complete without wait states and reach the core in one transfer. A
+configuration write that arrives while a transfer is in flight is held with
+wait states until the transfer ends, so the held word never changes during a
+transfer. The write then completes and a new transfer follows.
 
 ``STATUS.cfg_busy`` is 1 while a transfer is pending or in flight. A
 configuration is pending from a write until its transfer starts, and while
@@ -809,6 +810,9 @@ Requests that meet
      - Served one per cycle in round-robin order. The order is free.
    * - Two enabled circuits with one port ID
      - The lower-numbered circuit takes the fragments.
+   * - A restart and an open word request of the same circuit
+     - The request is answered after the tributary has taken its new enable,
+       with the first word of the new run, flagged.
 
 
 Resets at the ports

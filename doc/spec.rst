@@ -212,8 +212,9 @@ which is synchronized into the core. ``jbuf`` serves at most one request per
 cycle, in round-robin order. It reads port 1 of the macro (or makes an AIS
 word), registers the data, writes the tributary's mailbox
 ``{frame_start, data[31:0]}`` and toggles the acknowledge. Requests of a
-disabled circuit, and every request while the ``tdm_ref`` domain is in reset,
-are not served.
+disabled circuit, every request while the ``tdm_ref`` domain is in reset, and
+every request of a tributary that has not yet acknowledged its enable are not
+served.
 
 At each commit ``jbuf`` reports to ``tdu`` the fill at the fragment's control
 word (after any slip, with the filler), the address of the fragment's first
@@ -682,7 +683,12 @@ and a holding register ``{frame_start, data}`` with a full flag.
 When the holding register moves into the shift register, the tributary toggles
 its word request. The core writes the mailbox and toggles the acknowledge, and
 on the synchronized change the holding register captures the mailbox. A
-tributary has at most one request outstanding. If the shift register runs out
+tributary has at most one request outstanding. The core serves a request only
+while the tributary has acknowledged an enabled transfer and no disable is due.
+A request still open at a disable is therefore answered by the restarted
+circuit, with its flagged first word, once the tributary runs again. A word
+that reaches a disabled tributary was served before the disable and is
+dropped. If the shift register runs out
 while the holding register is empty, the serializer sends ones until a word
 arrives. This does not happen in operation (see Sizes and margins).
 
