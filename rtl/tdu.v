@@ -108,11 +108,17 @@ module tdu (
     // cycle in the next one. A ToD load adds 132 ns more there, the 11 cycles
     // since the frame sync was on the pin, so local time reads TOD_NS +
     // compensation at that pin cycle.
+    // The sequence must see the values of the sync cycle, while an EqD load
+    // or a configuration transfer can change them in any later cycle. So the
+    // sync cycle takes TEQD + ~EqD as four byte sums with their carries, which
+    // the first pass then ripples, and TOD_NS into the step register, which
+    // the second pass shifts out as it shifts the result in.
     reg  [3:0]  sequence_count;
     reg  [3:0]  byte_select;
     reg         sequence_tod;
     reg         sequence_carry;
-    reg  [30:0] eqd_difference;
+    reg  [31:0] eqd_difference;
+    reg  [2:0]  byte_carry;
     reg  [31:0] step_value;
     reg  [31:0] comp_applied;
     reg         tod_armed;
@@ -124,11 +130,10 @@ module tdu (
     wire        second_pass;
     wire        sequence_apply;
     wire [31:0] comp_new;
-    reg  [7:0]  teqd_byte;
-    reg  [7:0]  eqd_byte;
-    reg  [7:0]  tod_byte;
     reg  [7:0]  comp_byte;
     reg  [7:0]  applied_byte;
+    wire [31:0] sync_sum;
+    wire [2:0]  sync_carry;
     wire [7:0]  first_sum;
     wire        first_carry;
     wire [7:0]  second_operand;
@@ -141,29 +146,36 @@ module tdu (
     assign first_pass     = (sequence_count >= 4'd1) && (sequence_count <= 4'd4);
     assign second_pass    = (sequence_count >= 4'd5) && (sequence_count <= 4'd8);
     assign sequence_apply = (sequence_count == 4'd9);
-    assign comp_new       = {eqd_difference[30], eqd_difference};
+    assign comp_new       = {eqd_difference[31], eqd_difference[31:1]};
 
     // Byte of each operand, one-hot select
     always @(*) begin
-        teqd_byte    = 8'd0;
-        eqd_byte     = 8'd0;
-        tod_byte     = 8'd0;
         comp_byte    = 8'd0;
         applied_byte = 8'd0;
         for (i = 0; i < 4; i = i + 1) begin
-            teqd_byte    = teqd_byte | ({8{byte_select[i]}} & cfg_teqd[8*i +: 8]);
-            eqd_byte     = eqd_byte | ({8{byte_select[i]}} & equalization_delay[8*i +: 8]);
-            tod_byte     = tod_byte | ({8{byte_select[i]}} & cfg_tod_ns[8*i +: 8]);
             comp_byte    = comp_byte | ({8{byte_select[i]}} & comp_new[8*i +: 8]);
             applied_byte = applied_byte | ({8{byte_select[i]}} & comp_applied[8*i +: 8]);
         end
     end
 
+    // TEQD + ~EqD per byte in the sync cycle
+    generate
+        for (c = 0; c < 4; c = c + 1) begin : g_sync_sum
+            if (c == 3) begin : g_top
+                assign sync_sum[8*c +: 8] = cfg_teqd[8*c +: 8] + ~equalization_delay[8*c +: 8];
+            end else begin : g_lower
+                assign {sync_carry[c], sync_sum[8*c +: 8]} = {1'b0, cfg_teqd[8*c +: 8]} + {1'b0, ~equalization_delay[8*c +: 8]};
+            end
+        end
+    endgenerate
+
     // TEQD - EqD, with the borrow as inverted carry
-    assign {first_carry, first_sum} = {1'b0, teqd_byte} + {1'b0, ~eqd_byte} + {8'd0, sequence_carry};
+    // A byte that carried at the sync sums to 254 at most, so it cannot
+    // carry again here.
+    assign {first_carry, first_sum} = {1'b0, eqd_difference[7:0]} + {8'd0, sequence_carry};
 
     // TOD_NS + comp, or comp - applied with the carry in set
-    assign second_operand = sequence_tod ? tod_byte : ~applied_byte;
+    assign second_operand = sequence_tod ? step_value[7:0] : ~applied_byte;
     assign {second_carry, second_sum} = {1'b0, comp_byte} + {1'b0, second_operand} + {8'd0, sequence_carry};
 
     always @(posedge clk or negedge rst_n) begin
@@ -184,7 +196,7 @@ module tdu (
                 if (sequence_count == 4'd4) begin
                     sequence_carry <= ~sequence_tod;
                 end else begin
-                    sequence_carry <= first_pass ? first_carry : second_carry;
+                    sequence_carry <= first_pass ? (first_carry | byte_carry[0]) : second_carry;
                 end
             end
         end
@@ -192,14 +204,19 @@ module tdu (
 
     ces_icg u_sequence_icg (
         .clk         (clk),
-        .enable      (first_pass | second_pass),
+        .enable      (sync_accept | first_pass | second_pass),
         .test_enable (scan_en),
         .gated_clk   (sequence_clk)
     );
 
     always @(posedge sequence_clk) begin
-        if (first_pass) begin
-            eqd_difference <= {first_sum, eqd_difference[30:8]};
+        if (sync_accept) begin
+            eqd_difference <= sync_sum;
+            byte_carry     <= sync_carry;
+            step_value     <= cfg_tod_ns;
+        end else if (first_pass) begin
+            eqd_difference <= {first_sum, eqd_difference[31:8]};
+            byte_carry     <= {1'b0, byte_carry[2:1]};
         end else begin
             step_value <= {second_sum, step_value[31:8]};
         end

@@ -1850,6 +1850,105 @@ module ces_tb;
   // ahb: protocol, responses and hclk registers
   // ------------------------------------------------------------------
 
+  // The negative edge at which frame_count holds the given value. A request
+  // set there is driven at the next edge, the edge that would drive a frame
+  // sync after frame_cycles - 1.
+  task automatic at_frame_count(input integer count);
+    integer n;
+    n = 0;
+    do begin
+      @(negedge core_clk);
+      n = n + 1;
+    end while (frame_count != count && n < 4 * frame_cycles);
+    if (frame_count != count)
+      fail($sformatf("frame count %0d never reached", count));
+  endtask
+
+  // EqD loads from one cycle before a frame sync to four after it, each one
+  // reversing the last by 16,777,215 ns of compensation. TOD_NOW is read
+  // before the sync, after it and after the next one.
+  task automatic eqd_load_sweep();
+    for (int k = -1; k <= 4; k++) begin
+      at_frame_count(frame_cycles - 300);
+      core_check(A_TOD_NOW);
+      at_frame_count((frame_cycles - 1 + k) % frame_cycles);
+      eqd_request_value = k[0] ? 32'h01FF_FFFE : 32'd0;
+      eqd_load_request = 1;
+      at_frame_count(60);
+      core_check(A_TOD_NOW);
+      at_frame_count(60);
+      core_check(A_TOD_NOW);
+    end
+  endtask
+
+  // TOD_NOW after a ToD load that met a transfer of TEQD or TOD_NS: the
+  // load gives TOD_NS + comp with the old or the new value, never a mix,
+  // and local time then adds 12 ns per cycle
+  task automatic tod_after_load(input [31:0] first, input [31:0] second);
+    reg [31:0] data;
+    reg [31:0] elapsed;
+    bit ok;
+    reg_read(A_TOD_NOW, data);
+    ok = 0;
+    for (int i = 0; i < 2; i++) begin
+      elapsed = data - ((i == 0) ? first : second);
+      if (elapsed % 12 == 0 && elapsed < 32'd4800)
+        ok = 1;
+    end
+    if (!ok)
+      fail($sformatf("TOD_NOW %h after a ToD load, not %h or %h plus whole cycles", data, first, second));
+  endtask
+
+  // comp with EqD at 0
+  function automatic [31:0] compensation(input [31:0] teqd);
+    return 32'($signed(teqd) >>> 1);
+  endfunction
+
+  // ToD loads at frame syncs whose TEQD, and then TOD_NS, is rewritten 120
+  // to 10 ns ahead of the edge that takes the sync, so that the transfer
+  // reaches the core in the cycles of the step sequence. The bytes of the
+  // values are chosen so that no mix of old and new bytes passes the check.
+  // The model takes such a transfer before or after the sync by the time of
+  // the write, so these reads are judged here, and a last ToD load away
+  // from any transfer brings the model back.
+  task automatic pon_transfer_sweep();
+    reg [31:0] teqd;
+    reg [31:0] first;
+    reg [31:0] second;
+    teqd = 32'd0;
+    reg_write(A_TEQD, teqd);
+    reg_write(A_TOD_NS, 32'h3000_0000);
+    for (int i = 0; i < 14; i++) begin
+      at_frame_count(frame_cycles - 400);
+      reg_write(A_TOD_SFC, {2'b00, pon_sfc + 30'd1});
+      if (i >= 7)
+        reg_write(A_TOD_NS, 32'h1357_9BDF);
+      reg_write(A_TOD_CTRL, 32'd1);
+      // the sync is taken 138 ns after this edge
+      at_frame_count(frame_cycles - 11);
+      if (i >= 7) begin
+        wait_ns(68.0 + 10.0 * (i - 7));
+        reg_write(A_TOD_NS, 32'h2468_ACE0);
+        first = 32'h1357_9BDF + compensation(teqd);
+        second = 32'h2468_ACE0 + compensation(teqd);
+      end else begin
+        wait_ns(18.0 + 10.0 * i);
+        first = 32'h3000_0000 + compensation(teqd);
+        teqd = i[0] ? 32'd0 : 32'h0ACE_1357;
+        reg_write(A_TEQD, teqd);
+        second = 32'h3000_0000 + compensation(teqd);
+      end
+      at_frame_count(60);
+      tod_after_load(first, second);
+    end
+    at_frame_count(frame_cycles - 400);
+    reg_write(A_TOD_SFC, {2'b00, pon_sfc + 30'd1});
+    reg_write(A_TOD_NS, 32'h0500_0000);
+    reg_write(A_TOD_CTRL, 32'd1);
+    at_frame_count(60);
+    core_check(A_TOD_NOW);
+  endtask
+
   task automatic test_ahb();
     reg [31:0] data;
     bit error;
@@ -2102,6 +2201,13 @@ module ces_tb;
       fail("irq high after its status bit was cleared");
     irq_status_check();
     reg_check(A_ID);
+
+    // EqD loads and transfers that meet a frame sync
+    frame_cycles = 601;
+    eqd_load_sweep();
+    pon_transfer_sweep();
+    frame_cycles = 10417;
+    irq_status_check();
 
     counter_sweep(0, 50.0, 60.0);
     counter_sweep(1, 50.0, 60.0);
