@@ -1748,6 +1748,21 @@ module ces_model;
     end
   endtask
 
+  // A control word inside a read's window was taken before the read when
+  // the tributary shows a word other than the one at the read pointer. A
+  // slip then moved the pointer, and the read belongs after it.
+  function slip_first;
+    input integer c;
+    input integer eslot;
+    input integer rslot;
+    begin
+      slip_first = ev_kind[eslot] == EV_CTRL && ev_t[eslot] <= rq_hi[rslot] + pipe_ns
+                   && j_state[c] == S_PLAYING && !j_resync[c] && !j_tdm_reset[c]
+                   && j_wr[c] > j_rd[c]
+                   && rq_word[rslot] != stream[c*STREAM_DEPTH + (j_rd[c] % STREAM_DEPTH)];
+    end
+  endfunction
+
   task advance_circuit;
     input integer c;
     input real horizon;
@@ -1761,7 +1776,7 @@ module ces_model;
         eslot = c*EVENT_DEPTH + (ev_head[c] % EVENT_DEPTH);
         rslot = c*READ_DEPTH + (rq_head[c] % READ_DEPTH);
         if (ev_head[c] != ev_tail[c] && ev_t[eslot] <= horizon
-            && (rq_head[c] == rq_tail[c] || ev_t[eslot] <= rq_lo[rslot])) begin
+            && (rq_head[c] == rq_tail[c] || ev_t[eslot] <= rq_lo[rslot] || slip_first(c, eslot, rslot))) begin
           process_event(c);
           busy = 1;
         end else if (rq_head[c] != rq_tail[c] && rq_lo[rslot] <= horizon) begin

@@ -433,6 +433,7 @@ module tdu (
     end
 
     // Entry capture at the rising edge after the read data
+    // A restart of the circuit while the read is on its way drops it.
     reg        entry_ready;
     reg        entry_valid;
     reg [31:0] entry_data;
@@ -446,8 +447,8 @@ module tdu (
             entry_ready <= 1'b0;
             entry_valid <= 1'b0;
         end else begin
-            entry_ready <= lookup_valid;
-            entry_valid <= entry_ready;
+            entry_ready <= lookup_valid & ~reinit[lookup_circuit];
+            entry_valid <= entry_ready & ~reinit[lookup_circuit];
         end
     end
 
@@ -468,12 +469,16 @@ module tdu (
     end
 
     // Match: the played word is the first payload word of the head entry
+    // A flush in the cycles of the read comes after the play report, so it
+    // keeps the sample. It only takes over the pop, since the head has then
+    // moved to the tail.
     // Both 25-bit subtractions are split 9/8/8 with both borrows formed for
     // the upper parts, because a longer carry chain does not fit the cycle.
     // Samples of one circuit are far enough apart for the reference written
     // in the next stage.
     wire [15:0] flush_hit;
     wire        match;
+    wire        head_kept;
     wire [9:0]  raw_low;
     wire [8:0]  raw_middle_plain;
     wire [8:0]  raw_middle_borrow;
@@ -488,11 +493,8 @@ module tdu (
     reg  [24:0] raw_reference;
     wire        raw_clk;
 
-    assign match = entry_valid
-                 & (entry_data[31:25] == entry_addr)
-                 & (head_all[5*entry_circuit +: 5] == entry_index)
-                 & ~reinit[entry_circuit]
-                 & ~flush_hit[entry_circuit];
+    assign match     = entry_valid & (entry_data[31:25] == entry_addr) & ~reinit[entry_circuit];
+    assign head_kept = (head_all[5*entry_circuit +: 5] == entry_index);
 
     assign raw_low           = {1'b0, sample_time[8:0]} - {1'b0, entry_data[8:0]};
     assign raw_middle_plain  = {1'b0, sample_time[16:9]} - {1'b0, entry_data[16:9]};
@@ -625,7 +627,7 @@ module tdu (
             reg [24:0] reference_value;
 
             assign arrival[c]         = arr_valid & (arr_circuit == INDEX);
-            assign pop_hit[c]         = match & (entry_circuit == INDEX);
+            assign pop_hit[c]         = match & head_kept & (entry_circuit == INDEX);
             assign flush_hit[c]       = (flush_valid[0] & (flush_circuit[3:0] == INDEX)) | (flush_valid[1] & (flush_circuit[7:4] == INDEX));
             assign reference_write[c] = raw_ok & ~raw_have_reference & (raw_circuit == INDEX);
 

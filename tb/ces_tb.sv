@@ -1249,6 +1249,73 @@ module ces_tb;
     end
   endtask
 
+  // Polls to the load of the last but one word of the next frame that the
+  // tributary starts. The read after the next load is a frame's first word.
+  task automatic to_frame_end(input integer c);
+    real flag_t;
+    integer first;
+    integer polls;
+    flag_t = flag_load_t[c];
+    polls = 0;
+    while (flag_load_t[c] == flag_t && polls < 40000) begin
+      @(posedge core_clk);
+      polls = polls + 1;
+    end
+    first = loads[c];
+    while (loads[c] < first + frame_len(c) - 2 && polls < 40000) begin
+      @(posedge core_clk);
+      polls = polls + 1;
+    end
+    if (polls >= 40000)
+      fail($sformatf("tributary %0d loads no frame", c));
+  endtask
+
+  // Circuit 9 is E1 and differential with gains 0, and every sample after
+  // its reference saturates, so SAT_COUNT counts them. In each trial the
+  // ring's head is the fragment whose first word starts the next frame, and
+  // a seven-frame fragment overruns the buffer at a time swept in 6 ns
+  // steps across the read of that word, which comes about 70 ns after the
+  // load of the word before it. Three one-frame fragments bring the fill
+  // back above 72 for the next trial.
+  task automatic slip_sweep();
+    integer c;
+    integer trials;
+    integer sat_before;
+    reg [31:0] data;
+    c = 9;
+    trials = 8;
+    set_circuit(c, 1, 0, 1, 0, tr_port[c]);
+    wait_cfg_idle();
+    next_fragment(c);
+    tr_ts_base[c] = tr_ts_base[c] - 32'd12_000_000;
+    prefill(c, 10);
+    drain_source();
+    core_read(A_SAT, data);
+    sat_before = data;
+    do
+      to_frame_end(c);
+    while (words_seen(c) < 6 && $realtime < 2.0e6);
+    for (int i = 0; i < trials; i++) begin
+      real delay;
+      if (i > 0)
+        to_frame_end(c);
+      delay = load_t[c] + load_word_ns[c] - 34.0 + 6.0 * i - $realtime;
+      if (delay < 0.0)
+        fail("slip sweep: the control word is late");
+      else
+        wait_ns(delay);
+      tr_frames[c] = 7;
+      next_fragment(c);
+      tr_frames[c] = 1;
+      prefill(c, 3);
+    end
+    to_frame_end(c);
+    core_read(A_SAT, data);
+    $display("errors: %0d trials of a slip near a head read, SAT_COUNT from %0d to %0d",
+             trials, sat_before, data);
+    irq_status_check();
+  endtask
+
   task automatic test_errors();
     integer f;
     bring_up();
@@ -1384,6 +1451,9 @@ module ces_tb;
     // restarts while the frequency word of a decimation is on its way
     reg_write(A_GAIN_ADAPT, {16'h4000, 16'h4000});
     restart_sweep(12, 8, 260.0, 14.0);
+
+    // a ring flush in the cycles of a head read
+    slip_sweep();
     finish_run();
   endtask
 
