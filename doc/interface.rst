@@ -365,7 +365,11 @@ PON timing
 registered on ``pon_eqd_load``, and the last load before a frame sync wins. The
 new compensation ``(TEQD - eqd) >>> 1`` takes effect at the first frame sync
 after the load, and a load in the same cycle as a frame sync counts for the
-next one. A change of ``TEQD`` takes effect at a frame sync in the same way.
+next one. A change of ``TEQD`` or ``TOD_NS`` takes effect at a frame sync in
+the same way, counted from the core cycle in which its configuration transfer
+arrives, and the sync takes the whole old or the whole new value. A write that
+ends less than 100 ns before a frame sync can therefore apply at that sync or
+at the next one.
 
 An armed ToD load is applied at the first frame sync whose ``pon_sfc`` equals
 ``TOD_SFC``. The local time ``T`` (read as ``TOD_NOW``) then becomes
@@ -782,6 +786,10 @@ Requests that meet
    * - A pending-timestamp push and a head read on one ``pts`` entry
      - Cannot happen. The entry is written before its fragment's first word
        can be played, and an empty ring is not read.
+   * - A ring flush (slip, overrun or underrun) and the head read of a word
+       played just before it
+     - The sample of that word is formed, and the flush then empties the
+       ring.
    * - A pending-timestamp push to a full ring and a head read that pops it
      - The push is kept, or dropped and counted as a pending-queue drop. The
        order is free.
@@ -794,6 +802,9 @@ Requests that meet
        matter.
    * - ``pon_eqd_load`` in the cycle of a frame sync
      - The new EqD applies at the next frame sync.
+   * - A ``TEQD`` or ``TOD_NS`` transfer and a frame sync
+     - The sync takes the old value or the new one, never a mix. A transfer
+       that arrives in the cycle of the sync or later counts for the next one.
    * - A configuration write while the core is in reset
      - Zero-wait OKAY. The value is kept in hclk and sent with the whole
        configuration when the core leaves reset.

@@ -242,7 +242,9 @@ where ``eqd`` is ``pon_eqd`` registered on ``pon_eqd_load`` and ``TEQD`` is a
 configuration register. We recompute ``comp`` at every frame sync, and an EqD
 update therefore takes effect at the first frame sync after its
 ``pon_eqd_load``. A load in the same cycle as a frame sync counts for the next
-one. The next value of ``T`` is:
+one. ``TEQD``, ``eqd`` and ``TOD_NS`` are taken as they hold in the cycle of
+the frame sync, so a later EqD load or configuration transfer never changes a
+step in progress. The next value of ``T`` is:
 
 ::
 
@@ -291,7 +293,11 @@ source.
 #. When ``jbuf`` reports a played word of circuit ``c`` and the ring is not
    empty, ``tdu`` reads the head entry through port 1. If the stored address
    equals the played address, ``raw = S[24:0] - timestamp[24:0]`` is formed
-   modulo 2^25 and the head is popped. Otherwise nothing happens.
+   modulo 2^25 and the head is popped. Otherwise nothing happens. The entry
+   read is the head in the cycle of the report, and the read takes three more
+   cycles. A flush in those cycles comes after the report, so the sample is
+   still formed and the flush leaves the head at the tail. A restart of the
+   circuit in those cycles drops the read.
 #. The first ``raw`` after the circuit is enabled becomes its reference
    ``ref`` and gives sample 0. Every later sample is ``raw - ref`` taken
    modulo 2^25 as a signed number, then saturated symmetrically to the
