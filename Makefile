@@ -21,7 +21,7 @@ views = scripts/sram_views.sh $(BUILD)/views $(SRAM_MASTERS)
 .DELETE_ON_ERROR:
 
 .PHONY: all synth floorplan global_place scan place cts global_route detail_route ci-flow check-floorplan check-flow clean FORCE \
-	ci check-tools ci-function ci-early picture clock-report signoff
+	ci check-tools ci-function ci-early crossing-sim picture clock-report signoff
 
 all: gds
 
@@ -131,18 +131,22 @@ SIGNOFF_OUT := build/signoff
 SCAN_ODB := $(BUILD)/3_2_scan.odb
 
 ci: check-tools
-	$(MAKE) -j2 ci-function ci-flow
+	$(MAKE) -j2 ci-function ci-flow crossing-sim
 	$(MAKE) check-floorplan CHECK_ODB=$(SCAN_ODB)
 	$(MAKE) ci-early
-	@echo "4 passed, 0 failed"
+	@echo "5 passed, 0 failed"
 
 check-tools:
-	@for tool in yosys openroad sta verilator signoff python3; do \
+	@for tool in yosys openroad sta verilator signoff python3 iverilog vvp; do \
 		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function
+
+# Gate-level host crossing with reset views that reach their sinks one edge apart
+crossing-sim:
+	scripts/crossing_sim.sh $(BUILD)/crossing_sim
 
 ci-early: $(SCAN_ODB)
 	signoff run signoff/$(DESIGN).toml --early $(SCAN_ODB) --out $(SIGNOFF_OUT)/ci-early
