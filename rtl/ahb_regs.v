@@ -65,9 +65,16 @@ module ahb_regs (
         end
     endfunction
 
-    // Handshake reset and core state
-    wire link_rst_n = hresetn & core_rst_h_n;
-    wire core_up = core_rst_h_n;
+    // Core reset status
+    // The view asserts between hclk edges, so the logic here takes it only through two flops of
+    // its own. They have no reset, so that the status is right in the first cycle after hresetn.
+    reg core_up_meta;
+    reg core_up;
+
+    always @(posedge hclk) begin
+        core_up_meta <= core_rst_h_n;
+        core_up      <= core_up_meta;
+    end
 
     // Synchronizers
     wire        cfg_ack_sync;
@@ -76,21 +83,21 @@ module ahb_regs (
 
     ces_sync #(.WIDTH(1)) u_cfg_ack_sync (
         .clk   (hclk),
-        .rst_n (link_rst_n),
+        .rst_n (hresetn),
         .d     (cfg_ack),
         .q     (cfg_ack_sync)
     );
 
     ces_sync #(.WIDTH(1)) u_rd_ack_sync (
         .clk   (hclk),
-        .rst_n (link_rst_n),
+        .rst_n (hresetn),
         .d     (rd_ack),
         .q     (rd_ack_sync)
     );
 
     ces_sync #(.WIDTH(21)) u_event_sync (
         .clk   (hclk),
-        .rst_n (link_rst_n),
+        .rst_n (hresetn),
         .d     (event_toggle),
         .q     (event_sync)
     );
@@ -127,6 +134,8 @@ module ahb_regs (
     assign rd_addr = {phase_word, 2'b00};
 
     // Response state machine
+    // Kept in the coding written here, so that every unnamed code takes the default branch
+    (* fsm_encoding = "none" *)
     reg [2:0] phase;
 
     always @(posedge hclk or negedge hresetn) begin
@@ -137,7 +146,7 @@ module ahb_regs (
         end else begin
             case (phase)
                 PHASE_CFG_WAIT: begin
-                    if (!cfg_busy) begin
+                    if (!cfg_busy || !core_up) begin
                         phase     <= PHASE_WRITE;
                         hreadyout <= 1'b1;
                     end
@@ -148,11 +157,12 @@ module ahb_regs (
                     hreadyout <= 1'b1;
                 end
 
+                // A read abandoned in a core reset is still answered, so the next one waits for it
                 PHASE_CORE_START: begin
                     if (!core_up) begin
                         phase <= PHASE_ERROR;
                         hresp <= 1'b1;
-                    end else begin
+                    end else if (rd_done) begin
                         phase <= PHASE_CORE_WAIT;
                     end
                 end
@@ -173,10 +183,11 @@ module ahb_regs (
                     hreadyout <= 1'b1;
                 end
 
-                default: begin
+                PHASE_IDLE, PHASE_WRITE: begin
                     if (!accept) begin
-                        phase <= PHASE_IDLE;
-                        hresp <= 1'b0;
+                        phase     <= PHASE_IDLE;
+                        hreadyout <= 1'b1;
+                        hresp     <= 1'b0;
                     end else if (access_error) begin
                         phase     <= PHASE_ERROR;
                         hreadyout <= 1'b0;
@@ -186,8 +197,9 @@ module ahb_regs (
                         hreadyout <= 1'b0;
                         hresp     <= 1'b0;
                     end else if (hwrite) begin
-                        phase <= PHASE_WRITE;
-                        hresp <= 1'b0;
+                        phase     <= PHASE_WRITE;
+                        hreadyout <= 1'b1;
+                        hresp     <= 1'b0;
                     end else if (address_core) begin
                         phase     <= PHASE_CORE_START;
                         hreadyout <= 1'b0;
@@ -198,15 +210,21 @@ module ahb_regs (
                         hresp     <= 1'b0;
                     end
                 end
+
+                default: begin
+                    phase     <= PHASE_IDLE;
+                    hreadyout <= 1'b1;
+                    hresp     <= 1'b0;
+                end
             endcase
         end
     end
 
     // Core read request
-    always @(posedge hclk or negedge link_rst_n) begin
-        if (!link_rst_n) begin
+    always @(posedge hclk or negedge hresetn) begin
+        if (!hresetn) begin
             rd_req <= 1'b0;
-        end else if (phase == PHASE_CORE_START) begin
+        end else if ((phase == PHASE_CORE_START) && core_up && rd_done) begin
             rd_req <= ~rd_req;
         end
     end
@@ -372,8 +390,8 @@ module ahb_regs (
     reg  [20:0] event_seen;
     wire [20:0] event_change = event_sync ^ event_seen;
 
-    always @(posedge hclk or negedge link_rst_n) begin
-        if (!link_rst_n) begin
+    always @(posedge hclk or negedge hresetn) begin
+        if (!hresetn) begin
             event_seen <= 21'd0;
         end else begin
             event_seen <= event_sync;
@@ -406,8 +424,8 @@ module ahb_regs (
     end
 
     // Configuration transfer
-    // A send never starts while a write is accepted or in its data phase, so the held word
-    // changes only at the edge that launches the request toggle or outside a transfer.
+    // A send never starts while a write is accepted or in its data phase, so the transfer copy
+    // takes every write that came before it.
     reg  cfg_dirty;
     wire write_pending = (phase == PHASE_WRITE) | (phase == PHASE_CFG_WAIT);
     wire send_start = cfg_dirty & ~cfg_busy & core_up & ~write_pending & ~write_accept;
@@ -420,16 +438,34 @@ module ahb_regs (
         end
     end
 
-    always @(posedge hclk or negedge link_rst_n) begin
-        if (!link_rst_n) begin
+    always @(posedge hclk or negedge hresetn) begin
+        if (!hresetn) begin
             cfg_req <= 1'b0;
         end else if (send_start) begin
             cfg_req <= ~cfg_req;
         end
     end
 
-    assign cfg_bus = {lock_thresh, gain_diff, gain_adapt, tod_armed, tod_ns, tod_sfc, teqd,
-                      circuit_port_id, circuit_rsel, circuit_mode, circuit_type, circuit_enable};
+    // Transfer copy
+    // The core can capture the bus whenever its toggles differ, and hresetn clears the two ends
+    // of the handshake at different core edges. The copy is loaded only at the launch of a
+    // transfer and has no reset, so the core always takes a whole word that hclk has sent.
+    reg  [462:0] cfg_hold;
+    wire         cfg_hold_clk;
+
+    ces_icg u_cfg_hold_gate (
+        .clk         (hclk),
+        .enable      (send_start),
+        .test_enable (scan_en),
+        .gated_clk   (cfg_hold_clk)
+    );
+
+    always @(posedge cfg_hold_clk) begin
+        cfg_hold <= {lock_thresh, gain_diff, gain_adapt, tod_armed, tod_ns, tod_sfc, teqd,
+                     circuit_port_id, circuit_rsel, circuit_mode, circuit_type, circuit_enable};
+    end
+
+    assign cfg_bus = cfg_hold;
 
     // Interrupt status and enable
     reg  [20:0] irq_status;

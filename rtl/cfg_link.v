@@ -55,22 +55,22 @@ module cfg_link (
 );
 
     // Handshake reset
-    wire link_rst_n = rst_n & h_rst_core_n;
-
+    // The handshakes belong to hclk, so only the view of hresetn clears them. A core reset then
+    // never toggles an acknowledge, and a request that meets it is still answered.
     // Synchronizers
     wire cfg_req_sync;
     wire rd_req_sync;
 
     ces_sync #(.WIDTH(1)) u_cfg_req_sync (
         .clk   (clk),
-        .rst_n (link_rst_n),
+        .rst_n (h_rst_core_n),
         .d     (cfg_req),
         .q     (cfg_req_sync)
     );
 
     ces_sync #(.WIDTH(1)) u_rd_req_sync (
         .clk   (clk),
-        .rst_n (link_rst_n),
+        .rst_n (h_rst_core_n),
         .d     (rd_req),
         .q     (rd_req_sync)
     );
@@ -80,8 +80,8 @@ module cfg_link (
     wire          cfg_clk;
     reg  [462:0]  cfg_word;
 
-    always @(posedge clk or negedge link_rst_n) begin
-        if (!link_rst_n) begin
+    always @(posedge clk or negedge h_rst_core_n) begin
+        if (!h_rst_core_n) begin
             cfg_ack <= 1'b0;
         end else begin
             cfg_ack <= cfg_req_sync;
@@ -94,14 +94,6 @@ module cfg_link (
         .test_enable (scan_en),
         .gated_clk   (cfg_clk)
     );
-
-    always @(posedge cfg_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            cfg_word <= 463'd0;
-        end else begin
-            cfg_word <= cfg_bus;
-        end
-    end
 
     // Restart of a reconfigured circuit
     // A transfer that changes any field of a circuit that is enabled before
@@ -125,36 +117,55 @@ module cfg_link (
         end
     endgenerate
 
-    // The enable seen by the units is registered. It is the word's enable
-    // without the circuits that are held.
-    reg  [15:0] enable_applied;
+    // The restart marks and a capture toggle are taken behind the same clock
+    // gate as the word, so a capture qualifier torn by hresetn can never
+    // split the word from its restart. A capture of an unchanged word marks
+    // no circuit.
+    reg  [15:0] restart_mark;
+    reg         capture_toggle;
+    reg         capture_seen;
+    wire        capture_new;
     wire        hold_start;
     wire        hold_end;
     wire [15:0] hold_next;
-    wire [15:0] word_enable_next;
+    wire [15:0] hold_now;
 
-    assign hold_start       = cfg_take & |restart_next;
-    assign hold_end         = ~hold_start & (hold_count == 3'd0);
-    assign hold_next        = hold_start ? (restart_hold | restart_next) : hold_end ? 16'd0 : restart_hold;
-    assign word_enable_next = cfg_take ? cfg_bus[15:0] : cfg_word[15:0];
+    always @(posedge cfg_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cfg_word       <= 463'd0;
+            restart_mark   <= 16'd0;
+            capture_toggle <= 1'b0;
+        end else begin
+            cfg_word       <= cfg_bus;
+            restart_mark   <= restart_next;
+            capture_toggle <= ~capture_toggle;
+        end
+    end
+
+    assign capture_new = capture_toggle ^ capture_seen;
+    assign hold_start  = capture_new & |restart_mark;
+    assign hold_end    = ~hold_start & (hold_count == 3'd0);
+    assign hold_next   = hold_start ? (restart_hold | restart_mark) : hold_end ? 16'd0 : restart_hold;
+    assign hold_now    = restart_hold | (restart_mark & {16{capture_new}});
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            restart_hold   <= 16'd0;
-            hold_count     <= 3'd0;
-            enable_applied <= 16'd0;
+            capture_seen <= 1'b0;
+            restart_hold <= 16'd0;
+            hold_count   <= 3'd0;
         end else begin
-            restart_hold   <= hold_next;
-            enable_applied <= word_enable_next & ~hold_next;
+            capture_seen <= capture_toggle;
+            restart_hold <= hold_next;
             if (hold_start) begin
-                hold_count <= 3'd7;
+                hold_count <= 3'd6;
             end else if (hold_count != 3'd0) begin
                 hold_count <= hold_count - 3'd1;
             end
         end
     end
 
-    assign cfg_enable      = enable_applied;
+    // The units see the captured word's enable without the held circuits
+    assign cfg_enable      = cfg_word[15:0] & ~hold_now;
     assign cfg_type        = cfg_word[31:16];
     assign cfg_mode        = cfg_word[47:32];
     assign cfg_rsel        = cfg_word[79:48];
@@ -175,8 +186,8 @@ module cfg_link (
     reg        rd_second;
     wire       rd_take = rd_req_sync ^ rd_seen;
 
-    always @(posedge clk or negedge link_rst_n) begin
-        if (!link_rst_n) begin
+    always @(posedge clk or negedge h_rst_core_n) begin
+        if (!h_rst_core_n) begin
             rd_seen   <= 1'b0;
             rd_strobe <= 1'b0;
             rd_second <= 1'b0;
@@ -268,8 +279,8 @@ module cfg_link (
     reg [1:0]  event_slot;
     reg [20:0] event_pending;
 
-    always @(posedge clk or negedge link_rst_n) begin
-        if (!link_rst_n) begin
+    always @(posedge clk or negedge h_rst_core_n) begin
+        if (!h_rst_core_n) begin
             event_slot    <= 2'd0;
             event_pending <= 21'd0;
             event_toggle  <= 21'd0;

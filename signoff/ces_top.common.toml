@@ -67,8 +67,8 @@ reason = "request and acknowledge toggles of the handshakes, each into a two-sta
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb_regs.phase_word", "u_ahb_regs.circuit[*].fields", "u_ahb_regs.gain_adapt", "u_ahb_regs.gain_diff", "u_ahb_regs.lock_thresh", "u_ahb_regs.teqd", "u_ahb_regs.tod_armed", "u_ahb_regs.tod_ns", "u_ahb_regs.tod_sfc"]
-reason = "configuration and counter-request words, held in hclk until the core captures them on its synchronized request toggle"
+from = ["u_ahb_regs.phase_word", "u_ahb_regs.cfg_hold"]
+reason = "the read address and the transfer copy of the configuration, held in hclk until the core captures them on its synchronized request toggle; the configuration registers themselves feed only the copy and the hclk read mux"
 
 [[crossing]]
 scheme = "qualified"
