@@ -1616,6 +1616,7 @@ module ces_tb;
     bit error;
     real t_req;
     real t_resp;
+    real t_core_reset;
     reset_prep();
 
     // tdm_rst_n alone: no word is served, the core keeps receiving and these
@@ -1710,10 +1711,14 @@ module ces_tb;
         @(posedge hclk);
         #(3.3);
         core_rst_n = 0;
+        t_core_reset = $realtime;
         model.core_reset_assert();
         core_free_until = 1.0e30;
       end
     join
+    // within two hclk cycles of its address phase the read is still in flight
+    if (!error && t_core_reset < t_req + 40.0)
+      fail($sformatf("core read in flight %0.1f ns into the core reset answered OKAY", t_core_reset - t_req));
     if (!error)
       model.check_core_read(A_FREQ + 4 * 5, data, t_req, t_resp);
     @(posedge core_clk);
