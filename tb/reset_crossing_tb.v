@@ -74,6 +74,7 @@ module reset_crossing_tb;
     wire [15:0]  cfg_unlock_thresh;
 
     reg  [511:0] freq_word;
+    reg  [20:0]  core_event = 21'd0;
 
     integer word_index;
 
@@ -122,7 +123,7 @@ module reset_crossing_tb;
         .rd_data           (rd_data),
         .rd_ack            (rd_ack),
         .event_toggle      (event_toggle),
-        .core_event        (21'd0),
+        .core_event        (core_event),
         .rd_strobe         (rd_strobe),
         .rd_word_addr      (rd_word_addr),
         .cnt_rd_circuit    (cnt_rd_circuit),
@@ -161,6 +162,7 @@ module reset_crossing_tb;
     // Register map
     localparam [11:0] A_ID          = 12'h000;
     localparam [11:0] A_STATUS      = 12'h004;
+    localparam [11:0] A_IRQ_STATUS  = 12'h008;
     localparam [11:0] A_TEQD        = 12'h010;
     localparam [11:0] A_TOD_SFC     = 12'h014;
     localparam [11:0] A_TOD_NS      = 12'h018;
@@ -542,6 +544,7 @@ module reset_crossing_tb;
     task automatic host_reset_trial(input integer number, input bit in_transfer, input real offset);
         integer waited;
         reg     request_before;
+        reg [31:0] status;
         string  name;
         begin
             trials = trials + 1;
@@ -623,6 +626,11 @@ module reset_crossing_tb;
             end
             watch = 1'b0;
             wait_cfg_idle();
+            // no event is seen from the toggles that both ends cleared
+            read_ok(A_IRQ_STATUS, status);
+            if (status !== 32'd0) begin
+                fail($sformatf("%s: IRQ_STATUS %h after hresetn", watch_label, status));
+            end
         end
     endtask
 
@@ -667,8 +675,14 @@ module reset_crossing_tb;
         end
         $display("crossing_sim: core reset during a core read: %0d trials, %0d failures", trials, failures);
 
-        // hresetn against the configuration capture
+        // hresetn against the configuration capture, with an event toggle at 1
         printed = 0;
+        @(posedge core_clk);
+        #1.0;
+        core_event[3] = 1'b1;
+        @(posedge core_clk);
+        #1.0;
+        core_event[3] = 1'b0;
         for (number = 0; number < pattern_count(LATE_C_NAME_COUNT); number = number + 1) begin
             host_reset_trial(number, 1'b0, 3.0);
             for (offset_index = 0; offset_index < 6; offset_index = offset_index + 1) begin
