@@ -461,8 +461,12 @@ A core read sends the address to the core with a toggle, and the core
 returns the value of the register at the core cycle that takes the request.
 The response takes about six hclk cycles. The request and the reply each pass
 a two-flop synchronizer, the core takes two cycles to capture the value, and
-the reply goes through the output register. A core read that is in flight when
-the core enters reset ends with ERROR.
+the reply goes through the output register. A core read ends with ERROR when
+``STATUS.core_in_reset`` rises before its reply arrives, which holds for every
+read whose address phase was taken less than two hclk cycles before the core
+reset. The ERROR starts at most four hclk cycles after the reset. A reply that
+arrives first ends the read OKAY with the register's value. The core still
+answers an abandoned read, and the next core read waits for that answer.
 
 Configuration transfer
 ----------------------
@@ -482,7 +486,8 @@ transfer. The write then completes and a new transfer follows.
 ``STATUS.cfg_busy`` is 1 while a transfer is pending or in flight. A
 configuration is pending from a write until its transfer starts, and while
 the core is in reset. A transfer in flight when the core enters reset is
-abandoned, and a write held behind it completes at once. When the core leaves
+abandoned, and a write held behind it completes as soon as
+``STATUS.core_in_reset`` is 1. When the core leaves
 reset, and when ``hresetn`` ends, the hclk side sends the whole configuration
 again.
 
@@ -634,7 +639,8 @@ core registers from ``core_rst_n``.
 
 Here ``c`` is the circuit number (0 to 15) and ``k`` the counter index (0 to
 7). Addresses not listed are unmapped, read 0 and ignore writes.
-``STATUS.core_in_reset`` follows the core reset as seen in hclk.
+``STATUS.core_in_reset`` follows the core reset as seen in hclk, two or three
+hclk cycles behind it.
 ``STATUS.cfg_busy`` is 1 after ``hresetn`` until the reset configuration has
 been taken by the core. ``STATUS.tod_armed`` is ``TOD_CTRL.arm``. ``FREQ[c]``
 reads the nominal word of the circuit's type while it is disabled.
