@@ -76,6 +76,19 @@ module ahb_regs (
         core_up      <= core_up_meta;
     end
 
+    // Configuration clear
+    // hresetn clears the handshake at once, but the configuration registers only synchronously,
+    // at the edge after two rising edges at which it is low. The core can then no longer capture
+    // them. The clear ends at the first edge after the release, so that a write in the first
+    // cycle after hresetn is kept. The two flops have no reset.
+    reg hresetn_meta;
+    reg cfg_clear;
+
+    always @(posedge hclk) begin
+        hresetn_meta <= hresetn;
+        cfg_clear    <= ~hresetn & ~hresetn_meta;
+    end
+
     // Synchronizers
     wire        cfg_ack_sync;
     wire        rd_ack_sync;
@@ -257,6 +270,9 @@ module ahb_regs (
     wire [31:0] circuit_rsel;
     wire [191:0] circuit_port_id;
 
+    // Write data, 0 in a clear. Writes are not taken during hresetn, so the two never meet.
+    wire [31:0] cfg_data = hwdata & {32{~cfg_clear}};
+
     wire teqd_clk;
     wire tod_sfc_clk;
     wire tod_ns_clk;
@@ -266,92 +282,68 @@ module ahb_regs (
 
     ces_icg u_teqd_gate (
         .clk         (hclk),
-        .enable      (write_teqd),
+        .enable      (write_teqd | cfg_clear),
         .test_enable (scan_en),
         .gated_clk   (teqd_clk)
     );
 
     ces_icg u_tod_sfc_gate (
         .clk         (hclk),
-        .enable      (write_tod_sfc),
+        .enable      (write_tod_sfc | cfg_clear),
         .test_enable (scan_en),
         .gated_clk   (tod_sfc_clk)
     );
 
     ces_icg u_tod_ns_gate (
         .clk         (hclk),
-        .enable      (write_tod_ns),
+        .enable      (write_tod_ns | cfg_clear),
         .test_enable (scan_en),
         .gated_clk   (tod_ns_clk)
     );
 
     ces_icg u_gain_adapt_gate (
         .clk         (hclk),
-        .enable      (write_gain_adapt),
+        .enable      (write_gain_adapt | cfg_clear),
         .test_enable (scan_en),
         .gated_clk   (gain_adapt_clk)
     );
 
     ces_icg u_gain_diff_gate (
         .clk         (hclk),
-        .enable      (write_gain_diff),
+        .enable      (write_gain_diff | cfg_clear),
         .test_enable (scan_en),
         .gated_clk   (gain_diff_clk)
     );
 
     ces_icg u_lock_thresh_gate (
         .clk         (hclk),
-        .enable      (write_lock_thresh),
+        .enable      (write_lock_thresh | cfg_clear),
         .test_enable (scan_en),
         .gated_clk   (lock_thresh_clk)
     );
 
-    always @(posedge teqd_clk or negedge hresetn) begin
-        if (!hresetn) begin
-            teqd <= 32'd0;
-        end else begin
-            teqd <= hwdata;
-        end
+    always @(posedge teqd_clk) begin
+        teqd <= cfg_data;
     end
 
-    always @(posedge tod_sfc_clk or negedge hresetn) begin
-        if (!hresetn) begin
-            tod_sfc <= 30'd0;
-        end else begin
-            tod_sfc <= hwdata[29:0];
-        end
+    always @(posedge tod_sfc_clk) begin
+        tod_sfc <= cfg_data[29:0];
     end
 
-    always @(posedge tod_ns_clk or negedge hresetn) begin
-        if (!hresetn) begin
-            tod_ns <= 32'd0;
-        end else begin
-            tod_ns <= hwdata;
-        end
+    always @(posedge tod_ns_clk) begin
+        tod_ns <= cfg_data;
     end
 
-    always @(posedge gain_adapt_clk or negedge hresetn) begin
-        if (!hresetn) begin
-            gain_adapt <= 32'd0;
-        end else begin
-            gain_adapt <= hwdata;
-        end
+    always @(posedge gain_adapt_clk) begin
+        gain_adapt <= cfg_data;
     end
 
-    always @(posedge gain_diff_clk or negedge hresetn) begin
-        if (!hresetn) begin
-            gain_diff <= 32'd0;
-        end else begin
-            gain_diff <= hwdata;
-        end
+    always @(posedge gain_diff_clk) begin
+        gain_diff <= cfg_data;
     end
 
-    always @(posedge lock_thresh_clk or negedge hresetn) begin
-        if (!hresetn) begin
-            lock_thresh <= 32'd0;
-        end else begin
-            lock_thresh <= hwdata;
-        end
+    always @(posedge lock_thresh_clk) begin
+        lock_thresh <= cfg_data;
     end
 
     // Circuit registers
@@ -365,17 +357,13 @@ module ahb_regs (
 
             ces_icg u_gate (
                 .clk         (hclk),
-                .enable      (write_circuit_page & (phase_word[3:0] == INDEX)),
+                .enable      ((write_circuit_page & (phase_word[3:0] == INDEX)) | cfg_clear),
                 .test_enable (scan_en),
                 .gated_clk   (fields_clk)
             );
 
-            always @(posedge fields_clk or negedge hresetn) begin
-                if (!hresetn) begin
-                    fields <= 17'd0;
-                end else begin
-                    fields <= {hwdata[27:16], hwdata[5:4], hwdata[2:0]};
-                end
+            always @(posedge fields_clk) begin
+                fields <= {cfg_data[27:16], cfg_data[5:4], cfg_data[2:0]};
             end
 
             assign circuit_enable[c]          = fields[0];
@@ -413,8 +401,8 @@ module ahb_regs (
         end
     end
 
-    always @(posedge hclk or negedge hresetn) begin
-        if (!hresetn) begin
+    always @(posedge hclk) begin
+        if (cfg_clear) begin
             tod_armed <= 1'b0;
         end else if (write_tod_ctrl) begin
             tod_armed <= hwdata[0];
@@ -424,8 +412,9 @@ module ahb_regs (
     end
 
     // Configuration transfer
-    // A send never starts while a write is accepted or in its data phase, so the transfer copy
-    // takes every write that came before it.
+    // A send never starts while a write is accepted or in its data phase, and a clear comes only
+    // after hresetn has cleared cfg_req, so the held word changes only at the edge that launches
+    // the request toggle or outside a transfer.
     reg  cfg_dirty;
     wire write_pending = (phase == PHASE_WRITE) | (phase == PHASE_CFG_WAIT);
     wire send_start = cfg_dirty & ~cfg_busy & core_up & ~write_pending & ~write_accept;
@@ -446,26 +435,8 @@ module ahb_regs (
         end
     end
 
-    // Transfer copy
-    // The core can capture the bus whenever its toggles differ, and hresetn clears the two ends
-    // of the handshake at different core edges. The copy is loaded only at the launch of a
-    // transfer and has no reset, so the core always takes a whole word that hclk has sent.
-    reg  [462:0] cfg_hold;
-    wire         cfg_hold_clk;
-
-    ces_icg u_cfg_hold_gate (
-        .clk         (hclk),
-        .enable      (send_start),
-        .test_enable (scan_en),
-        .gated_clk   (cfg_hold_clk)
-    );
-
-    always @(posedge cfg_hold_clk) begin
-        cfg_hold <= {lock_thresh, gain_diff, gain_adapt, tod_armed, tod_ns, tod_sfc, teqd,
-                     circuit_port_id, circuit_rsel, circuit_mode, circuit_type, circuit_enable};
-    end
-
-    assign cfg_bus = cfg_hold;
+    assign cfg_bus = {lock_thresh, gain_diff, gain_adapt, tod_armed, tod_ns, tod_sfc, teqd,
+                      circuit_port_id, circuit_rsel, circuit_mode, circuit_type, circuit_enable};
 
     // Interrupt status and enable
     reg  [20:0] irq_status;

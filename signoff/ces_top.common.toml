@@ -51,14 +51,15 @@ modes = ["func"]
 from = ["core_rst_n", "tdm_rst_n"]
 reason = "each reset reaches every domain only through that domain's two-stage reset synchronizer"
 
-# hresetn is released synchronously to hclk and used directly there; only
-# its way into the core domain is a crossing
+# hresetn is released synchronously to hclk and used directly there. Its
+# asynchronous assertion crosses into the core domain, and into the two hclk
+# flops that time the configuration clear.
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["hresetn"]
-to = ["u_rst_h_core.meta", "u_rst_h_core.sync"]
-reason = "the fabric's reset reaches the core domain only through a two-stage reset synchronizer there"
+to = ["u_rst_h_core.meta", "u_rst_h_core.sync", "u_ahb_regs.hresetn_meta", "u_ahb_regs.cfg_clear"]
+reason = "the fabric's reset reaches the core domain only through a two-stage reset synchronizer there, and the hclk configuration clear only through hresetn_meta and cfg_clear, two flops whose second stage is gated by hresetn itself"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -67,8 +68,8 @@ reason = "request and acknowledge toggles of the handshakes, each into a two-sta
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb_regs.phase_word", "u_ahb_regs.cfg_hold"]
-reason = "the read address and the transfer copy of the configuration, held in hclk until the core captures them on its synchronized request toggle; the configuration registers themselves feed only the copy and the hclk read mux"
+from = ["u_ahb_regs.phase_word", "u_ahb_regs.circuit[*].fields", "u_ahb_regs.gain_adapt", "u_ahb_regs.gain_diff", "u_ahb_regs.lock_thresh", "u_ahb_regs.teqd", "u_ahb_regs.tod_armed", "u_ahb_regs.tod_ns", "u_ahb_regs.tod_sfc"]
+reason = "the read address and the configuration registers, held in hclk until the core captures them on its synchronized request toggle; hresetn clears both toggles at once and these registers only by the synchronous cfg_clear two hclk edges later, so they never change while the core can capture them"
 
 [[crossing]]
 scheme = "qualified"
