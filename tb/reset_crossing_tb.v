@@ -11,9 +11,17 @@ module reset_crossing_tb;
     reg hclk = 1'b0;
     reg core_clk = 1'b0;
 
+    // hclk can be stopped low
+    reg hclk_run = 1'b1;
+
     initial begin
         #3.7;
-        forever #10.0 hclk = ~hclk;
+        forever begin
+            #10.0;
+            if (hclk_run || hclk) begin
+                hclk = ~hclk;
+            end
+        end
     end
 
     initial begin
@@ -634,6 +642,142 @@ module reset_crossing_tb;
         end
     endtask
 
+    // hresetn pulses of a few hclk edges. The configuration registers are
+    // cleared whole when hresetn is low at two rising edges, and kept whole
+    // when it is low at one at most, also with hclk stopped. The first
+    // access after the release sees the outcome, a write there is kept, and
+    // the core takes the old word until the release and then the new one.
+    reg         pulse_watch = 1'b0;
+    reg         pulse_released = 1'b0;
+    reg         pulse_moved = 1'b0;
+    reg         pulse_cleared = 1'b0;
+    reg [462:0] pulse_final;
+    string      pulse_label;
+
+    always @(posedge core_clk) begin
+        #2.0;
+        if (pulse_watch && !reported) begin
+            if (core_config === old_word && !pulse_moved) begin
+                // last word
+            end else if (pulse_released && (core_config === pulse_final || (pulse_cleared && core_config === 463'd0))) begin
+                pulse_moved = 1'b1;
+            end else begin
+                fail($sformatf("%s: core took a configuration that was never sent (enable %h, teqd %h, tod_arm %b, ports %h)",
+                               pulse_label, cfg_enable, cfg_teqd, cfg_tod_arm, cfg_port_id[23:0]));
+                reported = 1'b1;
+            end
+        end
+    end
+
+    task automatic pulse_trial(input integer edges, input real offset, input bit write_first,
+                               input integer stopped_after);
+        reg [31:0] rdata;
+        reg [31:0] expected;
+        reg [11:0] address;
+        bit        cleared;
+        integer    index;
+        begin
+            trials = trials + 1;
+            if (stopped_after >= 0) begin
+                pulse_label = $sformatf("hresetn with hclk stopped after %0d of its edges", stopped_after);
+            end else begin
+                pulse_label = $sformatf("hresetn %0.1f ns after an hclk edge, low at %0d rising edges", offset, edges);
+                if (write_first) begin
+                    pulse_label = {pulse_label, ", write in the first cycle"};
+                end else begin
+                    pulse_label = {pulse_label, ", read in the first cycle"};
+                end
+            end
+            cleared = (edges >= 2);
+            pulse_cleared = cleared;
+            teqd_value = 32'h1234_5678;
+            configure(teqd_value);
+            old_word = config_word(teqd_value);
+            if (core_config !== old_word) begin
+                fail($sformatf("%s: configuration not taken before the trial", pulse_label));
+            end
+            pulse_final = cleared ? 463'd0 : old_word;
+            if (write_first) begin
+                pulse_final[303:272] = 32'h0BAD_F00D;
+            end
+            reported = 1'b0;
+            pulse_moved = 1'b0;
+            pulse_released = 1'b0;
+            pulse_watch = 1'b1;
+
+            @(posedge hclk);
+            #(offset);
+            if (stopped_after == 0) begin
+                hclk_run = 1'b0;
+            end
+            hresetn = 1'b0;
+            h_rst_core_n = 1'b0;
+            if (stopped_after >= 0) begin
+                repeat (stopped_after) @(posedge hclk);
+                hclk_run = 1'b0;
+                #100.0;
+                hresetn = 1'b1;
+                #30.0;
+                hclk_run = 1'b1;
+            end else begin
+                repeat (edges) @(posedge hclk);
+                #1.0;
+                hresetn = 1'b1;
+            end
+            pulse_released = 1'b1;
+            fork
+                begin
+                    if (write_first) begin
+                        write_ok(A_TEQD, 32'h0BAD_F00D);
+                        expected = 32'h0BAD_F00D;
+                    end else begin
+                        read_ok(A_TEQD, rdata);
+                        expected = cleared ? 32'd0 : teqd_value;
+                        if (rdata !== expected) begin
+                            fail($sformatf("%s: TEQD read 0x%08h in the first cycle, expected 0x%08h",
+                                           pulse_label, rdata, expected));
+                        end
+                    end
+                end
+                begin
+                    @(posedge core_clk);
+                    @(posedge core_clk);
+                    #1.0;
+                    h_rst_core_n = 1'b1;
+                end
+            join
+
+            // every configuration register at the outcome
+            for (index = 0; index < 9; index = index + 1) begin
+                case (index)
+                    0: begin address = A_TEQD;        expected = write_first ? 32'h0BAD_F00D : cleared ? 32'd0 : teqd_value; end
+                    1: begin address = A_TOD_SFC;     expected = cleared ? 32'd0 : 32'h0ABC_DEF0; end
+                    2: begin address = A_TOD_NS;      expected = cleared ? 32'd0 : 32'h1111_2222; end
+                    3: begin address = A_TOD_CTRL;    expected = cleared ? 32'd0 : 32'd1; end
+                    4: begin address = A_GAIN_ADAPT;  expected = cleared ? 32'd0 : 32'h0900_7000; end
+                    5: begin address = A_GAIN_DIFF;   expected = cleared ? 32'd0 : 32'h0300_0400; end
+                    6: begin address = A_LOCK_THRESH; expected = cleared ? 32'd0 : 32'h0020_0010; end
+                    7: begin address = A_CIRCUIT;     expected = cleared ? 32'd0 : {4'd0, 12'h3A5, 10'd0, 2'd1, 1'b0, 1'b0, 1'b1, 1'b1}; end
+                    default: begin address = A_CIRCUIT + 12'h004; expected = cleared ? 32'd0 : {4'd0, 12'h0C3, 10'd0, 2'd2, 1'b0, 1'b1, 1'b0, 1'b1}; end
+                endcase
+                read_ok(address, rdata);
+                if (rdata !== expected) begin
+                    fail($sformatf("%s: 0x%03h reads 0x%08h after the release, expected 0x%08h",
+                                   pulse_label, address, rdata, expected));
+                end
+            end
+
+            // the core ends with the outcome
+            wait_cfg_idle();
+            repeat (4) @(posedge core_clk);
+            if (core_config !== pulse_final) begin
+                fail($sformatf("%s: the core holds enable %h, teqd %h, tod_arm %b after the release",
+                               pulse_label, cfg_enable, cfg_teqd, cfg_tod_arm));
+            end
+            pulse_watch = 1'b0;
+        end
+    endtask
+
     // A bench that stops early fails
     initial begin
         #20000000.0;
@@ -689,6 +833,18 @@ module reset_crossing_tb;
                 host_reset_trial(number, 1'b1, capture_offsets[offset_index]);
             end
         end
+        $display("crossing_sim: hresetn against the configuration capture: %0d trials in all, %0d failures", trials, failures);
+
+        // Short hresetn pulses
+        printed = 0;
+        for (number = 1; number <= 3; number = number + 1) begin
+            for (offset_index = 0; offset_index < 3; offset_index = offset_index + 1) begin
+                pulse_trial(number, 2.0 + 8.0 * offset_index, 1'b0, -1);
+                pulse_trial(number, 2.0 + 8.0 * offset_index, 1'b1, -1);
+            end
+        end
+        pulse_trial(0, 2.0, 1'b0, 0);
+        pulse_trial(2, 2.0, 1'b1, 2);
         $display("crossing_sim: %0d trials in all, %0d failures", trials, failures);
 
         if (failures == 0 && trials > 0) begin
