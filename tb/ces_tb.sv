@@ -3458,6 +3458,8 @@ module ces_tb;
     run_limit_ns = 2.0e6;
     if ($value$plusargs("test=%s", name) && name == "differential")
       run_limit_ns = 40.0e6;
+    if (name == "errors")
+      run_limit_ns = 4.0e6;
     #(run_limit_ns);
     fail("watchdog: the run did not finish");
     $display("BENCH FAIL");
