@@ -517,7 +517,8 @@ Registers
 =========
 
 Addresses are byte addresses. Unused bits read 0 and ignore writes. In the
-reset column, cfg and hclk registers take their values from ``hresetn`` and
+reset column, cfg and hclk registers take their values from ``hresetn`` (cfg
+registers by the synchronous clear described under Resets at the ports) and
 core registers from ``core_rst_n``.
 
 .. list-table::
@@ -867,7 +868,12 @@ and the master issues no transfer.
    * - ``hresetn``
      - Unchanged. After the release the reset configuration disables every
        circuit, and fragments go unmatched.
-     - Every register at its reset value, ``irq`` low, events lost.
+     - Every register at its reset value, ``irq`` low, events lost. The
+       configuration registers are cleared 40 to 80 ns after ``hresetn``
+       falls, and only if it is held low for at least two hclk periods. A
+       shorter pulse leaves them unchanged. A read in the first hclk cycle
+       after the release returns the reset values, and a write there is
+       kept.
      - Unchanged until the release, then every tributary stops.
      - A transfer in the first hclk cycle after the release completes
        normally. A configuration write then waits for the transfer of the

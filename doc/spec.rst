@@ -942,7 +942,10 @@ released synchronously to ``hclk`` by the fabric, as AMBA requires, so
 ``ahb_regs`` uses it directly and its release is timed as a north input.
 ``core_rst_n`` and ``tdm_rst_n`` are released through a two-flop synchronizer
 (``ces_reset_sync``) in their own domain. ``test_mode`` holds every reset
-inactive.
+inactive. The configuration registers are the exception to the asynchronous
+assertion. ``hresetn`` clears them synchronously, at the hclk edge after two
+rising edges at which it is low, and the clear ends at the first edge after
+the release.
 
 Each domain also sees the others' resets through a ``ces_reset_sync`` in its
 own clock. The raw reset asserts that view at once, and the view is released
@@ -971,7 +974,11 @@ reset of one side.
        their words are sent once more.
    * - ``hresetn``
      - Every register, including the configuration, interrupt status and
-       enable, returns to its reset value. ``irq`` is low.
+       enable, returns to its reset value. ``irq`` is low. ``hresetn`` must
+       be held low for at least two hclk periods, with hclk running, to clear
+       the configuration. A pulse that spans at most one rising hclk edge
+       leaves the configuration as it was, and hclk then sends it again. Any
+       pulse leaves it either cleared or as it was, never partly cleared.
      - The core keeps running on its last configuration. Counters, buffers
        and loops are untouched. Interrupt events are lost.
      - ``ahb_regs`` sends the whole reset configuration. The core then runs
