@@ -1036,7 +1036,10 @@ Clock-domain crossings
 
 Multi-bit data cross held and qualified by a toggle. The sender holds the data
 stable from its toggle until the acknowledge returns, and the receiver captures
-it when the synchronized toggle changes. Single bits cross through ``ces_sync``
+it when the synchronized toggle changes. The configuration leaves hclk straight
+from its registers. ``hresetn`` clears both ends of the handshake at once, but
+clears these registers only two hclk edges later, so they never change while
+the core can capture them. Single bits cross through ``ces_sync``
 (two flops). Each crossing path is bounded by ``set_max_delay`` of one
 receiving-clock period with no hold check. With at least two receiving cycles
 in the synchronizer before capture, that bound leaves a full cycle of margin.
