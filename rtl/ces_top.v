@@ -105,6 +105,18 @@ module ces_top #(
 
     assign ahb_rst_n = hresetn | test_mode;
 
+    // Tributary handshake reset
+    // Released two tdm_ref edges after the tributaries, so that the core has cleared its ends of
+    // the handshakes before the tributaries sample them again.
+    wire tdm_link_rst_n;
+
+    ces_reset_sync u_rst_tdm_link (
+        .clk       (tdm_clk_root),
+        .rst_in_n  (tdm_rst_sync_n),
+        .test_mode (test_mode),
+        .rst_out_n (tdm_link_rst_n)
+    );
+
     // Far-side reset views
     wire h_rst_core_n;
     wire tdm_rst_core_n;
@@ -137,6 +149,19 @@ module ces_top #(
         .rst_in_n  (core_rst_n),
         .test_mode (test_mode),
         .rst_out_n (core_rst_tdm_n)
+    );
+
+    // Core reset status for the tributaries
+    // The view asserts between tdm_ref edges, so the tributaries take it only through two flops.
+    wire core_up_tdm;
+
+    ces_sync #(
+        .WIDTH (1)
+    ) u_core_up_sync (
+        .clk   (tdm_clk_root),
+        .rst_n (tdm_link_rst_n),
+        .d     (core_rst_tdm_n),
+        .q     (core_up_tdm)
     );
 
     // Memory clear after core reset
@@ -250,7 +275,6 @@ module ces_top #(
         .clk            (core_clk_root),
         .rst_n          (core_rst_sync_n),
         .scan_en        (scan_en),
-        .tdm_rst_core_n (tdm_rst_core_n),
         .cfg_enable     (cfg_enable),
         .cfg_type       (cfg_type),
         .frag_start     (frag_start),
@@ -651,7 +675,8 @@ module ces_top #(
             nco_serializer u_nco (
                 .clk           (tdm_clk_root),
                 .rst_n         (tdm_rst_sync_n),
-                .far_rst_n     (core_rst_tdm_n),
+                .link_rst_n    (tdm_link_rst_n),
+                .core_up       (core_up_tdm),
                 .scan_en       (scan_en),
                 .freq_hold     (freq_hold[32*t +: 32]),
                 .type_hold     (type_hold[t]),

@@ -10,7 +10,6 @@ module jbuf (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         scan_en,
-    input  wire         tdm_rst_core_n,
     input  wire [15:0]  cfg_enable,
     input  wire [15:0]  cfg_type,
 
@@ -363,7 +362,7 @@ module jbuf (
     assign pick_group  = group_any[0] ? 2'd0 : group_any[1] ? 2'd1 : group_any[2] ? 2'd2 : 2'd3;
     assign pick_nibble = candidates[4*pick_group +: 3];
     assign pick        = {pick_group, pick_nibble[0] ? 2'd0 : pick_nibble[1] ? 2'd1 : pick_nibble[2] ? 2'd2 : 2'd3};
-    assign pick_valid  = (|group_any) & tdm_rst_core_n & ~serve_valid & ~frag_start;
+    assign pick_valid  = (|group_any) & ~serve_valid & ~frag_start;
 
     always @(posedge clk) begin
         assert ((check_valid && |(serve_select & fragment_select)) !== 1'b1)
@@ -612,22 +611,15 @@ module jbuf (
         .gated_clk   (mailbox_clk)
     );
 
-    always @(posedge mailbox_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            mb_circuit     <= 4'd0;
-            mb_frame_start <= 1'b0;
-        end else begin
-            mb_circuit     <= mailbox_circuit;
-            mb_frame_start <= mailbox_frame_start;
-        end
-    end
-
+    // No reset, so that a write torn by a core reset goes to its own circuit
     always @(posedge mailbox_clk) begin
-        mb_data <= mailbox_from_buffer ? jb_rd_data[32*mailbox_circuit[3:2] +: 32] : 32'hFFFF_FFFF;
+        mb_circuit     <= mailbox_circuit;
+        mb_frame_start <= mailbox_frame_start;
+        mb_data        <= mailbox_from_buffer ? jb_rd_data[32*mailbox_circuit[3:2] +: 32] : 32'hFFFF_FFFF;
     end
 
-    // No mailbox write reaches a tributary domain in reset
-    assign mb_write = mailbox_valid & tdm_rst_core_n;
+    // The tributary link takes a write only for a ready tributary
+    assign mb_write = mailbox_valid;
 
     // Status
     assign ais  = enabled & ~playing_all;

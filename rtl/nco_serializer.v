@@ -7,7 +7,8 @@
 module nco_serializer (
     input  wire        clk,
     input  wire        rst_n,
-    input  wire        far_rst_n,
+    input  wire        link_rst_n,
+    input  wire        core_up,
     input  wire        scan_en,
 
     input  wire [31:0] freq_hold,
@@ -29,13 +30,11 @@ module nco_serializer (
     // D4 superframe F bits, frame 1 in bit 0
     localparam [11:0] D4_PATTERN = 12'b0011_1011_0001;
 
-    // Handshake registers are cleared by either domain's reset
-    wire handshake_rst_n;
-
-    assign handshake_rst_n = rst_n & far_rst_n;
-
     // Frequency, type and enable capture
-    wire freq_req_sync;
+    // The handshake registers belong to this domain's reset alone. link_rst_n is released two
+    // edges after rst_n, by which time the core has cleared its ends of the handshakes.
+    wire freq_req_early;
+    reg  freq_req_sync;
     wire freq_capture;
     wire freq_gated_clk;
 
@@ -45,15 +44,26 @@ module nco_serializer (
 
     ces_sync u_freq_sync (
         .clk   (clk),
-        .rst_n (handshake_rst_n),
+        .rst_n (link_rst_n),
         .d     (freq_req),
-        .q     (freq_req_sync)
+        .q     (freq_req_early)
     );
 
-    assign freq_capture = freq_req_sync ^ freq_ack;
+    // The core can toggle the request at the edge where its reset asserts, with a word that the
+    // reset has torn. A third stage lets the core reset status arrive first, and a request seen
+    // while the core is in reset is acknowledged without a capture.
+    always @(posedge clk or negedge link_rst_n) begin
+        if (!link_rst_n) begin
+            freq_req_sync <= 1'b0;
+        end else begin
+            freq_req_sync <= freq_req_early;
+        end
+    end
 
-    always @(posedge clk or negedge handshake_rst_n) begin
-        if (!handshake_rst_n) begin
+    assign freq_capture = (freq_req_sync ^ freq_ack) & core_up;
+
+    always @(posedge clk or negedge link_rst_n) begin
+        if (!link_rst_n) begin
             freq_ack <= 1'b0;
         end else begin
             freq_ack <= freq_req_sync;
@@ -130,7 +140,7 @@ module nco_serializer (
 
     ces_sync u_mailbox_sync (
         .clk   (clk),
-        .rst_n (handshake_rst_n),
+        .rst_n (link_rst_n),
         .d     (mb_ack),
         .q     (mb_ack_sync)
     );
@@ -138,16 +148,16 @@ module nco_serializer (
     assign mailbox_capture = mb_ack_sync ^ mb_ack_seen;
     assign request_idle = ~(mb_req ^ mb_ack_seen);
 
-    always @(posedge clk or negedge handshake_rst_n) begin
-        if (!handshake_rst_n) begin
+    always @(posedge clk or negedge link_rst_n) begin
+        if (!link_rst_n) begin
             mb_ack_seen <= 1'b0;
         end else begin
             mb_ack_seen <= mb_ack_sync;
         end
     end
 
-    always @(posedge clk or negedge handshake_rst_n) begin
-        if (!handshake_rst_n) begin
+    always @(posedge clk or negedge link_rst_n) begin
+        if (!link_rst_n) begin
             mb_req <= 1'b0;
         end else if (enabled & ~hold_full & request_idle) begin
             mb_req <= ~mb_req;
