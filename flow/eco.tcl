@@ -650,6 +650,59 @@ proc electrical_misses {} {
     return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
+# repair_design leaves some nets over a slew limit that only the extracted
+# wire shows: in a trial of this flow, buf_2 place6497 drove 0.150 pF of
+# wire into din0[6] of jb1 at 1.52 ns against 1.5 ns at ss, through two
+# rounds. A round therefore also sizes up the buffer or inverter that drives
+# a pin still over the limit, to at least twice its drive (buf_4 took that
+# pin to 0.86 ns). Clock nets are left to the clock leaf sizing.
+proc upsize_slew_drivers {} {
+    global report_dir block
+    set report $report_dir/5_3_eco_slew_violators.rpt
+    tee -quiet -file $report {report_check_types -max_slew -violators}
+    set stream [open $report]
+    set lines [split [read $stream] "\n"]
+    close $stream
+    set pins {}
+    foreach line $lines {
+        if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
+            lappend pins $name
+        }
+    }
+    if {[llength $pins] == 0 && [sta::max_slew_violation_count] > 0} {
+        error "no slew violator read from $report"
+    }
+    set sizes {buf {1 2 4 6 8 12 16} inv {1 2 4 6 8 12 16}}
+    set resized {}
+    foreach name $pins {
+        set net [get_nets -of_objects [get_pins $name]]
+        if {[[$block findNet [get_full_name $net]] getSigType] eq "CLOCK"} {
+            continue
+        }
+        foreach driver [get_pins -of_objects $net -filter "direction==output"] {
+            set cell [get_cells -of_objects $driver]
+            set cell_name [get_full_name $cell]
+            set master [get_property $cell ref_name]
+            if {[dict exists $resized $cell_name]
+                || ![regexp {^sky130_fd_sc_hd__(buf|inv)_([0-9]+)$} $master -> kind size]} {
+                puts "eco: slew at $name, driver $cell_name ($master) not sized"
+                continue
+            }
+            set larger [lsearch -inline -integer -sorted -bisect [dict get $sizes $kind] [expr {2 * $size - 1}]]
+            set index [expr {[lsearch [dict get $sizes $kind] $larger] + 1}]
+            set new_size [lindex [dict get $sizes $kind] [expr {min($index, 6)}]]
+            if {$new_size <= $size} {
+                puts "eco: slew at $name, driver $cell_name ($master) has no larger size"
+                continue
+            }
+            replace_cell $cell_name sky130_fd_sc_hd__${kind}_$new_size
+            dict set resized $cell_name 1
+            puts "eco: slew at $name, driver $cell_name from $master to sky130_fd_sc_hd__${kind}_$new_size"
+        }
+    }
+    return [dict size $resized]
+}
+
 # The same round also repairs setup at ss and hold at ff where the
 # extraction shows them negative. In run r13 the repair route left a clock
 # gate's enable 12 ps short at ss, where the repair before it had estimated
@@ -687,6 +740,7 @@ if {$step eq "electrical"} {
     unset_case_analysis [get_ports test_mode]
     repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
     set_case_analysis 0 [get_ports test_mode]
+    upsize_slew_drivers
     if {$setup < 0.0} {
         repair_timing -setup -setup_margin $setup_margin -max_iterations $eco_setup_iterations
     }
