@@ -839,7 +839,8 @@ Resets at the ports
 While the logic behind a port is in reset, the port accepts no transfer.
 ``gem_ready`` is low during the core reset and the memory clear, core
 registers answer ERROR during the core reset, and word requests of
-tributaries in reset are not served. During ``hresetn`` the slave drives
+tributaries in reset are not served from the fourth ``core_clk`` cycle after
+``tdm_rst_n`` asserts. During ``hresetn`` the slave drives
 ``hreadyout`` high and ``hresp`` low, as AMBA requires of a slave in reset,
 and the master issues no transfer.
 

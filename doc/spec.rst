@@ -212,7 +212,8 @@ which is synchronized into the core. ``jbuf`` serves at most one request per
 cycle, in round-robin order. It reads port 1 of the macro (or makes an AIS
 word), registers the data, writes the tributary's mailbox
 ``{frame_start, data[31:0]}`` and toggles the acknowledge. Requests of a
-disabled circuit, every request while the ``tdm_ref`` domain is in reset, and
+disabled circuit, every request from the fourth ``core_clk`` cycle after
+``tdm_rst_n`` asserts until it ends, and
 every request of a tributary that has not yet acknowledged its enable are not
 served.
 
@@ -949,9 +950,17 @@ the release.
 
 Each domain also sees the others' resets through a ``ces_reset_sync`` in its
 own clock. The raw reset asserts that view at once, and the view is released
-on the receiving clock. The handshake registers at both ends of every
-crossing are reset by either domain's reset, so no toggle parity survives a
-reset of one side.
+on the receiving clock. Logic of another clock takes a view only through two
+flops of its own clock, since the view asserts between its edges.
+
+The host handshakes belong to hclk. ``hresetn`` clears both ends, the core end
+through its view, and a core reset leaves them alone, so every request is
+answered once. The tributary handshakes belong to the tributary reset. Their
+core ends are cleared while the core's two-flop copy of the tributary reset is
+low, and a core reset leaves them alone. Their tributary ends are cleared by
+the tributary reset, released two ``tdm_ref`` edges after the tributaries. A
+request that the core toggles as its own reset asserts is acknowledged
+without a capture.
 
 .. list-table::
    :header-rows: 1
@@ -965,7 +974,8 @@ reset of one side.
      - Ingress, buffers, time base, engine, counters and the core copy of the
        configuration return to reset. Every circuit is disabled.
      - Configuration transfers and register reads stop, and core-side accesses
-       get ERROR. Tributaries keep their last frequency words. A word already
+       get ERROR. Tributaries keep their last frequency words. A mailbox word
+       already acknowledged is taken as well. A word already
        in a tributary's holding register is sent whole after the current
        word, and with no mailbox data the tributary then sends ones.
      - The macros are cleared (512 cycles) and ``gem_ready`` rises. The core
@@ -986,7 +996,8 @@ reset of one side.
    * - ``tdm_rst_n``
      - Every NCO and serializer returns to reset, with its outputs low and
        its tributary disabled.
-     - ``jbuf`` serves no request. The core keeps receiving. Buffers fill and
+     - ``jbuf`` serves no request of a tributary from the fourth core cycle
+       after the reset asserts. The core keeps receiving. Buffers fill and
        then overrun, and the overruns are counted. The loops run on the samples
        they get.
      - The core sends every circuit's frequency word, type and enable.
