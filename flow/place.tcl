@@ -20,7 +20,8 @@ foreach port {test_mode scan_en} {
 }
 
 # The core-side synchronizer of hresetn sits by the pin, behind its own
-# copy of the inverter and test_mode gate that the AHB side shares. Its
+# copy of the test_mode gate that the AHB side shares, and of the inverter
+# ahead of that gate where synthesis puts one. Its
 # release is bounded by one core_clk period from the AHB input delay, which
 # leaves about 3 ns for the wire, and the shared gate drives the whole AHB
 # reset tree.
@@ -48,11 +49,16 @@ set clear_gate [[[[[lindex $sync_cells 0] findITerm RESET_B] getNet] getFirstOut
 # Global placement's repair may have buffered the inverter's output, so
 # buffers between the inverter and the gate are passed
 set inverter ""
+set direct 0
 foreach input [$clear_gate getITerms] {
     if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
         continue
     }
     set net [$input getNet]
+    if {$net eq $reset_tree} {
+        set direct 1
+        continue
+    }
     while {[$net getFirstOutput] ne "NULL" && $inverter eq ""} {
         set driver [[$net getFirstOutput] getInst]
         foreach iterm [$driver getITerms] {
@@ -67,8 +73,8 @@ foreach input [$clear_gate getITerms] {
         set net [[$driver findITerm A] getNet]
     }
 }
-if {$inverter eq ""} {
-    error "hresetn reaches the gate [$clear_gate getName] through no single cell"
+if {$inverter eq "" && !$direct} {
+    error "hresetn reaches the gate [$clear_gate getName] neither directly nor through one cell"
 }
 
 proc copy_cell {original name replaced} {
@@ -91,9 +97,15 @@ proc copy_cell {original name replaced} {
     }
     return [list $copy $output]
 }
-lassign [copy_cell $inverter hresetn_core_sync_inverter {}] inverter_copy inverted
-lassign [copy_cell $clear_gate hresetn_core_sync_gate [dict create [$inverted_input getName] $inverted]] \
-    gate_copy clear_copy
+set copies {}
+set replaced {}
+if {$inverter ne ""} {
+    lassign [copy_cell $inverter hresetn_core_sync_inverter {}] inverter_copy inverted
+    lappend copies $inverter_copy
+    dict set replaced [$inverted_input getName] $inverted
+}
+lassign [copy_cell $clear_gate hresetn_core_sync_gate $replaced] gate_copy clear_copy
+lappend copies $gate_copy
 foreach cell $sync_cells {
     set pin [$cell findITerm RESET_B]
     $pin disconnect
@@ -103,12 +115,12 @@ foreach cell $sync_cells {
 set pin_box [$reset_port getBBox]
 set sync_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set sync_y [expr {[[$block getCoreArea] yMax] - round(20.0 * $dbu)}]
-foreach cell [list $inverter_copy $gate_copy {*}$sync_cells] {
+foreach cell [list {*}$copies {*}$sync_cells] {
     $cell setLocation $sync_x $sync_y
     $cell setPlacementStatus PLACED
     incr sync_x [[$cell getMaster] getWidth]
 }
-puts "u_rst_h_core: [join [lmap cell $sync_cells {$cell getName}]] behind [$inverter_copy getName] and [$gate_copy getName]"
+puts "u_rst_h_core: [join [lmap cell $sync_cells {$cell getName}]] behind [join [lmap cell $copies {$cell getName}] { and }]"
 
 # Each SRAM read-data pin drives one buffer at the macro edge: the pins'
 # capacitance limit (27.6 fF) allows only a short wire
