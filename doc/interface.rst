@@ -813,8 +813,9 @@ Requests that meet
      - The sync takes the old value or the new one, never a mix. A transfer
        that arrives in the cycle of the sync or later counts for the next one.
    * - A configuration write while the core is in reset
-     - Zero-wait OKAY. The value is kept in hclk and sent with the whole
-       configuration when the core leaves reset.
+     - OKAY, with at most one wait state while a transfer abandoned in the
+       reset is still unanswered. The value is kept in hclk and sent with the
+       whole configuration when the core leaves reset.
    * - A configuration write while a transfer is in flight
      - Held with wait states until the transfer ends.
    * - A ``LOCK_THRESH`` write and a decimation of the same circuit
@@ -871,8 +872,10 @@ and the master issues no transfer.
        circuit, and fragments go unmatched.
      - Every register at its reset value, ``irq`` low, events lost. The
        configuration registers are cleared 40 to 80 ns after ``hresetn``
-       falls, and only if it is held low for at least two hclk periods. A
-       shorter pulse leaves them unchanged. A read in the first hclk cycle
+       falls if the pulse spans at least two rising hclk edges (any pulse of
+       two hclk periods or more). A pulse that spans at most one rising edge
+       leaves them unchanged, at power-up as well, where they then keep their
+       power-up state. A read in the first hclk cycle
        after the release returns the reset values, and a write there is
        kept.
      - Unchanged until the release, then every tributary stops.

@@ -985,8 +985,8 @@ without a capture.
    * - ``hresetn``
      - Every register, including the configuration, interrupt status and
        enable, returns to its reset value. ``irq`` is low. ``hresetn`` must
-       be held low for at least two hclk periods, with hclk running, to clear
-       the configuration. A pulse that spans at most one rising hclk edge
+       span at least two rising hclk edges, with hclk running, to clear the
+       configuration. A pulse that spans at most one rising hclk edge
        leaves the configuration as it was, and hclk then sends it again. Any
        pulse leaves it either cleared or as it was, never partly cleared.
      - The core keeps running on its last configuration. Counters, buffers
