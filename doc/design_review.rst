@@ -8,7 +8,9 @@ after the jitter buffers moved to the core edges (rows R3), and the change of
 the sample queue from 16 to 32 entries was reviewed before its layout run
 (rows R4). The plan of release 1.1, lock hysteresis as a functional ECO on
 release 1.0's final database, was reviewed in the same way against the
-released design (rows E). Each review worked
+released design (rows E). The RTL repairs of release 1.2 changed the reset
+rules of both handshake crossings and were reviewed against the changed
+design (rows F). Each review worked
 concrete cases through the plan and recomputed its budgets. Every case below failed on the plan as it
 stood, and its fix is now part of ``spec.rst`` and ``interface.rst``, or for
 rows E part of the ECO's patch, scripts and sign-off configuration. A fix
@@ -411,6 +413,37 @@ open until its test or run has passed.
        the scan shift simulation passes through all 16 chains of the ECO
        netlist (chain 11 666 flops, chain 12 630, 10,835 flops), and the 1.0
        bench passes on the patched copy with ``U`` = 0
+   * - F-1
+     - An ``hresetn`` pulse of 25 to 35 ns, released just after an hclk
+       edge, spans two rising edges and clears the configuration, where the
+       interface said that a pulse shorter than two hclk periods leaves it
+       unchanged.
+     - minor
+     - The interface now counts rising edges, as the specification and the
+       RTL do: two edges clear the configuration, one leaves it.
+     - ``make crossing-sim``: pulses low at one, two and three rising edges,
+       each with a read or write in the first cycle after the release.
+     - closed: ``make crossing-sim`` passes
+   * - F-2
+     - At power-up with ``hclk`` starting late, an ``hresetn`` that spans one
+       rising edge leaves the configuration registers, which have no reset of
+       their own, in their power-up state, and hclk sends that state to the
+       core.
+     - minor
+     - The integration notes and the interface require ``hresetn`` to span
+       two rising hclk edges at power-up as well.
+     - None. The benches power up with longer resets.
+     - closed by the integration notes
+   * - F-3
+     - A configuration write while ``STATUS.core_in_reset`` is 1 and the
+       transfer abandoned in that reset is still unanswered waits one cycle
+       in the write-wait state, where the interface promised a zero-wait
+       OKAY.
+     - minor
+     - The interface now allows one wait state in that window (about 130 ns
+       after the reset). The RTL is left as laid out in run r21.
+     - None in the bench.
+     - closed by the interface text
 
 The reviews also checked and found sound the integrator row schedule and its
 issue guard, the macro depths and port roles, one payload write per cycle, the
@@ -428,3 +461,14 @@ locked (no restart), each reset alone (both halves return to 0 and the word
 is sent again), the crossing qualified by the configuration take, shift mode
 with the gates open and the resets held, and the budgets of hold buffers and
 of the longest chain.
+
+The review of release 1.2 found sound the frame-sync step with TEQD, EqD and
+TOD_NS taken in the sync cycle, the ring flush during a head read and a
+restart there, the host crossing under ``hresetn`` and under a core reset in
+either order with the other, a core read meeting a core reset, the safe
+default of the response state machine, the tributary crossing under short
+and overlapping resets and with ``tdm_ref`` starting late, and the enable that
+a tributary must acknowledge before it is served. Two cases were found near
+their margin without a fault: a write freed by the core reset against a late
+core capture (no slack beyond the crossing's ``set_max_delay``), and a
+``tdm_rst_n`` pulse under about 2 ns against the first sample of the link.
