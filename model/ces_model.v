@@ -904,6 +904,21 @@ module ces_model;
     end
   endtask
 
+  // A pulse that spans no rising hclk edge clears the interrupt status and
+  // enable but keeps the configuration, which is sent again unchanged.
+  task ahb_reset_pulse;
+    input real assert_t;
+    integer c;
+    begin
+      ahb_reset_list[ahb_reset_count % 16] = assert_t;
+      ahb_release_list[ahb_reset_count % 16] = $realtime;
+      ahb_reset_count = ahb_reset_count + 1;
+      r_irq_enable = 0;
+      for (c = 0; c < irq_bits; c = c + 1)
+        irq_clear(c, assert_t);
+    end
+  endtask
+
   task core_reset_assert;
     integer c;
     integer k;

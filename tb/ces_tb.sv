@@ -1813,6 +1813,7 @@ module ces_tb;
     real t_req;
     real t_resp;
     real t_core_reset;
+    real t_pulse;
     reset_prep();
 
     // tdm_rst_n alone: no word is served, the core keeps receiving and these
@@ -1895,6 +1896,59 @@ module ces_tb;
         tr_next_due[c] = $realtime + 125000.0;
       end
     wait_ns(20000.0);
+    sweep_reads();
+
+    // hresetn pulse between two hclk edges, with the ToD event toggle at 1
+    reg_write(A_TOD_SFC, {2'b00, pon_sfc + 30'd1});
+    reg_write(A_TOD_NS, 32'h5A5A_0000);
+    reg_write(A_TOD_CTRL, 32'd1);
+    begin
+      integer polls;
+      polls = 0;
+      do begin
+        reg_read(A_STATUS, data);
+        wait_ns(1000.0);
+        polls = polls + 1;
+      end while (data[2] && polls < 400);
+    end
+    wait_ns(1000.0);
+    reg_read(A_IRQ_STATUS, data);
+    if (!data[20])
+      fail("IRQ_STATUS[20] not set by the ToD load before the hresetn pulse");
+    reg_write(A_IRQ_STATUS, 32'h0010_0000);
+    irq_status_check();
+    while (ahb.bus_lock)
+      @(posedge hclk);
+    // The pulse falls 4 ns after a rising hclk edge and rises 9 ns after it,
+    // within the north input delay, so it spans no rising edge. Such a pulse
+    // keeps the configuration and clears the interrupt status and enable,
+    // and its events are lost, so no IRQ_STATUS bit may follow from it.
+    @(posedge hclk);
+    #4.0;
+    hresetn = 0;
+    t_pulse = $realtime;
+    #5.0;
+    hresetn = 1;
+    model.ahb_reset_pulse(t_pulse);
+    reg_write(A_IRQ_ENABLE, 32'h0010_0000);
+    repeat (250) begin
+      @(posedge hclk);
+      if (irq)
+        fail("irq high after an hresetn pulse with no ToD load");
+    end
+    reg_read(A_IRQ_STATUS, data);
+    if (data[20])
+      fail("IRQ_STATUS[20] set by an hresetn pulse");
+    irq_status_check();
+    // configuration kept
+    for (int a = 12'h010; a < 12'h02C; a = a + 4)
+      reg_check(a);
+    for (int c = 0; c < circuits; c++)
+      reg_check(A_CIRCUIT + 4 * c);
+    reg_check(A_IRQ_ENABLE);
+    wait_cfg_idle();
+    reg_write(A_IRQ_ENABLE, 32'h001F_FFFF);
+    wait_ns(10000.0);
     sweep_reads();
 
     // core_rst_n alone; a core read in flight as the core enters reset
