@@ -1572,6 +1572,12 @@ module ces_model;
         EV_COMMIT: process_commit(c, ev_t[slot], ev_a[slot], ev_b[slot], ev_w[slot]);
         EV_CFG: restart_circuit(c, ev_a[slot], ev_b[slot], ev_t[slot]);
         EV_CORE_RESET: begin
+          // The monitors drop the words that the core served in its last
+          // word periods before the reset, so a circuit ready to play may
+          // have left FILLING unseen after the last word we processed.
+          if (j_state[c] == S_FILLING && !j_resync[c] && !j_tdm_reset[c]
+              && j_wr[c] - j_rd[c] >= centre_words(j_cfg[c][1]))
+            hist_add(H_AIS, c, j_last_read_hi[c], ev_t[slot], 1, 1);
           restart_circuit(c, 32'd0, ev_b[slot], ev_t[slot]);
           nco_change(c, ev_t[slot], ev_t[slot], 3, 0, 0, 0);
         end
