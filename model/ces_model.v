@@ -904,6 +904,21 @@ module ces_model;
     end
   endtask
 
+  // A pulse that spans no rising hclk edge clears the interrupt status and
+  // enable but keeps the configuration, which is sent again unchanged.
+  task ahb_reset_pulse;
+    input real assert_t;
+    integer c;
+    begin
+      ahb_reset_list[ahb_reset_count % 16] = assert_t;
+      ahb_release_list[ahb_reset_count % 16] = $realtime;
+      ahb_reset_count = ahb_reset_count + 1;
+      r_irq_enable = 0;
+      for (c = 0; c < irq_bits; c = c + 1)
+        irq_clear(c, assert_t);
+    end
+  endtask
+
   task core_reset_assert;
     integer c;
     integer k;
@@ -1557,6 +1572,12 @@ module ces_model;
         EV_COMMIT: process_commit(c, ev_t[slot], ev_a[slot], ev_b[slot], ev_w[slot]);
         EV_CFG: restart_circuit(c, ev_a[slot], ev_b[slot], ev_t[slot]);
         EV_CORE_RESET: begin
+          // The monitors drop the words that the core served in its last
+          // word periods before the reset, so a circuit ready to play may
+          // have left FILLING unseen after the last word we processed.
+          if (j_state[c] == S_FILLING && !j_resync[c] && !j_tdm_reset[c]
+              && j_wr[c] - j_rd[c] >= centre_words(j_cfg[c][1]))
+            hist_add(H_AIS, c, j_last_read_hi[c], ev_t[slot], 1, 1);
           restart_circuit(c, 32'd0, ev_b[slot], ev_t[slot]);
           nco_change(c, ev_t[slot], ev_t[slot], 3, 0, 0, 0);
         end
