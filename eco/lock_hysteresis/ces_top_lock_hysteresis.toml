@@ -1,4 +1,5 @@
-# ces_top release 1.1 (lock hysteresis) sign-off configuration
+# ces_top release 1.1 (lock hysteresis) sign-off configuration, run at
+# commit 4ef648d as signoff/ces_top_lock_hysteresis.toml
 
 # The patched copy's RTL and testbench, and the layout of the ECO on
 # release 1.0's final database

@@ -1,6 +1,8 @@
 # Release 1.1: lock hysteresis as a functional ECO on release 1.0's final
 # database. The released tree (rtl/, model/, tb/) stays as it is; the change
 # is a set of patches that make applies to a copy of it.
+# These rules and patches apply to the tree of commit 4ef648d, whose Makefile
+# includes this file; release 1.2's RTL already holds the change.
 
 LH_DIR := eco/lock_hysteresis
 LH_BUILD := build/$(DESIGN)_lock_hysteresis
