@@ -51,15 +51,16 @@ modes = ["func"]
 from = ["core_rst_n", "tdm_rst_n"]
 reason = "each reset reaches every domain only through that domain's two-stage reset synchronizer"
 
-# hresetn is released synchronously to hclk and used directly there. Its
-# asynchronous assertion crosses into the core domain, and into the two hclk
-# flops that time the configuration clear.
+# hresetn is released synchronously to hclk and used directly there; only
+# its way into the core domain is a crossing. The two hclk flops that time the
+# configuration clear sample it as a timed north input, and their second
+# stage keeps its assertion from being taken in one edge.
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["hresetn"]
-to = ["u_rst_h_core.meta", "u_rst_h_core.sync", "u_ahb_regs.hresetn_meta", "u_ahb_regs.cfg_clear"]
-reason = "the fabric's reset reaches the core domain only through a two-stage reset synchronizer there, and the hclk configuration clear only through hresetn_meta and cfg_clear, two flops whose second stage is gated by hresetn itself"
+to = ["u_rst_h_core.meta", "u_rst_h_core.sync"]
+reason = "the fabric's reset reaches the core domain only through a two-stage reset synchronizer there"
 
 [[crossing]]
 scheme = "synchroniser"
