@@ -1,10 +1,73 @@
+=========
+Releases
+=========
+
+Release 1.2
 ===========
+
+Release 1.2 of ``ces_top`` is release 1.0 with hysteresis on every circuit's
+lock bit and five repairs of the RTL, laid out again from RTL by the flow of
+release 1.0. It is the design and flow of commit 15d7d36, built by run r21,
+with the sign-off configuration and testbench of commit 3d85016. The commits
+after 15d7d36 change documents, run records, the testbench and model, the
+sign-off configuration's crossing list and comments of the release 1.1 ECO
+files; none of them is an input of a flow stage or of the hand-off views.
+
+Changes against release 1.0, at the ports and registers:
+
+- ``LOCK_THRESH[31:16]`` is the unlock threshold ``U``. A locked circuit
+  clears its lock bit at a decimation with ``|y| > U``, or ``|y| > L`` while
+  ``U`` is 0, so a loop near the threshold no longer raises a loss-of-lock
+  event at every other decimation.
+- An EqD load, or a transfer of ``TEQD`` or ``TOD_NS``, in the cycle of a
+  frame sync or during the step that follows it counts for the next sync.
+  Release 1.0 could apply part of it at that sync.
+- A slip, overrun or underrun just after the head read of a played word
+  keeps that word's differential sample. Release 1.0 lost it.
+- A restart keeps its first, flagged word. Release 1.0 could answer an open
+  word request of the tributary with it before the tributary had taken its
+  new enable, and the tributary dropped it.
+- A core reset that meets a core read ends the read with ERROR. In release
+  1.0 a split arrival of the core reset view at the response state machine
+  could hold ``hreadyout`` low until ``hresetn``.
+- ``hresetn`` can no longer make the core take a configuration that was
+  never sent. The configuration registers are cleared two hclk edges after
+  ``hresetn`` falls, and the handshakes of each crossing belong to one reset.
+
+Run r21 was ``make signoff HANDOFF_RUN=r21`` on a clean clone of 78b28d0
+from an empty build folder, with eight threads, resumed at placement on
+15d7d36 (record ``runs/r21-release.rst``). The sign-off command in it failed
+``crossings`` on a fault of the configuration, corrected by 3d85016. On the
+same final database:
+
+- the sign-off command with 3d85016's configuration ended in SIGNOFF PASS,
+  29 checks, in the func and shift modes at ss, tt and ff;
+- CLOCK REPORT PASS from the project's clock report with extracted
+  parasitics (insertion, skew, scheduled offsets, read-data capture);
+- OWN CHECKS PASS: scan shift through all 16 chains, the four-state reset
+  simulation, the hold-buffer area and the outline;
+- HANDOFF CHECK PASS on every hand-off view.
+
+``signoff/pending`` is empty. One uninterrupted ``make signoff`` of the
+landing commit has not been run.
+
+The figures are in the README's table of targets and in the record
+``runs/r21-release.rst``, and the integration notes (``doc/integration.rst``)
+and the offset table (``doc/offsets.rst``) quote the same run. Figures that
+rest on the SRAMs' typical-only view (power, IR drop, paths through the
+macros) are estimates.
+
+Contents of the hand-off folder (``make handoff``, ``build/ces_top/handoff``):
+the GDS with the SRAM layouts merged, the LEF abstract, the netlist plain and
+with power pins, Liberty models at ss, ff and tt, SPEF at ss, ff and tt, the
+func and shift SDC, the offset table and the pin table.
+
 Release 1.0
 ===========
 
 Release 1.0 of ``ces_top`` is the design and flow of commit ce6bb38, signed
-off by run r16. The tag ``v1.0`` marks the commit that lands this note and
-r16's record. The commits between ce6bb38 and the tag change run records,
+off by run r16. Commit 7a91daa (tag ``v1.0``) landed r16's record and
+rebuilds the release. The commits between ce6bb38 and the tag change run records,
 documents, one report script (``scripts/hold_classes.tcl``, which no stage
 runs) and ``signoff/pending``, whose one row, the project's own OFS-1 item,
 is removed since the clock report of runs r15 and r16 passes. None of them is
@@ -22,19 +85,9 @@ build folder, with eight threads. It ended in:
   simulation, the hold-buffer area and the outline;
 - HANDOFF CHECK PASS on every hand-off view.
 
-``signoff/pending`` is empty. The figures are in the README's table of
-targets and in the record ``runs/r16-release.rst``; the integration notes
-(``doc/integration.rst``) and the scheduled clock offsets (``doc/offsets.rst``)
-quote the same run. Figures that rest on the SRAMs' typical-only view
-(power, IR drop, paths through the macros) are estimates.
-
-What the release leaves to the chip is listed under "Left to the chip" in the
-integration notes, and the known weaknesses are listed in the README.
-
-Contents of the hand-off folder (``make handoff``, ``build/ces_top/handoff``):
-the GDS with the SRAM layouts merged, the LEF abstract, the netlist plain and
-with power pins, Liberty models at ss, ff and tt, SPEF at ss, ff and tt, the
-func and shift SDC, the offset table and the pin table.
+At commit 7a91daa ``signoff/pending`` is empty, and the integration notes
+and the offset table there quote run r16. The figures are in the README's
+table of targets and in the record ``runs/r16-release.rst``.
 
 Release 1.1
 ===========
@@ -48,7 +101,8 @@ build folder, rebuilt release 1.0 with every database equal to run r17's
 the same make. The ECO's sign-off passed every check but ``goals``, where
 1,008 nets rerouted exceed the ECO's own goal of 1,000, and two checks that
 failed only on pending rows left from run r18; its clock report, own checks
-and hand-off check pass. The goal miss is the one row of
-``signoff/pending``. A first attempt at it, run r20, left the count at
+and hand-off check pass. The goal miss was the one row of
+``signoff/pending`` at commit 4ef648d. A first attempt at it, run r20, left the count at
 1,005 and put the clock slew of the three new engine flops over the limit
-(156.1 ps at tt), and was taken back. Release 1.0 stays as tagged.
+(156.1 ps at tt), and was taken back. Release 1.2 holds the same change in its RTL, and the ECO's
+patches and scripts run at commit 4ef648d.

@@ -212,11 +212,29 @@ on that view are estimates.
      - 0
      - 0; DRC and LVS pass
      - 1,005 nets rerouted; three clock pins of the new engine flops at 156.1 ps at tt
+   * - r21a
+     - clean clone of 0ebe78f (lock hysteresis folded in, no repairs)
+     - sign-off (28 pass; electrical fails on one SRAM data pin, 1.516 ns against 1.5 ns)
+     - +0.175, +5.698, +3.990 ns
+     - 0
+     - +0.053 ns (shift), +0.075 ns (func)
+     - 0
+     - 0; DRC and LVS pass
+     - 637,307 um2 of cells, 56,864 placed cells, 3.604 m
+   * - r21
+     - clean clone of 78b28d0, resumed at placement on 15d7d36; sign-off configuration and bench of 3d85016
+     - release 1.2: sign-off, clock report, own checks and hand-off
+     - +0.133, +5.644, +5.756 ns
+     - 0
+     - +0.086 ns (shift), +0.091 ns (func)
+     - 0
+     - 0; DRC and LVS pass
+     - 640,518 um2 of cells, 57,771 placed cells, 3.628 m
 
-``signoff.csv`` holds the main figures of the last full sign-off run of each
-configuration, written with ``--record``: ``ces_top`` by run r16 (run r17
-and r19 wrote the same figures) and ``ces_top_lock_hysteresis`` by run r19; the
-sign-off command holds later runs to them within 2%.
+``signoff.csv`` holds the main figures of the last full sign-off run,
+written with ``--record``: ``ces_top`` by run r21 (release 1.2). The sign-off
+command holds later runs to them within 2%. Release 1.0's figures of run r16
+are in that file at commit 7a91daa.
 
 Records: ``r01-first-synthesis.rst``, ``r02-trial-place.rst``,
 ``r03-first-full-pass.rst``, ``r04-edge-rows.rst``,
@@ -226,4 +244,5 @@ Records: ``r01-first-synthesis.rst``, ``r02-trial-place.rst``,
 ``r11-electrical-rounds.rst`` (with the trees without a leaf stage at the
 clock stage), ``r12-leafless-trees.rst``, ``r13-matching-cells.rst``, ``r14-balanced-trees.rst``,
 ``r15-offset-rounds.rst``, ``r16-release.rst``, ``r17-rebuild.rst``,
-``r18-lock-hysteresis.rst``, ``r19-release-run.rst``.
+``r18-lock-hysteresis.rst``, ``r19-release-run.rst``,
+``r21a-folded-trial.rst``, ``r21-release.rst``.

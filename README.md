@@ -9,67 +9,63 @@ macros. Sixteen NCOs and serializers on `tdm_ref` play the tributaries out,
 and an AHB-Lite slave on `hclk` holds the configuration and counters. It is
 one flat block in sky130hd at 83.33 MHz with seven SRAM macros.
 
-![ces_top after routing, cells coloured by unit, macros dark](runs/r16-release.png)
+![ces_top after routing, cells coloured by unit, macros dark](runs/r21-release.png)
 
-Release 1.0 is **signed off** (see `doc/release.rst`). Run r16, `make
-signoff` on a clean checkout of commit ce6bb38 from an empty build folder
-with eight threads, ended in SIGNOFF PASS with all 29 checks of the sign-off
-command, and the project's clock report, its own checks (scan shift, reset
-simulation, hold-buffer area, outline) and the hand-off check passed. Run
-r17 rebuilt it on a new machine from a clean clone of the tag with the same
-figures (record r17), and run r19 rebuilt it again with every database equal
-to r17's (record r19).
+Release 1.2 is the design in this tree: release 1.0 with hysteresis on each
+circuit's lock bit (`LOCK_THRESH[31:16]` is the unlock threshold) and five
+repairs of the RTL, laid out again from RTL (see `doc/release.rst`). Run r21, `make signoff HANDOFF_RUN=r21` on a clean clone of commit
+78b28d0 from an empty build folder with eight threads, built it. Placement
+stopped once on a script fault and the make resumed there on commit 15d7d36;
+the stages before it were not run again. The sign-off command inside the make
+failed one check (`crossings`) on a fault of its configuration, which commit
+3d85016 corrects. Run again with that configuration on the same final
+database, it ended in **SIGNOFF PASS** with all 29 checks, and the project's
+clock report, its own checks (scan shift, reset simulation, hold-buffer area,
+outline) and the hand-off check passed (record r21). One uninterrupted `make
+signoff` of the landing commit has not been run.
 
-Release 1.1 adds hysteresis to each circuit's lock bit (`LOCK_THRESH[31:16]`
-is the unlock threshold), built as a functional ECO on release 1.0's final
-database from the patches in `eco/lock_hysteresis/`. It is **not signed off
-yet**. Run r19, `make signoff` on a clean clone from an empty build folder,
-rebuilt release 1.0 with every database equal to r17's and built the ECO on
-it in the same make (record r19). The ECO's sign-off on
-`signoff/ces_top_lock_hysteresis.toml` passed 27 checks, among them `equiv`
-and `rtl` on the ECO netlist, `frozen`, slack at every corner in both modes,
-DRC, LVS and antennas; the clock report, the own checks and the hand-off
-check pass on the ECO database. It failed one goal of its own, 1,008 nets
-rerouted against 1,000 (listed in `signoff/pending`). `electrical` and
-`clocks` failed only on the pending rows of r18, which had nothing left
-under them: no pin is over a slew or capacitance limit, and no clock pin over
-150 ps. A first attempt at the goal, run r20,
-left the count at 1,005 and put three clock pins of the new engine flops
-over the clock-slew limit, and was taken back (record r19).
+Release 1.0 is signed off. It is the design and flow of commit ce6bb38, and
+commit 7a91daa (tag `v1.0`) rebuilds it: run r16 signed it off, and runs r17
+and r19 rebuilt it with equal databases. Release 1.1, the lock hysteresis as
+a functional ECO on release 1.0's final database, was not signed off (one goal
+of its own missed in run r19). Its patches and scripts stay in
+`eco/lock_hysteresis/` and `flow/ces_top_lock_hysteresis/`, outside the build
+and CI, and run at commit 4ef648d (`make eco-lock-hysteresis` and `make
+signoff` there).
 
 ## Targets and results
 
-Release 1.0 figures are from runs r17 and r19 (equal databases, and equal to
-r16's figures), release 1.1 figures from run r19 (`make signoff` on commit
-9aa17a7's files; record `runs/r19-release-run.rst`).
+Release 1.2 figures are from run r21 (its layout, and the sign-off command
+on it with commit 3d85016's configuration; record `runs/r21-release.rst`),
+release 1.0 figures from
+runs r17 and r19 (equal databases, and equal to r16's figures).
 
-| Target | Specification | Release 1.0 (r17, r19) | Release 1.1 ECO (r19) |
+| Target | Specification | Release 1.0 (r17, r19) | Release 1.2 (r21) |
 |---|---|---|---|
-| GEM ingress throughput | 1000 words per kcycle | 1000 (bench `workload`) | 1000 |
-| Setup, registers (sign-off timing report) | met at ss, tt, ff in func and shift | worst core_clk register 0.020 ns at ss (clock-gating check at `u_tdu.u_push_icg`), hclk 3.942, tdm_ref 5.524; shift (scan_clk) 14.006; every corner in `runs/r17-rebuild.rst` | core_clk 0.154 ns at ss (`u_dpll.integrator_sum[26]`; the gating check has a setup buffer), hclk 3.944, tdm_ref 5.505; shift 14.005; table in `runs/r19-release-run.rst` |
-| Setup, ports | met | core_clk 3.456 ns (`gem_ready`), hclk 6.775, tdm_ref 9.146 at ss | core_clk 3.458, hclk 6.776, tdm_ref 9.132 |
-| Half-cycle state read (OFS-1) | met with OFS-1 | latch borrow up to 0.967 ns, read slack 0.155 ns at ss (estimate, typical SRAM view) | borrow up to 0.967 ns, read slack 0.154 ns (estimate) |
-| Hold at ss, tt and ff | met in both modes | func +0.295/+0.186/+0.087 ns, shift +0.271/+0.088/+0.059 ns | func +0.321/+0.191/+0.093 ns, shift +0.257/+0.103/+0.059 ns |
+| GEM ingress throughput | 1000 words per kcycle | 1000 (bench `workload`) | 1000 (bench `workload`) |
+| Setup, registers (sign-off timing report) | met at ss, tt, ff in func and shift | worst core_clk register 0.020 ns at ss (clock-gating check at `u_tdu.u_push_icg`), hclk 3.942, tdm_ref 5.524; shift (scan_clk) 14.006; every corner in `runs/r17-rebuild.rst` | worst core_clk register 0.133 ns at ss (`u_dpll.integrator_sum[26]`), hclk 5.756, tdm_ref 5.644; shift (scan_clk) 13.883; every corner in `runs/r21-release.rst` |
+| Setup, ports | met | core_clk 3.456 ns (`gem_ready`), hclk 6.775, tdm_ref 9.146 at ss | core_clk 4.258 ns (`gem_ready`), hclk 6.102, tdm_ref 9.204 at ss |
+| Half-cycle state read (OFS-1) | met with OFS-1 | latch borrow up to 0.967 ns, read slack 0.155 ns at ss (estimate, typical SRAM view) | latch borrow up to 0.989 ns, read slack 0.133 ns at ss (estimate, typical SRAM view) |
+| Hold at ss, tt and ff | met in both modes | func +0.295/+0.186/+0.087 ns, shift +0.271/+0.088/+0.059 ns | func +0.406/+0.190/+0.091 ns, shift +0.285/+0.099/+0.086 ns |
 | Recovery and removal | met | met | met |
-| core_clk insertion | 3.5 ns at most | latest flop 3.477 ns, SRAM pin 3.243 ns, mean 3.209 ns at ss | latest flop 3.476 ns, SRAM pin 3.247 ns, mean 3.211 ns; new flops 3.226 to 3.279 ns |
-| core_clk skew | 0.7 ns | 0.652 ns at ss, 0.228 ns at ff | 0.651 ns, 0.227 ns |
-| Scheduled offsets | within 0.15 ns of plan | OFS-1 within 0.093 ns at ss, 0.077 ns at ff | within 0.095 ns at ss, 0.078 ns at ff |
-| tdm_ref insertion and skew | 4.0 ns, 0.6 ns | 3.257 ns, 0.284 ns at ss | 3.257 ns, 0.275 ns |
-| hclk insertion (no limit) | reported | latest 2.497 ns, skew 0.226 ns at ss | latest 2.537 ns, skew 0.228 ns |
-| Clock slew (sign-off) | 150 ps at tt | met, 141.3 ps worst | met, 148.3 ps worst (`u_dpll.unlock_next`, on the new matching cell) |
-| Slew and capacitance (sign-off) | Liberty and SDC limits | met | met |
-| ECO netlist | new logic alone | - | 282 logic cells (35 flops) and 9 clock cells; `equiv` and `rtl` pass |
-| ECO changes (sign-off `frozen`) | goals of `signoff/ces_top_lock_hysteresis.toml` | - | 338 cells added (1,589 allowed), 0 removed, moved or resized; **missed**: 1,008 nets rerouted (1,000 allowed); ports, pins, pin order, outline and placement kept |
-| Hold buffers | under 8% of cell area | 1,413 cells, 2.22% | 1,429 cells, 2.22% (own check passes) |
-| Outline | 1.4:1 at 46%, die at most 4,965,000 um2 | 46.82% at the floorplan, 49.27% final | same die, 49.34% final (own check passes) |
+| core_clk insertion | 3.5 ns at most | latest flop 3.477 ns, SRAM pin 3.243 ns, mean 3.209 ns at ss | latest flop 3.395 ns, SRAM pin 3.124 ns, mean 3.142 ns at ss |
+| core_clk skew | 0.7 ns | 0.652 ns at ss, 0.228 ns at ff | 0.641 ns at ss, 0.218 ns at ff |
+| Scheduled offsets | within 0.15 ns of plan | OFS-1 within 0.093 ns at ss, 0.077 ns at ff | OFS-1 within 0.058 ns at ss, 0.050 ns at ff |
+| tdm_ref insertion and skew | 4.0 ns, 0.6 ns | 3.257 ns, 0.284 ns at ss | 3.197 ns, 0.230 ns at ss |
+| hclk insertion (no limit) | reported | latest 2.497 ns, skew 0.226 ns at ss | latest 2.345 ns, skew 0.205 ns at ss |
+| Clock slew (sign-off) | 150 ps at tt | met, 141.3 ps worst | met, 148.3 ps worst (`st_b.hold[0].u_latch/GATE_N`) |
+| Slew and capacitance (sign-off) | Liberty and SDC limits | met | met (worst SRAM address pin 1.449 ns against 1.5 ns at ss) |
+| Hold buffers | under 8% of cell area | 1,413 cells, 2.22% | 1,469 cells, 2.30% |
+| Outline | 1.4:1 at 46%, die at most 4,965,000 um2 | 46.82% at the floorplan, 49.27% final | 46.81% at the floorplan, 49.36% final |
 | Static IR drop | 3% per rail | 0.812 mV (estimate) | 0.812 mV (estimate) |
-| Antennas | none | met | met (89 diodes added, none on a clock net) |
-| DRC and LVS | clean | DRC passes (density not checked), LVS passes | same |
-| Power | reported | 82.58 mW (estimate) | 82.67 mW (estimate) |
-| Cells and wire | reported | 636,297 um2, 3.572 m | 639,526 um2, 3.637 m |
-| Coverage | 90% of lines and branches | 98.84% / 98.47% | 98.85% / 98.48% (patched copy) |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | 29 of 30, 19 of 20, drawn from the four patched modules |
-| Scan chains | one domain a chain | 16 chains, 10,800 flops, longest 786 | chain 11 647 to 666, chain 12 614 to 630, 10,835 flops; scan shift passes |
+| Antennas | none | met | met |
+| DRC and LVS | clean | DRC passes (density not checked), LVS passes | DRC passes (density not checked), LVS passes |
+| Power | reported | 82.58 mW (estimate) | 83.17 mW (estimate) |
+| Cells and wire | reported | 636,297 um2, 3.572 m | 640,518 um2, 3.628 m |
+| Coverage | 90% of lines and branches | 98.84% / 98.47% | 98.93% / 98.46% |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| Scan chains | one domain a chain | 16 chains, 10,800 flops, longest 786 | 16 chains, 10,882 flops, longest 787; scan shift passes |
+| Hand-off check (own) | Liberty models against flat timing | passes (+9.5, +5.2 and +5.7 ps at ss, ff and tt) | passes (+6.1, +4.9 and +5.8 ps) |
 
 Clock figures are from the project's clock report on each final database
 with extracted parasitics. Figures that rest on the SRAMs' typical-only view
@@ -77,32 +73,46 @@ are estimates. `runs/` holds the table of runs and a record of each.
 
 Known weaknesses:
 
+- The testbench's 12 runs take about 61 s in all, over the plan's 40 s. The
+  `errors` run carries the restart sweep at a word launch and the slip sweep
+  across a head read (2.5 ms of simulated time), and the sign-off command
+  notes that gatesim and mutants run slower for it.
+- The restart test (run `errors`) meets the failing window of release 1.0
+  only at about 8% of clock phases, so it needs its 56 aimed restarts to hit
+  it; a change of latency in the configuration path could move the window
+  off the tried phases. A word that the core serves in the last cycles
+  before a disable, or as a tributary reset asserts, can reach the tributary
+  after its disable and is dropped, though counted as served.
+- The ring-flush test never puts the flush exactly one cycle after the play
+  report (its timing steps from one cycle before to two after). The model
+  cannot judge a `TEQD` or `TOD_NS` transfer near a frame sync, so the bench
+  judges those reads itself.
+- The crossing benches split reset arrivals by whole clock edges. A clear
+  that lands inside one flop's setup window, and metastability, are not
+  modelled. A core read whose reply reaches hclk before the synchronized
+  core-reset status ends OKAY with the register's value (as the interface
+  says). The RTL-level check of a core read meeting a core reset in run
+  `resets` passes on release 1.0's RTL as well.
+- `hresetn` must span two rising hclk edges to clear the configuration, at
+  power-up too, and a configuration write in a core reset can take one wait
+  state (design review rows F-2 and F-3).
+- `FILL[c]` can keep a value after its circuit is disabled, when a fragment
+  commits in the circuit's last enabled cycle while a word request of the
+  circuit is served (stated in the interface). The model makes a slip and
+  filler for a control word with `gem_eof` and a valid length, where the
+  RTL drops it at once; no run reaches that case. The model also reads the
+  AIS register loosely for a circuit that is ready to play in the last word
+  periods before a core reset.
 - In the testbench, the `resets` and `ahb` runs fill the AHB master's
   transfer list outside its bus lock, which is safe only because no other
-  process uses the bus then. The 1.0 `resets` run's access "in the first
-  cycle after hresetn" takes its address phase at the third hclk edge.
-- The latest core_clk flop is 23 ps inside the 3.5 ns cap in both releases.
-  The ECO stage sized `st_a`'s early tap up to clkbuf_16 for its offset, and
-  that tap shares the root mux output with the trunk (record r15).
-- The worst core_clk register setup slack at ss is 20 ps in release 1.0, at
-  the clock-gating check of `u_tdu.u_push_icg` from
-  `u_cfg_link.enable_applied[15]`; the sign-off figure shows 0.0 because the
-  OFS-1 latches borrow to zero slack. New wires beside that path add
-  coupling to its launch clock net, so the ECO puts a buffer at
-  `enable_applied[15]` (worst 154 ps in r19).
-- The ECO shift-mode hold repair of release 1.0 adds 1,279 buffers, twice
-  r12's 596, on clock crossings that are one-clock paths only in test mode.
+  process uses the bus then.
+- The worst clock pin at tt is 148.3 ps against 150 ps, on an OFS-1 latch
+  of `st_b`, and the worst SRAM address pin 1.449 ns against 1.5 ns at ss.
+- Most hold buffers serve shift mode on clock crossings that are one-clock
+  paths only in test mode, as classified for release 1.0 in record r16; run
+  r21's 1,469 have not been classified.
 - DRC did not check density, and the SRAM macros are checked as the kit's
   black boxes in DRC and LVS.
-- Release 1.1: the mutants are drawn from the four patched modules only; two
-  survive (`lock_high_zero` stuck at 1, reachable only in differential mode,
-  and an `arriving_count` inversion that is probably equivalent). Run
-  `lock_word` catches a mixed threshold word statistically.
-- Release 1.1: the ECO's route and repair rounds reroute 567 start nets
-  beside its 460 new and rewired ones (1,008 rerouted by the sign-off count
-  in r19, goal 1,000), 14 clock nets among them, and the worst clock pin at tt is 148.3 ps against 150 ps, on the
-  matching cell that legalization put 55 um from its place. Run r20, with
-  other routes, put those three pins at 156.1 ps.
 
 ## RTL freeze
 
@@ -130,25 +140,30 @@ The test command, which CI runs on every landing:
     make ci
 
 It runs the sign-off command's function checks (lock, design, bench,
-coverage, mutants) of release 1.0 and of the release 1.1 patched copy
-(`signoff/ces_top_lock_hysteresis.toml`) beside the flow through global
-placement and scan stitching, then the project's floorplan check and the
-early sign-off on that database. A dry run on a clean clone with an empty
-HOME took 8.4 minutes on this machine (5 passed, 0 failed, commit a67950b,
-with the hand-off views of run r20 beside it; 11.6 and 11.9 minutes on
-397c741 and 9aa17a7 beside ECO runs); release 1.0's two dry runs on the
-previous machine took 19.0 and 20.0 minutes.
+coverage, mutants) beside the flow through global placement and scan
+stitching and the gate-level crossing benches (`make crossing-sim`), then the
+project's floorplan check and the early sign-off on the placed database.
+{{CI}}
+
+`make crossing-sim` synthesizes `ahb_regs`, `cfg_link`, `trib_link` and
+`nco_serializer` alone with the project's synthesis script and simulates them
+in Icarus with the kit's cell models, with every sink of a reset view of
+another domain given its own arrival, so that a reset reaches the flops one
+clock edge apart. It covers a core reset during a core read, `hresetn`
+during and around a configuration transfer and at both toggle parities,
+short `hresetn` pulses, and tributary and core resets against word requests.
+RTL simulation cannot show these faults, because it asserts a reset view at
+every sink at once.
 
 `make signoff` rebuilds from a clean checkout to the GDS, then runs the
 sign-off command on the final database, the clock report, the project's own
 checks (`make own-checks`: scan shift through every chain on the final
 netlist, the four-state reset simulation in Icarus, the hold-buffer area and
-the outline) and the hand-off views with their check (`make handoff`), and
-then the same for the release 1.1 ECO. Release 1.0's part took 2 h 4 min
-with eight threads on this machine (run r19, from an empty build folder; r17
-took 2 h 13 min) and 4 h 3 min on the previous one (r16); the ECO's part
-took about 1 h 15 min for its steps and 26 min for its sign-off in r19. It
-runs outside CI. Stage targets: `synth`, `floorplan`,
+the outline) and the hand-off views with their check (`make handoff`). Run r21
+took 1 h 55 min to the GDS with eight threads on this machine, and 38
+minutes more for the sign-off command, clock report, own checks and hand-off
+views; release 1.0's run r19 took 2 h 4 min in all.
+It runs outside CI. Stage targets: `synth`, `floorplan`,
 `global_place`, `scan`, `place`, `cts`, `global_route`, `detail_route`,
 `eco` (repair on extracted parasitics, shift-mode hold, antenna diodes and
 incremental routes on the routed database, then rounds that repair what each
@@ -157,18 +172,6 @@ hold, or off an offset's plan), `finish`, `gds`, `handoff`, and
 `picture`, `clock-report`, `check-floorplan`, `correlation` (global-route
 estimate against extraction). A stage reruns only when the content of its
 inputs changes. Build results go to `build/`.
-
-Release 1.1 is built on release 1.0's final database by `make
-eco-lock-hysteresis` (folder `build/ces_top_lock_hysteresis`): the patched
-copy of the released tree (`make eco-tree`), its full synthesis, which the
-sign-off proves the ECO netlist against, the new logic synthesized alone,
-its insertion with repair and legalization, shift-mode hold, routes of the
-changed nets with antenna repair, repair rounds on each new extraction, fill,
-GDS, the ECO's cell report and its layout picture. Each step saves its
-database and reruns only when the content of its inputs changes. `make
-signoff` ends with `make eco-lock-hysteresis-signoff`: the sign-off command
-on `signoff/ces_top_lock_hysteresis.toml`, the clock report, the own checks
-and the hand-off views of the ECO database.
 
 Testbench runs too long for CI have targets of their own:
 `make long-differential` (one decimation at R = 32 and 64 in differential
@@ -184,16 +187,17 @@ OpenROAD and its `sta`, Verilator, Icarus Verilog, KLayout's Python module
 (`$PYTHON_EXE`), Python 3, and the sky130A kit under `$PDK_ROOT` with its SRAM
 macros.
 
+
 ## Repository
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | the RTL of release 1.0, one module per file |
-| `eco/lock_hysteresis/` | release 1.1: RTL, model and testbench patches, the design file of the patched copy, the new logic alone, and the ECO's scripts |
-| `model/`, `tb/` | reference model and self-checking testbench |
+| `rtl/` | the RTL, one module per file |
+| `model/`, `tb/` | reference model, self-checking testbench, and the gate-level crossing benches |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | the Tcl flow: shared procedures, stage scripts, `flow/ces_top/` settings, `flow/ces_top_lock_hysteresis/` the ECO's build folder and hold margin |
-| `scripts/` | floorplan and flow checks, clock report, own sign-off checks, hand-off checks and tables, hold-buffer classes (`hold_classes.tcl`), setup margin from a sign-off run (`setup_margin.py`), hand-off reference pins (`reference_pins.tcl`), GDS and SPEF digests without time stamps (`layout_digest.py`), wire correlation, GDS stream, timing summary, layout picture |
-| `signoff/` | sign-off configurations of release 1.0 and 1.1, their shared part, the ECO's frozen table (generated) and the specification's limits |
+| `flow/` | the Tcl flow: shared procedures, stage scripts, `flow/ces_top/` settings; `flow/ces_top_lock_hysteresis/` belongs to the release 1.1 ECO (commit 4ef648d) |
+| `eco/lock_hysteresis/` | release 1.1, run at commit 4ef648d: RTL, model and testbench patches, the design file and sign-off configuration of the patched copy, the new logic alone, and the ECO's scripts |
+| `scripts/` | floorplan and flow checks, clock report, own sign-off checks, crossing benches' runner, hand-off checks and tables, hold-buffer classes (`hold_classes.tcl`), setup margin from a sign-off run (`setup_margin.py`), hand-off reference pins (`reference_pins.tcl`), GDS and SPEF digests without time stamps (`layout_digest.py`), wire correlation, GDS stream, timing summary, layout picture |
+| `signoff/` | sign-off configuration, its shared part, the specification's limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes, offset table, release note |
 | `runs/` | run table and records |
