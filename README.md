@@ -109,8 +109,10 @@ Known weaknesses:
 - The worst clock pin at tt is 148.3 ps against 150 ps, on an OFS-1 latch
   of `st_b`, and the worst SRAM address pin 1.449 ns against 1.5 ns at ss.
 - Most hold buffers serve shift mode on clock crossings that are one-clock
-  paths only in test mode, as classified for release 1.0 in record r16; run
-  r21's 1,469 have not been classified.
+  paths only in test mode, as classified for release 1.0 in record r16. On
+  run r21's database `scripts/hold_classes.tcl` stops at a buffer chain that
+  ends on an antenna diode (`no path to or through ANTENNA_2039/DIODE`), so
+  its 1,469 buffers are not classified by a committed script.
 - DRC did not check density, and the SRAM macros are checked as the kit's
   black boxes in DRC and LVS.
 
