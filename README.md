@@ -133,7 +133,9 @@ entered the new run's loop, so each entry carries a live flag (commit
 484acf9, tested by run `queue_restart`). The core keeps the frozen size, and
 the starting utilization rises from 46.34% to 46.82% (the floorplan
 database's scan flops, taps and macros over the core). Runs r09 and r10 are
-built from that RTL.
+built from that RTL. Release 1.2 changes the RTL again (the lock hysteresis and the
+repairs), and with the same core its starting utilization is 46.81% (run
+r21).
 
 ## Building and testing
 
