@@ -73,7 +73,8 @@ are estimates. `runs/` holds the table of runs and a record of each.
 
 Known weaknesses:
 
-- The testbench's 12 runs take about 61 s in all, over the plan's 40 s. The
+- The testbench's 12 runs take 49 to 61 s in all (by the sign-off
+  command's note, depending on the machine's load), over the plan's 40 s. The
   `errors` run carries the restart sweep at a word launch and the slip sweep
   across a head read (2.5 ms of simulated time), and the sign-off command
   notes that gatesim and mutants run slower for it.
@@ -147,7 +148,9 @@ It runs the sign-off command's function checks (lock, design, bench,
 coverage, mutants) beside the flow through global placement and scan
 stitching and the gate-level crossing benches (`make crossing-sim`), then the
 project's floorplan check and the early sign-off on the placed database.
-{{CI}}
+A dry run on a clean clone with an empty HOME took 10.4 minutes on this
+machine (5 passed, 0 failed, commit a4c5ad4); one on 2e8a202, beside the
+release run r21, took 15.1 minutes.
 
 `make crossing-sim` synthesizes `ahb_regs`, `cfg_link`, `trib_link` and
 `nco_serializer` alone with the project's synthesis script and simulates them
