@@ -7,11 +7,12 @@ Release 1.2
 
 Release 1.2 of ``ces_top`` is release 1.0 with hysteresis on every circuit's
 lock bit and five repairs of the RTL, laid out again from RTL by the flow of
-release 1.0. It is the design and flow of commit 15d7d36, built by run r21,
-with the sign-off configuration and testbench of commit 3d85016. The commits
-after 15d7d36 change documents, run records, the testbench and model, the
+release 1.0. It is the design and flow of commit 15d7d36, first built by
+run r21, and signed off by run r22 on commit 377c8e0. The commits after
+15d7d36 change documents, run records, the testbench and model, the
 sign-off configuration's crossing list and comments of the release 1.1 ECO
-files; none of them is an input of a flow stage or of the hand-off views.
+files. None of them is an input of a flow stage or of the hand-off views, and
+r22's databases equal r21's.
 
 Changes against release 1.0, at the ports and registers:
 
@@ -34,28 +35,29 @@ Changes against release 1.0, at the ports and registers:
   never sent. The configuration registers are cleared two hclk edges after
   ``hresetn`` falls, and the handshakes of each crossing belong to one reset.
 
-Run r21 was ``make signoff HANDOFF_RUN=r21`` on a clean clone of 78b28d0
-from an empty build folder, with eight threads, resumed at placement on
-15d7d36 (record ``runs/r21-release.rst``). The sign-off command in it failed
-``crossings`` on a fault of the configuration, corrected by 3d85016. On the
-same final database:
+Run r22 was ``make signoff HANDOFF_RUN=r22`` on a clean clone of 377c8e0
+from an empty build folder, with eight threads, as one make (record
+``runs/r22-rebuild.rst``). It ended in:
 
-- the sign-off command with 3d85016's configuration ended in SIGNOFF PASS,
-  29 checks, in the func and shift modes at ss, tt and ff;
+- SIGNOFF PASS from the sign-off command, 29 checks, in the func and shift
+  modes at ss, tt and ff;
 - CLOCK REPORT PASS from the project's clock report with extracted
   parasitics (insertion, skew, scheduled offsets, read-data capture);
 - OWN CHECKS PASS: scan shift through all 16 chains, the four-state reset
   simulation, the hold-buffer area and the outline;
 - HANDOFF CHECK PASS on every hand-off view.
 
-``signoff/pending`` is empty. One uninterrupted ``make signoff`` of the
-landing commit has not been run.
+``signoff/pending`` is empty. Run r21, on 78b28d0 resumed at placement on
+15d7d36 (record ``runs/r21-release.rst``), built the same databases. Its
+make's sign-off command failed ``crossings`` on a fault of the
+configuration, corrected by 3d85016, and passed when run again with that
+configuration.
 
 The figures are in the README's table of targets and in the record
 ``runs/r21-release.rst``, and the integration notes (``doc/integration.rst``)
-and the offset table (``doc/offsets.rst``) quote the same run. Figures that
-rest on the SRAMs' typical-only view (power, IR drop, paths through the
-macros) are estimates.
+and the offset table (``doc/offsets.rst``) quote r21, whose figures r22
+repeats. Figures that rest on the SRAMs' typical-only view (power, IR drop,
+paths through the macros) are estimates.
 
 Contents of the hand-off folder (``make handoff``, ``build/ces_top/handoff``):
 the GDS with the SRAM layouts merged, the LEF abstract, the netlist plain and

@@ -230,9 +230,19 @@ on that view are estimates.
      - 0
      - 0; DRC and LVS pass
      - 640,518 um2 of cells, 57,771 placed cells, 3.628 m
+   * - r22
+     - clean clone of 377c8e0, one make
+     - release 1.2 rebuilt: sign-off, clock report, own checks and hand-off; databases equal to r21's
+     - +0.133, +5.644, +5.756 ns
+     - 0
+     - +0.086 ns (shift), +0.091 ns (func)
+     - 0
+     - 0; DRC and LVS pass
+     - 640,518 um2 of cells, 57,771 placed cells, 3.628 m
 
 ``signoff.csv`` holds the main figures of the last full sign-off run,
-written with ``--record``: ``ces_top`` by run r21 (release 1.2). The sign-off
+written with ``--record``: ``ces_top`` by run r21 (release 1.2), and run
+r22 wrote the same figures. The sign-off
 command holds later runs to them within 2%. Release 1.0's figures of run r16
 are in that file at commit 7a91daa.
 
@@ -245,4 +255,4 @@ Records: ``r01-first-synthesis.rst``, ``r02-trial-place.rst``,
 clock stage), ``r12-leafless-trees.rst``, ``r13-matching-cells.rst``, ``r14-balanced-trees.rst``,
 ``r15-offset-rounds.rst``, ``r16-release.rst``, ``r17-rebuild.rst``,
 ``r18-lock-hysteresis.rst``, ``r19-release-run.rst``,
-``r21a-folded-trial.rst``, ``r21-release.rst``.
+``r21a-folded-trial.rst``, ``r21-release.rst``, ``r22-rebuild.rst``.

@@ -13,16 +13,15 @@ one flat block in sky130hd at 83.33 MHz with seven SRAM macros.
 
 Release 1.2 is the design in this tree: release 1.0 with hysteresis on each
 circuit's lock bit (`LOCK_THRESH[31:16]` is the unlock threshold) and five
-repairs of the RTL, laid out again from RTL (see `doc/release.rst`). Run r21, `make signoff HANDOFF_RUN=r21` on a clean clone of commit
-78b28d0 from an empty build folder with eight threads, built it. Placement
-stopped once on a script fault and the make resumed there on commit 15d7d36;
-the stages before it were not run again. The sign-off command inside the make
-failed one check (`crossings`) on a fault of its configuration, which commit
-3d85016 corrects. Run again with that configuration on the same final
-database, it ended in **SIGNOFF PASS** with all 29 checks, and the project's
-clock report, its own checks (scan shift, reset simulation, hold-buffer area,
-outline) and the hand-off check passed (record r21). One uninterrupted `make
-signoff` of the landing commit has not been run.
+repairs of the RTL, laid out again from RTL (see `doc/release.rst`). Run
+r22, `make signoff HANDOFF_RUN=r22` on a clean clone of commit 377c8e0 from
+an empty build folder with eight threads, built it in one make that ended in
+**SIGNOFF PASS** with all 29 checks. The project's clock report, its own
+checks (scan shift, reset simulation, hold-buffer area, outline) and the
+hand-off check passed in the same make (record `runs/r22-rebuild.rst`). Every
+database of r22 equals that of run r21, the first layout of this RTL, whose
+make had stopped once at placement on a script fault (record
+`runs/r21-release.rst`).
 
 Release 1.0 is signed off. It is the design and flow of commit ce6bb38, and
 commit 7a91daa (tag `v1.0`) rebuilds it: run r16 signed it off, and runs r17
@@ -35,12 +34,12 @@ signoff` there).
 
 ## Targets and results
 
-Release 1.2 figures are from run r21 (its layout, and the sign-off command
-on it with commit 3d85016's configuration; record `runs/r21-release.rst`),
+Release 1.2 figures are from runs r21 and r22 (equal databases and equal
+figures; records `runs/r21-release.rst` and `runs/r22-rebuild.rst`),
 release 1.0 figures from
 runs r17 and r19 (equal databases, and equal to r16's figures).
 
-| Target | Specification | Release 1.0 (r17, r19) | Release 1.2 (r21) |
+| Target | Specification | Release 1.0 (r17, r19) | Release 1.2 (r21, r22) |
 |---|---|---|---|
 | GEM ingress throughput | 1000 words per kcycle | 1000 (bench `workload`) | 1000 (bench `workload`) |
 | Setup, registers (sign-off timing report) | met at ss, tt, ff in func and shift | worst core_clk register 0.020 ns at ss (clock-gating check at `u_tdu.u_push_icg`), hclk 3.942, tdm_ref 5.524; shift (scan_clk) 14.006; every corner in `runs/r17-rebuild.rst` | worst core_clk register 0.133 ns at ss (`u_dpll.integrator_sum[26]`), hclk 5.756, tdm_ref 5.644; shift (scan_clk) 13.883; every corner in `runs/r21-release.rst` |
@@ -166,10 +165,11 @@ every sink at once.
 sign-off command on the final database, the clock report, the project's own
 checks (`make own-checks`: scan shift through every chain on the final
 netlist, the four-state reset simulation in Icarus, the hold-buffer area and
-the outline) and the hand-off views with their check (`make handoff`). Run r21
-took 1 h 55 min to the GDS with eight threads on this machine, and 38
+the outline) and the hand-off views with their check (`make handoff`). Run r22
+took 1 h 28 min to the GDS with eight threads on this machine, and 39
 minutes more for the sign-off command, clock report, own checks and hand-off
-views; release 1.0's run r19 took 2 h 4 min in all.
+views (2 h 7 min in all). Run r21, which shared the machine with a CI dry
+run, took 1 h 55 min to the GDS, and release 1.0's run r19 2 h 4 min in all.
 It runs outside CI. Stage targets: `synth`, `floorplan`,
 `global_place`, `scan`, `place`, `cts`, `global_route`, `detail_route`,
 `eco` (repair on extracted parasitics, shift-mode hold, antenna diodes and
