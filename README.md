@@ -147,8 +147,8 @@ It runs the sign-off command's function checks (lock, design, bench,
 coverage, mutants) beside the flow through global placement and scan
 stitching and the gate-level crossing benches (`make crossing-sim`), then the
 project's floorplan check and the early sign-off on the placed database.
-A dry run on a clean clone with an empty HOME took 10.4 minutes on this
-machine (5 passed, 0 failed, commit a4c5ad4); one on 2e8a202, beside the
+A dry run on a clean clone with an empty HOME took 11.8 minutes on this
+machine (5 passed, 0 failed, commit c5c2c49); one on 2e8a202, beside the
 release run r21, took 15.1 minutes.
 
 `make crossing-sim` synthesizes `ahb_regs`, `cfg_link`, `trib_link` and
