@@ -16,7 +16,7 @@ export RTL_FILES
 # A stage's log is shown in part only when it fails. It is written as the
 # stage runs, so that a long stage can be followed.
 run_openroad = openroad -no_init -exit $(2) > $(LOGS)/$(1).log 2>&1 || (tail -40 $(LOGS)/$(1).log; exit 1)
-views = scripts/sram_views.sh $(BUILD)/views $(SRAM_MASTERS)
+views = scripts/sram_views.sh $(BUILD)/views $(SRAM_MASTERS) && scripts/cell_views.sh $(BUILD)/views
 
 .DELETE_ON_ERROR:
 
@@ -37,7 +37,7 @@ $(STAMPS)/synth: FORCE
 
 $(STAMPS)/floorplan: $(BUILD)/1_synth.v FORCE
 	@scripts/stamp.sh $@ $< flow/lib.tcl flow/floorplan.tcl flow/pdn.tcl flow/$(DESIGN)/floorplan.tcl \
-		$(SETUP) scripts/sram_views.sh
+		$(SETUP) scripts/sram_views.sh scripts/cell_views.sh
 
 $(STAMPS)/global_place: $(BUILD)/2_floorplan.odb FORCE
 	@scripts/stamp.sh $@ $< flow/lib.tcl flow/global_place.tcl $(SETUP) $(SDC_FILES)

@@ -35,7 +35,7 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds
 	$(PYTHON_EXE) scripts/stream_gds.py --def $(BUILD)/6_final.def --top $(DESIGN) --out $@ \
 		--map $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map \
 		--lef $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
-		--lef $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+		--lef $(BUILD)/views/sky130_fd_sc_hd.lef \
 		$(foreach master,$(SRAM_MASTERS),--lef $(BUILD)/views/$(master).lef) \
 		--gds $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
 		$(foreach master,$(SRAM_MASTERS),--gds $(KIT)/sky130_sram_macros/gds/$(master).gds) \

@@ -11,7 +11,7 @@ set threads 8
 # Kit views
 set kit_dir $::env(PDK_ROOT)/sky130A/libs.ref
 set tech_lef $kit_dir/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-set cell_lef $kit_dir/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+set cell_lef $build_dir/views/sky130_fd_sc_hd.lef
 set site unithd
 
 set sram_masters {
