@@ -7,12 +7,15 @@ Release 1.2
 
 Release 1.2 of ``ces_top`` is release 1.0 with hysteresis on every circuit's
 lock bit and five repairs of the RTL, laid out again from RTL by the flow of
-release 1.0. It is the design and flow of commit 15d7d36, first built by
-run r21, and signed off by run r22 on commit 377c8e0. The commits after
-15d7d36 change documents, run records, the testbench and model, the
-sign-off configuration's crossing list and comments of the release 1.1 ECO
-files. None of them is an input of a flow stage or of the hand-off views, and
-r22's databases equal r21's.
+release 1.0. Its RTL is that of commit 15d7d36. Run r21 first built it, and
+run r22 on commit 377c8e0 rebuilt r21's databases and ended in SIGNOFF PASS.
+That layout breaks the antenna rule on 73 nets (by check_antennas with the
+corrected view below), which the antenna checks did not see, because the
+kit's cell LEF gives the antenna diode a gate area that check_antennas
+counts. Commit 6ffdfa7 has the flow read a copy of the cell
+LEF without it, and run r23 laid release 1.2 out again with that copy and
+ended in SIGNOFF PASS (record ``runs/r23-antenna-view.rst``). r23's layout is
+the one handed off now.
 
 Changes against release 1.0, at the ports and registers:
 
@@ -35,29 +38,24 @@ Changes against release 1.0, at the ports and registers:
   never sent. The configuration registers are cleared two hclk edges after
   ``hresetn`` falls, and the handshakes of each crossing belong to one reset.
 
-Run r22 was ``make signoff HANDOFF_RUN=r22`` on a clean clone of 377c8e0
-from an empty build folder, with eight threads, as one make (record
-``runs/r22-rebuild.rst``). It ended in:
+Run r23 was ``make gds`` on a clone of 6fc50aa carrying the files of
+6ffdfa7, from an empty build folder with eight threads, then ``make signoff
+HANDOFF_RUN=r23`` in the same folder, which rebuilt nothing. It ended in:
 
 - SIGNOFF PASS from the sign-off command, 29 checks, in the func and shift
-  modes at ss, tt and ff;
+  modes at ss, tt and ff, with the antenna check judging by the copy;
 - CLOCK REPORT PASS from the project's clock report with extracted
   parasitics (insertion, skew, scheduled offsets, read-data capture);
 - OWN CHECKS PASS: scan shift through all 16 chains, the four-state reset
   simulation, the hold-buffer area and the outline;
 - HANDOFF CHECK PASS on every hand-off view.
 
-``signoff/pending`` is empty. Run r21, on 78b28d0 resumed at placement on
-15d7d36 (record ``runs/r21-release.rst``), built the same databases. Its
-make's sign-off command failed ``crossings`` on a fault of the
-configuration, corrected by 3d85016, and passed when run again with that
-configuration.
-
-The figures are in the README's table of targets and in the record
-``runs/r21-release.rst``, and the integration notes (``doc/integration.rst``)
-and the offset table (``doc/offsets.rst``) quote r21, whose figures r22
-repeats. Figures that rest on the SRAMs' typical-only view (power, IR drop,
-paths through the macros) are estimates.
+``signoff/pending`` is empty. The figures are in the README's table of
+targets and in the record. The offset table (``doc/offsets.rst``) is
+generated from r23. The integration notes (``doc/integration.rst``) quote
+run r21 where they give figures of the layout, and say so. Figures that rest
+on the SRAMs' typical-only view (power, IR drop, paths through the macros)
+are estimates.
 
 Contents of the hand-off folder (``make handoff``, ``build/ces_top/handoff``):
 the GDS with the SRAM layouts merged, the LEF abstract, the netlist plain and

@@ -239,10 +239,18 @@ on that view are estimates.
      - 0
      - 0; DRC and LVS pass
      - 640,518 um2 of cells, 57,771 placed cells, 3.628 m
+   * - r23
+     - clone of 6fc50aa with the files of 6ffdfa7, empty build folder
+     - release 1.2 laid out with the antenna diode's gate area left out of the cell view: sign-off, clock report, own checks and hand-off
+     - +0.196, +5.667, +5.532 ns
+     - 0
+     - +0.090 ns (shift), +0.090 ns (func)
+     - 0
+     - 0; DRC and LVS pass; 0 nets over the antenna rule by the corrected view (r22's database: 73)
+     - 645,432 um2 of cells, 59,731 placed cells, 3.632 m
 
 ``signoff.csv`` holds the main figures of the last full sign-off run,
-written with ``--record``: ``ces_top`` by run r21 (release 1.2), and run
-r22 wrote the same figures. The sign-off
+written with ``--record``: ``ces_top`` by run r23 (release 1.2). The sign-off
 command holds later runs to them within 2%. Release 1.0's figures of run r16
 are in that file at commit 7a91daa.
 
@@ -255,4 +263,5 @@ Records: ``r01-first-synthesis.rst``, ``r02-trial-place.rst``,
 clock stage), ``r12-leafless-trees.rst``, ``r13-matching-cells.rst``, ``r14-balanced-trees.rst``,
 ``r15-offset-rounds.rst``, ``r16-release.rst``, ``r17-rebuild.rst``,
 ``r18-lock-hysteresis.rst``, ``r19-release-run.rst``,
-``r21a-folded-trial.rst``, ``r21-release.rst``, ``r22-rebuild.rst``.
+``r21a-folded-trial.rst``, ``r21-release.rst``, ``r22-rebuild.rst``,
+``r23-antenna-view.rst``.

@@ -9,19 +9,25 @@ macros. Sixteen NCOs and serializers on `tdm_ref` play the tributaries out,
 and an AHB-Lite slave on `hclk` holds the configuration and counters. It is
 one flat block in sky130hd at 83.33 MHz with seven SRAM macros.
 
-![ces_top after routing, cells coloured by unit, macros dark](runs/r21-release.png)
+![ces_top after routing, cells coloured by unit, macros dark](runs/r23-antenna-view.png)
 
 Release 1.2 is the design in this tree: release 1.0 with hysteresis on each
 circuit's lock bit (`LOCK_THRESH[31:16]` is the unlock threshold) and five
-repairs of the RTL, laid out again from RTL (see `doc/release.rst`). Run
-r22, `make signoff HANDOFF_RUN=r22` on a clean clone of commit 377c8e0 from
-an empty build folder with eight threads, built it in one make that ended in
-**SIGNOFF PASS** with all 29 checks. The project's clock report, its own
-checks (scan shift, reset simulation, hold-buffer area, outline) and the
-hand-off check passed in the same make (record `runs/r22-rebuild.rst`). Every
-database of r22 equals that of run r21, the first layout of this RTL, whose
-make had stopped once at placement on a script fault (record
-`runs/r21-release.rst`).
+repairs of the RTL, laid out again from RTL (see `doc/release.rst`). Its
+layout is that of run r23 (record `runs/r23-antenna-view.rst`), which
+ended in **SIGNOFF PASS** with all 29 checks. The project's clock report, its own checks
+(scan shift, reset simulation, hold-buffer area, outline) and the hand-off
+check passed in the same make.
+
+Runs r21 and r22 had laid out the same RTL and ended in SIGNOFF PASS (records
+`runs/r21-release.rst` and `runs/r22-rebuild.rst`), but their GDS breaks the
+antenna rule on nets that the antenna checks passed. The kit's cell LEF
+gives the antenna diode a gate area, and check_antennas divides a net's
+metal by it too, so each diode that repair added hid part of the net's
+ratio. By a copy of the LEF without that gate area, check_antennas finds 73
+nets over the rule on r22's final database. The flow now reads that copy
+(`scripts/cell_views.sh`), and so do the databases that the sign-off command
+judges. Run r23 built release 1.2 with it from an empty build folder.
 
 Release 1.0 is signed off. It is the design and flow of commit ce6bb38, and
 commit 7a91daa (tag `v1.0`) rebuilds it: run r16 signed it off, and runs r17
@@ -34,37 +40,36 @@ signoff` there).
 
 ## Targets and results
 
-Release 1.2 figures are from runs r21 and r22 (equal databases and equal
-figures; records `runs/r21-release.rst` and `runs/r22-rebuild.rst`),
-release 1.0 figures from
+Release 1.2 figures are from run r23 (record `runs/r23-antenna-view.rst`,
+which also gives those of r21 and r22), release 1.0 figures from
 runs r17 and r19 (equal databases, and equal to r16's figures).
 
-| Target | Specification | Release 1.0 (r17, r19) | Release 1.2 (r21, r22) |
+| Target | Specification | Release 1.0 (r17, r19) | Release 1.2 (r23) |
 |---|---|---|---|
 | GEM ingress throughput | 1000 words per kcycle | 1000 (bench `workload`) | 1000 (bench `workload`) |
-| Setup, registers (sign-off timing report) | met at ss, tt, ff in func and shift | worst core_clk register 0.020 ns at ss (clock-gating check at `u_tdu.u_push_icg`), hclk 3.942, tdm_ref 5.524; shift (scan_clk) 14.006; every corner in `runs/r17-rebuild.rst` | worst core_clk register 0.133 ns at ss (`u_dpll.integrator_sum[26]`), hclk 5.756, tdm_ref 5.644; shift (scan_clk) 13.883; every corner in `runs/r21-release.rst` |
-| Setup, ports | met | core_clk 3.456 ns (`gem_ready`), hclk 6.775, tdm_ref 9.146 at ss | core_clk 4.258 ns (`gem_ready`), hclk 6.102, tdm_ref 9.204 at ss |
-| Half-cycle state read (OFS-1) | met with OFS-1 | latch borrow up to 0.967 ns, read slack 0.155 ns at ss (estimate, typical SRAM view) | latch borrow up to 0.989 ns, read slack 0.133 ns at ss (estimate, typical SRAM view) |
-| Hold at ss, tt and ff | met in both modes | func +0.295/+0.186/+0.087 ns, shift +0.271/+0.088/+0.059 ns | func +0.406/+0.190/+0.091 ns, shift +0.285/+0.099/+0.086 ns |
+| Setup, registers (sign-off timing report) | met at ss, tt, ff in func and shift | worst core_clk register 0.020 ns at ss (clock-gating check at `u_tdu.u_push_icg`), hclk 3.942, tdm_ref 5.524; shift (scan_clk) 14.006; every corner in `runs/r17-rebuild.rst` | worst core_clk register 0.196 ns at ss (`u_dpll.integrator_sum[29]`), hclk 5.532, tdm_ref 5.667; shift (scan_clk) 13.945; every corner in `runs/r23-antenna-view.rst` |
+| Setup, ports | met | core_clk 3.456 ns (`gem_ready`), hclk 6.775, tdm_ref 9.146 at ss | core_clk 4.264 ns (`gem_ready`), hclk 5.903, tdm_ref 9.191 at ss |
+| Half-cycle state read (OFS-1) | met with OFS-1 | latch borrow up to 0.967 ns, read slack 0.155 ns at ss (estimate, typical SRAM view) | latch borrow up to 0.987 ns, read slack 0.196 ns at ss (estimate, typical SRAM view) |
+| Hold at ss, tt and ff | met in both modes | func +0.295/+0.186/+0.087 ns, shift +0.271/+0.088/+0.059 ns | func +0.411/+0.189/+0.090 ns, shift +0.279/+0.097/+0.090 ns |
 | Recovery and removal | met | met | met |
-| core_clk insertion | 3.5 ns at most | latest flop 3.477 ns, SRAM pin 3.243 ns, mean 3.209 ns at ss | latest flop 3.395 ns, SRAM pin 3.124 ns, mean 3.142 ns at ss |
-| core_clk skew | 0.7 ns | 0.652 ns at ss, 0.228 ns at ff | 0.641 ns at ss, 0.218 ns at ff |
-| Scheduled offsets | within 0.15 ns of plan | OFS-1 within 0.093 ns at ss, 0.077 ns at ff | OFS-1 within 0.058 ns at ss, 0.050 ns at ff |
-| tdm_ref insertion and skew | 4.0 ns, 0.6 ns | 3.257 ns, 0.284 ns at ss | 3.197 ns, 0.230 ns at ss |
-| hclk insertion (no limit) | reported | latest 2.497 ns, skew 0.226 ns at ss | latest 2.345 ns, skew 0.205 ns at ss |
-| Clock slew (sign-off) | 150 ps at tt | met, 141.3 ps worst | met, 148.3 ps worst (`st_b.hold[0].u_latch/GATE_N`) |
+| core_clk insertion | 3.5 ns at most | latest flop 3.477 ns, SRAM pin 3.243 ns, mean 3.209 ns at ss | latest flop 3.408 ns, SRAM pin 3.141 ns, mean 3.151 ns at ss |
+| core_clk skew | 0.7 ns | 0.652 ns at ss, 0.228 ns at ff | 0.643 ns at ss, 0.223 ns at ff |
+| Scheduled offsets | within 0.15 ns of plan | OFS-1 within 0.093 ns at ss, 0.077 ns at ff | OFS-1 within 0.055 ns at ss, 0.067 ns at ff |
+| tdm_ref insertion and skew | 4.0 ns, 0.6 ns | 3.257 ns, 0.284 ns at ss | 3.198 ns, 0.238 ns at ss |
+| hclk insertion (no limit) | reported | latest 2.497 ns, skew 0.226 ns at ss | latest 2.337 ns, skew 0.199 ns at ss |
+| Clock slew (sign-off) | 150 ps at tt | met, 141.3 ps worst | met, 145.4 ps worst (`st_b.hold[0].u_latch/GATE_N`) |
 | Slew and capacitance (sign-off) | Liberty and SDC limits | met | met (worst SRAM address pin 1.449 ns against 1.5 ns at ss) |
-| Hold buffers | under 8% of cell area | 1,413 cells, 2.22% | 1,469 cells, 2.30% |
-| Outline | 1.4:1 at 46%, die at most 4,965,000 um2 | 46.82% at the floorplan, 49.27% final | 46.81% at the floorplan, 49.36% final |
+| Hold buffers | under 8% of cell area | 1,413 cells, 2.22% | 1,457 cells, 2.26% |
+| Outline | 1.4:1 at 46%, die at most 4,965,000 um2 | 46.82% at the floorplan, 49.27% final | 46.81% at the floorplan, 49.46% final |
 | Static IR drop | 3% per rail | 0.812 mV (estimate) | 0.812 mV (estimate) |
-| Antennas | none | met | met |
+| Antennas | none | met by the kit's cell LEF; not judged with the diode's gate area left out | met, with the diode's gate area left out (r22's layout: 73 nets over by that view) |
 | DRC and LVS | clean | DRC passes (density not checked), LVS passes | DRC passes (density not checked), LVS passes |
-| Power | reported | 82.58 mW (estimate) | 83.17 mW (estimate) |
-| Cells and wire | reported | 636,297 um2, 3.572 m | 640,518 um2, 3.628 m |
+| Power | reported | 82.58 mW (estimate) | 83.20 mW (estimate) |
+| Cells and wire | reported | 636,297 um2, 3.572 m | 645,432 um2, 3.632 m |
 | Coverage | 90% of lines and branches | 98.84% / 98.47% | 98.93% / 98.46% |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
 | Scan chains | one domain a chain | 16 chains, 10,800 flops, longest 786 | 16 chains, 10,882 flops, longest 787; scan shift passes |
-| Hand-off check (own) | Liberty models against flat timing | passes (+9.5, +5.2 and +5.7 ps at ss, ff and tt) | passes (+6.1, +4.9 and +5.8 ps) |
+| Hand-off check (own) | Liberty models against flat timing | passes (+9.5, +5.2 and +5.7 ps at ss, ff and tt) | passes (+6.6, -5.3 and +7.9 ps) |
 
 Clock figures are from the project's clock report on each final database
 with extracted parasitics. Figures that rest on the SRAMs' typical-only view
@@ -106,8 +111,15 @@ Known weaknesses:
 - In the testbench, the `resets` and `ahb` runs fill the AHB master's
   transfer list outside its bus lock, which is safe only because no other
   process uses the bus then.
-- The worst clock pin at tt is 148.3 ps against 150 ps, on an OFS-1 latch
-  of `st_b`, and the worst SRAM address pin 1.449 ns against 1.5 ns at ss.
+- The worst clock pin at tt is 145.4 ps against 150 ps, on an OFS-1 latch
+  of `st_b`, and the worst SRAM address pin 1.449 ns against 1.5 ns at ss
+  (run r23).
+- The antenna checks give each SRAM input the gate area of 0.06 um2 that
+  the flow's copy of its LEF states, and see neither the macro's own gates
+  nor the metal inside it. No check of the project's measures antennas on
+  the GDS. After detailed routing only diodes repair the rule: run r23
+  carries 4,074 of them (r22 2,109), and its ECO reached no net over the
+  rule only in its second electrical round.
 - Most hold buffers serve shift mode on clock crossings that are one-clock
   paths only in test mode, as classified for release 1.0 in record r16. On
   run r21's database `scripts/hold_classes.tcl` stops at a buffer chain that
@@ -148,8 +160,8 @@ coverage, mutants) beside the flow through global placement and scan
 stitching and the gate-level crossing benches (`make crossing-sim`), then the
 project's floorplan check and the early sign-off on the placed database.
 A dry run on a clean clone with an empty HOME took 11.8 minutes on this
-machine (5 passed, 0 failed, commit c5c2c49); one on 2e8a202, beside the
-release run r21, took 15.1 minutes.
+machine (5 passed, 0 failed, commit c5c2c49); one on 6ffdfa7, beside the
+sign-off command of run r23, took 15.1 minutes (5 passed, 0 failed).
 
 `make crossing-sim` synthesizes `ahb_regs`, `cfg_link`, `trib_link` and
 `nco_serializer` alone with the project's synthesis script and simulates them
@@ -170,6 +182,8 @@ took 1 h 28 min to the GDS with eight threads on this machine, and 39
 minutes more for the sign-off command, clock report, own checks and hand-off
 views (2 h 7 min in all). Run r21, which shared the machine with a CI dry
 run, took 1 h 55 min to the GDS, and release 1.0's run r19 2 h 4 min in all.
+Run r23, beside trial runs for most of its time, took 3 h 6 min to the GDS,
+2 h 11 min of it in the ECO stage, whose antenna rounds route again.
 It runs outside CI. Stage targets: `synth`, `floorplan`,
 `global_place`, `scan`, `place`, `cts`, `global_route`, `detail_route`,
 `eco` (repair on extracted parasitics, shift-mode hold, antenna diodes and
