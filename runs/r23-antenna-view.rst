@@ -150,6 +150,13 @@ Stage times from the start: placement 11 min, clock tree 21, global route
 machine ran the rebuild of r22 and the two trials beside it for most of
 that time. The sign-off command took 24 min (DRC 1,768 s of it).
 
+The 4,074 diodes sit on 547 nets, 58 of them with 20 or more and one with
+77. On those 58 nets one pin has a metal ratio above 11,600, the limit at
+the LEF's last point (22.5 um2 of diffusion): ``hclk_scan_leg_1/A`` at
+13,422 on met4, against a limit of 16,913 that check_antennas draws by
+extending the line past that point. Where the rule stops rising there, this
+pin is over it.
+
 Not checked: DRC density, the inside of the SRAM macros in DRC and LVS (the
 kit's black boxes), and antennas on the GDS, where the SRAMs' own gates and
 inner metal would count. Power, IR drop and the paths through the macros

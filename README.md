@@ -118,8 +118,12 @@ Known weaknesses:
   the flow's copy of its LEF states, and see neither the macro's own gates
   nor the metal inside it. No check of the project's measures antennas on
   the GDS. After detailed routing only diodes repair the rule: run r23
-  carries 4,074 of them (r22 2,109), and its ECO reached no net over the
-  rule only in its second electrical round.
+  carries 4,074 of them (r22 2,109) on 547 nets, 58 of those nets with 20
+  or more and one with 77, and its ECO reached no net over the rule only
+  in its second electrical round. One pin, `hclk_scan_leg_1/A`, passes with
+  a met4 ratio of 13,422 against 16,913, a limit that check_antennas draws
+  by extending the LEF's last point (11,600 at 22.5 um2 of diffusion) along
+  its line. Where the rule stops rising at that point, this pin is over it.
 - Most hold buffers serve shift mode on clock crossings that are one-clock
   paths only in test mode, as classified for release 1.0 in record r16. On
   run r21's database `scripts/hold_classes.tcl` stops at a buffer chain that
