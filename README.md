@@ -163,9 +163,9 @@ It runs the sign-off command's function checks (lock, design, bench,
 coverage, mutants) beside the flow through global placement and scan
 stitching and the gate-level crossing benches (`make crossing-sim`), then the
 project's floorplan check and the early sign-off on the placed database.
-A dry run on a clean clone with an empty HOME took 11.8 minutes on this
-machine (5 passed, 0 failed, commit c5c2c49); one on 6ffdfa7, beside the
-sign-off command of run r23, took 15.1 minutes (5 passed, 0 failed).
+A dry run on a clean clone with an empty HOME took 13.5 minutes on this
+machine (5 passed, 0 failed, commit 58d1796); one on 6ffdfa7, beside the
+sign-off command of run r23, took 15.1 minutes.
 
 `make crossing-sim` synthesizes `ahb_regs`, `cfg_link`, `trib_link` and
 `nco_serializer` alone with the project's synthesis script and simulates them
